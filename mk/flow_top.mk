@@ -26,7 +26,15 @@ TOP_FLOORPLAN_IN := $(TOP_SYNTH_V) $(TOP_SETTINGS) $(TOP_LAYOUT) $(TOP_SDC) $(TO
   $(addprefix flow/zbp_top/,die.tcl floorplan.tcl pins.tcl macros.tcl rows.tcl pdn.tcl taps.tcl)
 TOP_PLACE_IN := $(TOP_STAMPS)/floorplan.sum $(TOP_SETTINGS) $(TOP_LAYOUT) flow/common/scan_stitch.tcl \
   $(addprefix flow/zbp_top/,strap_blockages.tcl after_place.tcl)
-TOP_GRT_IN := $(TOP_STAMPS)/place.sum $(TOP_SETTINGS) $(TOP_LAYOUT) flow/common/fastroute.tcl
+TOP_PLACED_GRT_IN := $(TOP_STAMPS)/place.sum $(TOP_SETTINGS) $(TOP_LAYOUT) flow/common/fastroute.tcl
+TOP_BACKEND := $(TOP_SETTINGS) $(TOP_LAYOUT) flow/zbp_top/backend.mk
+TOP_CTS_IN := $(TOP_STAMPS)/place.sum $(TOP_BACKEND) $(TOP_SDC) flow/common/before_cts.tcl flow/common/after_cts.tcl
+TOP_GRT_IN := $(TOP_STAMPS)/cts.sum $(TOP_BACKEND) flow/common/fastroute.tcl flow/zbp_top/before_grt.tcl \
+  flow/common/after_grt.tcl
+TOP_ROUTE_IN := $(TOP_STAMPS)/grt.sum $(TOP_BACKEND)
+TOP_FINAL_IN := $(TOP_STAMPS)/route.sum $(TOP_BACKEND) $(PART_VIEWS)/zbp_part_typ.lib
+TOP_FINAL_ODB := $(TOP_RESULTS)/6_final.odb
+TOP_GDS := $(TOP_RESULTS)/6_final.gds
 
 # Rewrite a stage's checksum only when the content of an input or a setting
 # changed, so that make restarts the stage on content and not on time stamps.
@@ -36,11 +44,16 @@ define top_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "zbp_top: $(notdir $(basename $@)) inputs changed"; fi
 endef
 
-.PHONY: synth-top floorplan-top place-top grt-top count-top abstract-part-placed picture-top check-floorplan-top place FORCE
+.PHONY: synth-top floorplan-top place-top grt-placed-top cts-top grt-top route-top final-top gds-top count-top abstract-part-placed picture-top check-floorplan-top place FORCE
 synth-top: $(TOP_STAMPS)/synth.done
 floorplan-top: $(TOP_STAMPS)/floorplan.done
 place-top: $(TOP_STAMPS)/place.done
+grt-placed-top: $(TOP_STAMPS)/grt_placed.done
+cts-top: $(TOP_STAMPS)/cts.done
 grt-top: $(TOP_STAMPS)/grt.done
+route-top: $(TOP_STAMPS)/route.done
+final-top: $(TOP_STAMPS)/final.done
+gds-top: final-top
 place: place-top
 
 $(TOP_STAMPS)/synth.sum: FORCE
@@ -52,8 +65,20 @@ $(TOP_STAMPS)/floorplan.sum: $(TOP_STAMPS)/synth.done FORCE
 $(TOP_STAMPS)/place.sum: $(TOP_STAMPS)/floorplan.done FORCE
 	$(call top_stamp,$(TOP_PLACE_IN))
 
-$(TOP_STAMPS)/grt.sum: $(TOP_STAMPS)/place.done FORCE
+$(TOP_STAMPS)/grt_placed.sum: $(TOP_STAMPS)/place.done FORCE
+	$(call top_stamp,$(TOP_PLACED_GRT_IN))
+
+$(TOP_STAMPS)/cts.sum: $(TOP_STAMPS)/place.done FORCE
+	$(call top_stamp,$(TOP_CTS_IN))
+
+$(TOP_STAMPS)/grt.sum: $(TOP_STAMPS)/cts.done FORCE
 	$(call top_stamp,$(TOP_GRT_IN))
+
+$(TOP_STAMPS)/route.sum: $(TOP_STAMPS)/grt.done FORCE
+	$(call top_stamp,$(TOP_ROUTE_IN))
+
+$(TOP_STAMPS)/final.sum: $(TOP_STAMPS)/route.done FORCE
+	$(call top_stamp,$(TOP_FINAL_IN))
 
 # Synthesis, with the partition as a black box
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sum
@@ -80,13 +105,37 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sum
 # overflow.
 TOP_GRT_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/zbp_top/grt
 TOP_GRT_LOG := $(TOP_WORK)/logs/ihp-sg13g2/zbp_top/grt/5_1_grt.log
-$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sum
+$(TOP_STAMPS)/grt_placed.done: $(TOP_STAMPS)/grt_placed.sum
 	@echo "zbp_top: global route of the placed top"
 	@mkdir -p $(TOP_GRT_RESULTS)
 	cp $(TOP_PLACED_ODB) $(TOP_GRT_RESULTS)/4_cts.odb
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_GRT_RESULTS)/4_cts.sdc
 	$(TOP_ORFS) FLOW_VARIANT=grt SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 SKIP_REPORT_METRICS=1 do-5_1_grt
 	@grep -E '^Total ' $(TOP_GRT_LOG) | tail -1 | sed 's/^/zbp_top: global route resources, demand, usage and overflow: /'
+	@touch $@
+
+# Clock tree, then timing repair against the built tree
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sum
+	@echo "zbp_top: clock tree"
+	$(TOP_ORFS) do-cts
+	@touch $@
+
+# Global routing with the partitions' diodes, repair and antenna diodes
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sum
+	@echo "zbp_top: global routing"
+	$(TOP_ORFS) do-grt
+	@touch $@
+
+# Detailed routing and fill cells
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum
+	@echo "zbp_top: detailed routing"
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+# Final database, parasitics, reports and GDS with the partitions' and SRAMs' layouts
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum
+	@echo "zbp_top: final database and GDS"
+	$(TOP_ORFS) do-finish do-gds
 	@touch $@
 
 # Cell count at the first synthesis, without the ABC buffers and macros

@@ -726,11 +726,23 @@ module zbp_top (
     .status     (status)
   );
 
+  // The check below is armed once the core reset has been seen asserted, so
+  // that a start from random register contents is not judged before reset
+  // acts. The flag reaches no output and synthesis drops it with the assertion.
+  bit latency_check_armed = 1'b0;
+  always @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      latency_check_armed <= 1'b1;
+    end else begin
+      latency_check_armed <= latency_check_armed;
+    end
+  end
+
   // Check the coordinate to partial-sum latency: every partition enabled for
   // a pair shows its sums in cycle 9, so that the adder register takes them
   // exactly 10 cycles after the launch, and no partition shows sums otherwise
   always_ff @(posedge clk_core_gated) begin
-    if (core_rst_sync_n && !scan_mode) begin
+    if (core_rst_sync_n && !scan_mode && latency_check_armed) begin
       for (int part = 0; part < 4; part++) begin
         assert (psum_valid[part] == psum_due[part])
           else $error("partition %0d: partial sums not 10 cycles after their launch", part);

@@ -154,6 +154,8 @@ foreach index $chains {
 
 # Collect the scan flops by clock root and edge
 set flop_count 0
+array unset never_reset
+array unset first_stage
 foreach inst [$block getInsts] {
   set scan_data [$inst findITerm SCD]
   if {$scan_data eq "NULL"} continue
@@ -181,11 +183,22 @@ foreach inst [$block getInsts] {
   } elseif {[lsearch -exact -not [scan_fanin_roots [$inst findITerm D]] $root] >= 0} {
     set first_stage($inst) 1
   }
+
+  # Mark flops that no reset reaches (reset pin tied high): a chain that
+  # ends on one shows an unknown scan_out after reset
+  set reset_pin [$inst findITerm RESET_B]
+  if {$reset_pin ne "NULL"} {
+    set reset_source [scan_net_source [$reset_pin getNet]]
+    if {$reset_source eq "" || ([$reset_source getObjectType] == $odb::dbITermObj &&
+        [[$reset_source getMTerm] getName] eq "L_HI")} {
+      set never_reset($inst) 1
+    }
+  }
 }
 if {$flop_count < [llength $chains]} {
   utl::error FLW 984 "$flop_count scan flops for [llength $chains] chains"
 }
-utl::info FLW 985 "$flop_count scan flops on [array size tree_flops] clock trees, [array size first_stage] synchronizer first stages"
+utl::info FLW 985 "$flop_count scan flops on [array size tree_flops] clock trees, [array size first_stage] synchronizer first stages, [array size never_reset] without reset"
 
 # Order the trees west to east by centroid, falling-edge trees last
 # Each tree is then one run, so a chain crosses trees at most at the seams
@@ -262,13 +275,27 @@ foreach index $chains {
 
   # Order each segment from where the last one ended, and keep a synchronizer
   # first stage off its end, where it would drive a latch or a port, which
-  # the crossing rules forbid
+  # the crossing rules forbid. The chain's last flop is also one that the
+  # reset clears, so that scan_out is known after reset.
   set ordered {}
+  set segment_count [llength $segments]
+  set segment_index 0
   foreach entry $segments {
     lassign $entry tree segment
+    incr segment_index
     set segment [scan_nearest_order $segment $x $y]
     set last [expr {[llength $segment] - 1}]
     set swap $last
+    if {$segment_index == $segment_count} {
+      while {$swap >= 0 && ([info exists first_stage([lindex $segment $swap 0])] ||
+                            [info exists never_reset([lindex $segment $swap 0])])} {
+        incr swap -1
+      }
+      if {$swap < 0} {
+        utl::warn FLW 992 "chain $index: no flop of its last tree $tree is reset; scan_out is unknown after reset"
+        set swap $last
+      }
+    }
     while {$swap >= 0 && [info exists first_stage([lindex $segment $swap 0])]} {
       incr swap -1
     }

@@ -35,3 +35,5 @@ export SYNTH_CANONICALIZE_TCL = $(ZBP_TOP)/canonicalize.tcl
 
 include $(ZBP_ROOT)/flow/common/layout.mk
 include $(ZBP_TOP)/layout.mk
+
+include $(ZBP_TOP)/backend.mk

@@ -1,0 +1,54 @@
+# zbp_top clock tree, routing and final settings
+
+# The flow unsets SDC_FILE after placement, so the hooks that read the
+# constraints again take them from here.
+export ZBP_FLOW_SDC = $(ZBP_TOP)/flow.sdc
+
+# Clock tree
+# The root mux and the core root gate stand beside core_clk (rtl/zbp_clk_ctrl),
+# and the tree builder runs a trunk from them to the four partition branch
+# gates and the ring's gates. Each partition's clock pin carries its internal
+# insertion in its timing views (max_clock_tree_path), which the tree builder
+# balances the top's registers against. Leaves take at most 8 registers
+# within 100 um, the kit's fanout limit; buffers stand 200 um apart on trunks
+# of Metal4 and Metal5. The always-on registers (configuration, reset
+# synchronizers, the ring's control) hang on the same trunk as the gated
+# ones (review R3).
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE = 200
+export ZBP_CLOCK_FANOUT = 8
+export ZBP_CLOCK_LAYERS = Metal4 Metal5
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size $(CTS_CLUSTER_SIZE) -macro_clustering_max_diameter 200 \
+  -distance_between_buffers $(CTS_BUF_DISTANCE)
+export PRE_CTS_TCL = $(ZBP_COMMON)/before_cts.tcl
+
+# Timing is repaired in the hook, once the constraints are read again with the
+# tree built, so that the port budgets count from the mean clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ZBP_COMMON)/after_cts.tcl
+
+# Hold is repaired to 0.1 ns at both corners, and to 0.2 ns at the ring
+# SRAMs' inputs, as in the partition (flow/zbp_part/backend.mk).
+export HOLD_SLACK_MARGIN = 0.1
+export ZBP_SRAM_MASTERS = RM_IHPSG13_1P_2048x64_c2_bm_bist
+export ZBP_SRAM_HOLD_UNCERTAINTY = 0.15
+
+# Global routing
+# The partitions' abstract has no antenna values, so diodes are put beside
+# their inputs and beside the gates they drive before global routing. The
+# flow's own antenna repair is replaced by the hook after it, with a margin.
+export PRE_GLOBAL_ROUTE_TCL = $(ZBP_TOP)/before_grt.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(ZBP_COMMON)/after_grt.tcl
+
+# Detailed routing and fill
+# The decap cells break the kit's rule M1.b, so the rows are filled with plain
+# fill cells.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# The GDS takes each partition's routed layout, SRAMs included
+PART_GDS ?= $(ZBP_ROOT)/build/zbp_part/results/ihp-sg13g2/zbp_part/base/6_final.gds
+export ADDITIONAL_GDS += $(PART_GDS)
