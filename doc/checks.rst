@@ -245,3 +245,137 @@ What is not checked
   about 4.5% of a pass. The branch of ``scripts/power_report.tcl`` that
   extracts a routed database has not run yet, since no routed database
   exists.
+
+Flat timing and clock trees
+---------------------------
+
+The ``signoff`` command times the partition alone and the top against the
+partition's Liberty views, so it never sees a path through a partition's
+ports as one path, nor the clock arrival at a partition's registers from the
+top. Two checks read both levels as one flat design in OpenSTA (``sta``):
+``make flat-timing`` times setup and hold in every mode, and
+``make check-clock-tree`` measures the clock insertion and skew of
+requirement 9.
+
+==========================  ===============================================================
+Target                      What it does
+==========================  ===============================================================
+``make flat-timing``        setup and hold of func, shift and bist at the slow and fast
+                            corners
+``make check-clock-tree``   insertion and skew of the clock trees at the slow, typical and
+                            fast corners
+``make check-flat-faults``  both checks on broken inputs, which they must fail
+==========================  ===============================================================
+
+What they read
+~~~~~~~~~~~~~~
+
+Both checks read the folders of a whole ``signoff run`` of each level, never
+the flow's files, so that they time the netlist and the parasitics that
+sign-off extracted. You choose other folders with ``FLAT_PART_OUT`` (default
+``build/signoff/zbp_part``) and ``FLAT_TOP_OUT`` (default
+``build/signoff/zbp_top``).
+
+=============  =========================================================================
+Input          Source
+=============  =========================================================================
+Netlists       ``layout/final.v`` of the partition, then of the top, linked at
+               ``zbp_top``. Exactly four instances of ``zbp_part`` must be found.
+Parasitics     ``parasitics/CORNER.spef`` of the top, and the partition's file read
+               once for each of ``u_part0`` to ``u_part3`` with ``read_spef -path``
+Libraries      the kit's standard cells and both SRAMs at one corner a session
+               (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``; the SRAMs'
+               fast view is ``fast_1p32V_m55C``)
+Constraints    ``constraints/zbp_top/MODE.sdc`` as committed, read with
+               ``clock_tree_built`` set and every clock propagated
+=============  =========================================================================
+
+``scripts/flat_timing.py`` starts one ``sta`` session of
+``scripts/flat_timing.tcl`` for each mode and corner, four at a time
+(``FLAT_JOBS``), and judges the lines that each session prints. Each session
+prints the files it read and the block copies it found. Its log and reports
+are in ``build/flat/timing/MODE_CORNER`` and
+``build/flat/clock_tree/MODE_CORNER``.
+
+Both checks fail when a file is missing, when a session ends without its last
+line, when a line cannot be parsed, and when the SPEF files leave a driver
+with loads unannotated or partly annotated (``report_parasitic_annotation``).
+A driver without loads, such as a dummy load of the tree or an unread input,
+has no wire and is only counted.
+
+Flat timing
+~~~~~~~~~~~
+
+Recovery, removal and clock gating checks are switched on, so they count in
+the setup and hold figures. For each mode and corner the check prints the
+worst setup and hold slack, the total negative slack and the worst path of
+each, and writes the 20 worst paths of every path group with their clock
+paths to ``setup.rpt`` and ``hold.rpt``. It fails on any negative slack and on
+any count that ``check_setup`` reports (unclocked registers, ports without
+delays, unconstrained endpoints, loops, registers with several clocks), which
+are listed in ``check_setup.rpt``.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sinks are the clock pins of every flip-flop and latch and both clock
+pins (A_CLK and A_BIST_CLK) of every SRAM in all five blocks. Clock gates
+pass the clock and are not sinks. The figures are defined as follows:
+
+* The insertion of a sink is the arrival of its active clock edge at its
+  clock pin, counted from that edge at the clock's port, with the extracted
+  wires. The constraints derate early paths by 0.95 and late ones by 1.05,
+  so the check takes the mean of the early and the late arrival, which is
+  the underated delay.
+* The insertion of a clock is the largest insertion of its sinks.
+* The skew of a clock is the largest insertion of its sinks less the
+  smallest, over every sink of the clock at one corner.
+
+The skew is global rather than the difference between a launch and a capture
+register, because the plan counts both figures flat from core_clk to every
+register and SRAM clock pin (Zelkova-BP plan, Clock insertion and skew), and
+the DRAM controller is balanced against the whole tree. Note that
+``report_clock_skew`` gives a different figure, since it compares the clock
+paths of timed paths with their derates.
+
+The limits are 5.1 ns of insertion and 0.7 ns of skew, at every corner. They
+are stated for core_clk, the clock that meets the DRAM controller, and are
+applied to core_clk in the functional mode. The check also reports view_clk
+and tck in the functional mode, and tck in the shift mode, where the root
+muxes send it to every register, but holds them to no limit. For each clock
+it prints the number of sinks, the minimum, maximum and mean insertion, the
+skew, the range at each level (the top's own sinks and each ``u_part``), and
+the five earliest and latest pins. Every sink's insertion is written to
+``CLOCK.latency``. The check also fails when a sink is reached by no clock,
+or when core_clk reaches no sink inside one of the partitions.
+
+Smoke test on the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until the top has been through ``signoff run``, you can run all three targets
+on the partition alone with ``FLAT_TOP=zbp_part``, which reads
+``FLAT_PART_OUT`` as the only level, with ``constraints/zbp_part``:
+
+.. code-block:: shell
+
+   make check-clock-tree FLAT_TOP=zbp_part
+
+Broken inputs
+~~~~~~~~~~~~~
+
+``make check-flat-faults`` runs each case at the slow corner in the
+functional mode, and passes only when every case fails with its message.
+With ``FLAT_TOP=zbp_part`` the late leaf is that of the first core_clk
+register, since there is no ``u_part1``.
+
+============  ===================================================  ==============================================
+Case          Input                                                Expected failure
+============  ===================================================  ==============================================
+spef_missing  the partition's netlist without its parasitics       ``missing input ... .spef``
+spef_cut      the partition's slow SPEF with every tenth net       ``unannotated drivers in the SPEF files``
+              dropped by ``tests/faults/flat_spef_cut.awk``,
+              timed by ``flat-timing``
+late_leaf     ``tests/faults/flat_clock_late_leaf.sdc``, which     ``core_clk skew ... over 0.7 ns``
+              derates the leaf clock driver of one register in
+              ``u_part1`` by ten
+============  ===================================================  ==============================================

@@ -1,0 +1,348 @@
+# Flat timing across the levels
+
+# Keep the settings in one array, apart from the constraints' own variables
+set flat(task) $::env(FLAT_TASK)
+set flat(corner) $::env(FLAT_CORNER)
+set flat(reports) $::env(FLAT_REPORTS)
+file mkdir $flat(reports)
+
+proc note {key args} {
+  puts "flat: $key [join $args]"
+}
+
+proc require_file {path} {
+  if {![file isfile $path]} {
+    note error "missing input $path"
+    exit 1
+  }
+}
+
+# Run a report into a string
+proc capture {command} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $command} message]
+  set text [sta::redirect_string_end]
+  if {$failed} { error $message }
+  return $text
+}
+
+# Read one corner's libraries
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $flat(corner)]
+set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $flat(corner)]
+set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+foreach size {512x64 2048x64} {
+  lappend libraries $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_corner.lib
+}
+foreach library $libraries {
+  require_file $library
+  read_liberty $library
+  note read liberty $library
+}
+
+# Read the netlists, blocks first
+foreach netlist $::env(FLAT_NETLISTS) {
+  require_file $netlist
+  read_verilog $netlist
+  note read netlist $netlist
+}
+set design $::env(FLAT_DESIGN)
+link_design -no_black_boxes $design
+note design $design [llength [get_cells -hierarchical *]] instances
+
+# Find the copies of the block
+set block_name $::env(FLAT_BLOCK)
+set flat(blocks) {}
+if {$block_name ne ""} {
+  foreach instance [get_cells -hierarchical -filter "ref_name == $block_name"] {
+    lappend flat(blocks) [get_full_name $instance]
+  }
+  set flat(blocks) [lsort $flat(blocks)]
+}
+note blocks [llength $flat(blocks)] $flat(blocks)
+
+# Read the parasitics, the top's and each copy's
+# The block's SPEF is read once for every copy, under that copy's path.
+set top_spef $::env(FLAT_TOP_SPEF)
+require_file $top_spef
+read_spef $top_spef
+note read spef $top_spef
+if {[llength $flat(blocks)]} {
+  set block_spef $::env(FLAT_BLOCK_SPEF)
+  require_file $block_spef
+  foreach block $flat(blocks) {
+    read_spef -path $block $block_spef
+    note read spef $block_spef for $block
+  }
+}
+
+# Read the mode's constraints with the tree built
+set ::clock_tree_built 1
+set sdc $::env(FLAT_SDC)
+require_file $sdc
+source $sdc
+note read sdc $sdc
+foreach extra $::env(FLAT_EXTRA_SDC) {
+  require_file $extra
+  source $extra
+  note read sdc $extra
+}
+set_propagated_clock [all_clocks]
+
+# Loads of a driver, or -1 for a name that is not found
+proc load_count {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return -1
+  }
+  set count 0
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} { incr count }
+  }
+  $pins finish
+  return $count
+}
+
+# Check that the SPEF files annotate every loaded net
+# A driver without loads, such as a dummy load of the tree or an unread
+# input, has no wire to annotate and is only counted.
+set annotation [capture {report_parasitic_annotation -report_unannotated}]
+set section ""
+set found {}
+set listed {}
+set missing {}
+set unloaded 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count section]} {
+    dict set found $section $count
+    dict set listed $section 0
+    dict set missing $section {}
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq ""} continue
+
+  # Skip the loads that follow a partly annotated driver
+  if {[string match "  *" $line]} {
+    if {$section ne "partially unannotated"} { note unparsed annotation $line }
+    continue
+  }
+  set loads [load_count $name]
+  if {$section eq "" || $loads < 0} {
+    note unparsed annotation $line
+    continue
+  }
+  dict incr listed $section
+  if {$loads == 0} {
+    incr unloaded
+  } else {
+    dict lappend missing $section $name
+  }
+}
+foreach section {unannotated "partially unannotated"} key {unannotated_drivers partially_unannotated_drivers} {
+  if {![dict exists $found $section]} {
+    note unparsed annotation no count of $section drivers
+    continue
+  }
+  if {[dict get $listed $section] != [dict get $found $section]} {
+    note unparsed annotation [dict get $listed $section] $section drivers listed of [dict get $found $section]
+  }
+  set names [dict get $missing $section]
+  note $key [llength $names]
+  foreach name [lrange $names 0 9] { note [string trimright $key s] $name }
+}
+note unloaded_unannotated_drivers $unloaded
+if {[llength [concat {*}[dict values $missing]]]} {
+  set file [open $flat(reports)/unannotated.rpt w]
+  dict for {section names} $missing {
+    foreach name $names { puts $file "$section $name" }
+  }
+  close $file
+  note written $flat(reports)/unannotated.rpt
+}
+
+# Time setup and hold
+if {$flat(task) eq "timing"} {
+  set sta_recovery_removal_checks_enabled 1
+  set sta_gated_clock_checks_enabled 1
+
+  # Check the constraints
+  # A line of check_setup that does not give a count is passed on unparsed,
+  # so that the driver fails on it.
+  set setup_report [capture {check_setup}]
+  foreach line [split $setup_report "\n"] {
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {[regexp {There (?:is|are) (\d+) (.*?)\.?$} $line -> count what]} {
+      note unconstrained $count [string map {" " _} $what]
+    } else {
+      note unparsed check_setup $line
+    }
+  }
+  if {[string trim $setup_report] ne ""} {
+    set file [open $flat(reports)/check_setup.rpt w]
+    puts $file [capture {check_setup -verbose}]
+    close $file
+    note written $flat(reports)/check_setup.rpt
+  }
+  note checked constraints
+
+  # Report the worst slack and the total negative slack
+  foreach side {max min} check {setup hold} {
+    note ${check}_wns [format %.4f [worst_slack -$side]]
+    note ${check}_tns [format %.4f [total_negative_slack -$side]]
+    note ${check}_violations [sta::endpoint_violation_count $side]
+  }
+
+  # Name the worst path of each check
+  foreach side {max min} check {setup hold} {
+    set text [capture {report_checks -path_delay $side -group_path_count 1 -sort_by_slack -format full -digits 4}]
+    if {[regexp {Startpoint: (\S+)} $text -> start] && [regexp {Endpoint: (\S+)} $text -> end]
+        && [regexp -line {^\s*(-?[\d.]+)\s+slack} $text -> slack]} {
+      note worst_$check $slack $start to $end
+    } elseif {[string match "*No paths found*" $text]} {
+      note worst_$check none
+    } else {
+      note unparsed worst $check path
+    }
+  }
+
+  # Write the worst paths
+  foreach side {max min} check {setup hold} {
+    set file $flat(reports)/$check.rpt
+    report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
+      -format full_clock_expanded -fields {slew capacitance fanout input_pin} -digits 3 > $file
+    note written $file
+    puts [capture {report_checks -path_delay $side -group_path_count 5 -format end -digits 3}]
+  }
+}
+
+# Measure the clock trees
+if {$flat(task) eq "clock_tree"} {
+
+  # Active transition of a sink at its clock pin, kept by cell and pin
+  proc active_transition {pin} {
+    global active
+    set key "[get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]"
+    if {[info exists active($key)]} {
+      return $active($key)
+    }
+    set found {}
+    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] ni {"Reg Clk to Q" "Latch En to Q" setup hold}} continue
+      foreach arc [$edge timing_arcs] {
+        set transition [$arc from_edge_name]
+        if {$transition ni $found} { lappend found $transition }
+      }
+    }
+    $edges finish
+    set active($key) $found
+    return $found
+  }
+
+  # Early and late arrival of each clock at a pin, counted from the source edge
+  proc pin_arrivals {pin transitions} {
+    set found {}
+    set vertex [lindex [$pin vertices] 0]
+    foreach transition $transitions {
+      foreach side {min max} {
+        set paths [$vertex path_iterator $transition $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp {^\S+ \S+ \S+ (\S+) ([\^v]) \(clock prop\)} [$path tag] -> clock mark]} continue
+          set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+          set time [expr {[$path arrival] - [[sta::find_clock $clock] time $source_edge]}]
+          if {[dict exists $found $clock $side]} {
+            set time [tcl::mathfunc::$side $time [dict get $found $clock $side]]
+          }
+          dict set found $clock $side $time
+        }
+        $paths finish
+      }
+    }
+    return $found
+  }
+
+  # Collect the sinks: register clock pins and every SRAM clock pin
+  set sinks [all_registers -clock_pins]
+  set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+  set sram_pins [get_pins -of_objects $srams -filter "is_clock"]
+  foreach pin $sram_pins {
+    if {$pin ni $sinks} { lappend sinks $pin }
+  }
+  note sinks [llength $sinks] registers_and_srams [llength $srams] srams [llength $sram_pins] sram_clock_pins
+
+  # Update timing, then measure every sink
+  # The latency of a sink is the mean of its early and late arrival, which
+  # takes out the constraints' symmetric 5% derates.
+  worst_slack -max
+  set unclocked 0
+  array set latency {}
+  foreach pin $sinks {
+    set transitions [active_transition $pin]
+    if {![llength $transitions]} {
+      note unparsed sink [get_full_name $pin] has no clock arc
+      continue
+    }
+    set arrivals [pin_arrivals $pin $transitions]
+    if {![dict size $arrivals]} {
+      incr unclocked
+      continue
+    }
+    dict for {clock sides} $arrivals {
+      if {![dict exists $sides min] || ![dict exists $sides max]} {
+        note unparsed sink [get_full_name $pin] lacks an early or late arrival of $clock
+        continue
+      }
+      set value [expr {([dict get $sides min] + [dict get $sides max]) / 2.0 * 1e9}]
+      lappend latency($clock) [list $value [get_full_name $pin]]
+    }
+  }
+  note unclocked_sinks $unclocked
+
+  # Report each clock by level and in all
+  foreach clock [lsort [array names latency]] {
+    set values [lsort -real -index 0 $latency($clock)]
+    set count [llength $values]
+    set low [lindex $values 0 0]
+    set high [lindex $values end 0]
+    set sum 0.0
+    foreach item $values { set sum [expr {$sum + [lindex $item 0]}] }
+    note clock $clock sinks $count \
+      min [format %.4f $low] max [format %.4f $high] mean [format %.4f [expr {$sum / $count}]] \
+      skew [format %.4f [expr {$high - $low}]]
+
+    foreach level [concat top $flat(blocks)] {
+      set subset {}
+      foreach item $values {
+        set name [lindex $item 1]
+        set inside top
+        foreach block $flat(blocks) {
+          if {[string match $block/* $name]} { set inside $block }
+        }
+        if {$inside eq $level} { lappend subset [lindex $item 0] }
+      }
+      if {![llength $subset]} continue
+      note level $clock $level sinks [llength $subset] \
+        min [format %.4f [lindex $subset 0]] max [format %.4f [lindex $subset end]]
+    }
+
+    foreach item [lrange $values 0 4] {
+      note earliest $clock [format %.4f [lindex $item 0]] [lindex $item 1]
+    }
+    foreach item [lreverse [lrange $values end-4 end]] {
+      note latest $clock [format %.4f [lindex $item 0]] [lindex $item 1]
+    }
+
+    set file [open $flat(reports)/$clock.latency w]
+    foreach item $values { puts $file [format "%.4f %s" {*}$item] }
+    close $file
+    note written $flat(reports)/$clock.latency
+  }
+}
+
+note done $flat(task) $flat(corner)
