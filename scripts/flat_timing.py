@@ -97,6 +97,11 @@ def judge_inputs(args, lines, returncode, log, label, problems):
     blocks = lines.get("blocks", [""])[0].split()
     if args.block and (not blocks or int(blocks[0]) != args.copies):
         problems.append(f"{label}: found {blocks[:1] or ['no']} copies of {args.block}, expected {args.copies}")
+    for kind in ("spef", "sdc"):
+        count = number(lines, f"{kind}_warnings", problems, label)
+        if count:
+            examples = " | ".join(value for value in lines.get("warning", []) if value.startswith(kind))
+            problems.append(f"{label}: {int(count)} warnings while reading the {kind.upper()}: {examples[:300]}")
     for key in ("unannotated_drivers", "partially_unannotated_drivers"):
         count = number(lines, key, problems, label)
         if count:
@@ -132,8 +137,11 @@ def judge_clock_tree(args, lines, mode, label, problems, rows):
     unclocked = number(lines, "unclocked_sinks", problems, label)
     if unclocked:
         problems.append(f"{label}: {unclocked:.0f} register or SRAM clock pins reached by no clock")
-    for value in lines.get("sinks", []):
-        print(f"  {label}: sinks {value}")
+    sinks = lines.get("sinks", [""])[0].split()
+    if len(sinks) != 4 or not all(item.isdigit() for item in sinks):
+        problems.append(f"{label}: no count of the sinks")
+    else:
+        print(f"  {label}: {sinks[0]} clock pins, {sinks[1]} of registers and {sinks[2]} of {sinks[3]} SRAMs")
     found = set()
     for value in lines.get("clock", []):
         match = re.fullmatch(r"(\S+) sinks (\d+) min (\S+) max (\S+) mean (\S+) skew (\S+)", value)

@@ -26,6 +26,19 @@ proc capture {command} {
   return $text
 }
 
+# Run a reading step, passing on its messages and counting its warnings
+proc read_step {kind command} {
+  global flat
+  set text [uplevel 1 [list capture $command]]
+  foreach line [split [string trimright $text] "\n"] {
+    puts $line
+    if {[regexp {^(Warning|Error)} $line]} {
+      incr flat(warnings,$kind)
+      note warning $kind $line
+    }
+  }
+}
+
 # Read one corner's libraries
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $flat(corner)]
@@ -63,15 +76,19 @@ note blocks [llength $flat(blocks)] $flat(blocks)
 
 # Read the parasitics, the top's and each copy's
 # The block's SPEF is read once for every copy, under that copy's path.
+# A warning here means that a name in the SPEF or the constraints matched
+# nothing in the flat netlist, so every one of them fails the check.
+set flat(warnings,spef) 0
+set flat(warnings,sdc) 0
 set top_spef $::env(FLAT_TOP_SPEF)
 require_file $top_spef
-read_spef $top_spef
+read_step spef {read_spef $top_spef}
 note read spef $top_spef
 if {[llength $flat(blocks)]} {
   set block_spef $::env(FLAT_BLOCK_SPEF)
   require_file $block_spef
   foreach block $flat(blocks) {
-    read_spef -path $block $block_spef
+    read_step spef {read_spef -path $block $block_spef}
     note read spef $block_spef for $block
   }
 }
@@ -80,14 +97,16 @@ if {[llength $flat(blocks)]} {
 set ::clock_tree_built 1
 set sdc $::env(FLAT_SDC)
 require_file $sdc
-source $sdc
+read_step sdc {source $sdc}
 note read sdc $sdc
 foreach extra $::env(FLAT_EXTRA_SDC) {
   require_file $extra
-  source $extra
+  read_step sdc {source $extra}
   note read sdc $extra
 }
 set_propagated_clock [all_clocks]
+note spef_warnings $flat(warnings,spef)
+note sdc_warnings $flat(warnings,sdc)
 
 # Loads of a driver, or -1 for a name that is not found
 proc load_count {name} {
@@ -268,13 +287,13 @@ if {$flat(task) eq "clock_tree"} {
   }
 
   # Collect the sinks: register clock pins and every SRAM clock pin
-  set sinks [all_registers -clock_pins]
   set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
   set sram_pins [get_pins -of_objects $srams -filter "is_clock"]
-  foreach pin $sram_pins {
-    if {$pin ni $sinks} { lappend sinks $pin }
+  set sinks $sram_pins
+  foreach pin [all_registers -clock_pins] {
+    if {$pin ni $sram_pins} { lappend sinks $pin }
   }
-  note sinks [llength $sinks] registers_and_srams [llength $srams] srams [llength $sram_pins] sram_clock_pins
+  note sinks [llength $sinks] [expr {[llength $sinks] - [llength $sram_pins]}] [llength $sram_pins] [llength $srams]
 
   # Update timing, then measure every sink
   # The latency of a sink is the mean of its early and late arrival, which
