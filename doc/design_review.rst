@@ -56,8 +56,10 @@ First review
      - ``zbp_rst_sync`` passes the raw reset while scan_mode is 1. The reset
        crossing entry applies in func, with its own entry for the test modes.
      - The scan_chains script passes on both placed levels
-       (``doc/scan.rst``). Sign-off crossings in every mode have not run
-       yet.
+       (``doc/scan.rst``). Bench run ``reset_tap`` resets every domain in
+       scan mode and passes: each leaves reset with its pin, and the TAP
+       follows tms from the first tck edge. Sign-off crossings in every mode
+       have not run yet.
    * - R5
      - view_rst_n in the middle of a view packet lets the parser take sample
        words as headers.

@@ -35,6 +35,8 @@ OP_WAKE = 16
 OP_TAP_CUT = 17
 OP_TAP_JOIN = 18
 OP_MARK = 19
+OP_SCAN_RESETS = 20
+OP_SCAN_WINDOW = 21
 
 RESET_CORE = 0
 RESET_VIEW = 1
@@ -47,6 +49,7 @@ PASS_MARK_PARTIAL = 1
 VIEW_CLK_US = 0.016
 CORE_CLK_US = 0.01176
 BIST_US = 20500 * CORE_CLK_US
+TCK_US = 0.05
 
 # Scanners of the runs. The short runs use a coarse view step, so that a
 # pass needs few views, and three fan angles, so that every bit of the
@@ -76,6 +79,7 @@ class Case:
         self.workload_figures = False
         self.estimate_us = 100.0
         self.view_gap = 0
+        self.constant_views = {}
 
         # The parser discards up to the first tlast after the power-on reset
         self.packet(zbp.null_packet())
@@ -100,7 +104,10 @@ class Case:
     def view_samples(self, number):
         if number not in self.view_numbers:
             self.view_numbers[number] = len(self.views)
-            self.views.append(self.phantom.view(number))
+            if number in self.constant_views:
+                self.views.append(np.full(zbp.CHANNELS, self.constant_views[number], dtype=np.int64))
+            else:
+                self.views.append(self.phantom.view(number))
         return self.view_numbers[number], self.views[self.view_numbers[number]]
 
     def view(self, number, first=0, end=257, force_last=False, drop_last=False):
@@ -233,6 +240,17 @@ class Case:
     def reset_tap(self, length):
         self.op(OP_RESET, RESET_TAP, 0, length)
 
+    def scan_resets(self):
+        """All three resets in scan mode, then again in functional mode; a NULL packet must follow."""
+        self.op(OP_SCAN_RESETS)
+        for record in self.unfinished():
+            record.may_be_cut = True
+        self.model.epoch += 1
+        self.model.core_reset()
+        self.model.view_reset()
+        self.update_table_lock()
+        self.estimate_us += 20.0
+
     # Test access port
 
     def status(self, **levels):
@@ -276,10 +294,17 @@ class Case:
         self.model.ring = [None] * zbp.SLOTS
         self.estimate_us += 3.0
 
-    def bist(self, mid_pass=None):
-        """Runs MBIST to its end; mid_pass is the pass that it cuts, if any."""
+    def bist(self, mid_pass=None, window=None, result=0x02):
+        """Runs MBIST to its end; mid_pass is the pass that it cuts, if any.
+
+        window is (core cycles after the start, tck cycles) of scan mode in
+        the run, and result the MBIST register that the run must end with.
+        """
         self.op(OP_BIST_START)
-        self.op(OP_BIST_WAIT, 0, 0, 0x02)
+        if window is not None:
+            self.op(OP_SCAN_WINDOW, 0, window[0], window[1])
+            self.estimate_us += window[1] * TCK_US
+        self.op(OP_BIST_WAIT, 0, 0, result)
         for record in self.unfinished():
             if record is not mid_pass:
                 raise zbp.ModelError("BIST would cut a pass that the case does not name")
@@ -376,6 +401,48 @@ def short_setup(case, first_view=0, spread=2, rows=4, views=True, table=True):
     case.angles(first_view + side, spread=spread)
     case.config(zbp.ADDR_ENABLE, 0xF)
     case.config(zbp.ADDR_ROWS, rows)
+
+
+# Faults for BIST. Slots 0 and 1 hold views of zeros and slots 2 and 3 views
+# of -1, and an identity table makes every row a copy of its angle's view.
+# The scan window falls early in the first March element, near word 200 of
+# every SRAM, where it loses the writes of zeros over the rows, so only the
+# slices whose row holds -1 there read a wrong word. The ring holds zeros
+# from word 128 on, because the run before cleared it.
+ZERO_VIEW = 1000
+ONES_VIEW = 1001
+FAULT_WINDOW = (220, 24)
+FAULT_WORDS = slice(100, 400)
+
+
+def fault_bist(case, faulty_angles):
+    case.constant_views[ZERO_VIEW] = 0
+    case.constant_views[ONES_VIEW] = -1
+    if case.model.count != 0 or case.model.head != 0:
+        raise zbp.ModelError("the fault views need an empty ring that starts at slot 0")
+    for number in (ZERO_VIEW, ZERO_VIEW, ONES_VIEW, ONES_VIEW):
+        case.view(number)
+    for segment in range(zbp.SEGMENTS):
+        case.config(zbp.ADDR_TABLE + 2 * segment, zbp.table_word(0, 0))
+        case.config(zbp.ADDR_TABLE + 2 * segment + 1, zbp.table_word(1024 * segment, 4096))
+    for angle in range(zbp.PASS_ANGLES):
+        theta = math.radians(4.0 + 15.0 * angle)
+        case.angle(angle, case.registers(theta), 2 if angle in faulty_angles else 0)
+    case.config(zbp.ADDR_ENABLE, 0xF)
+    record = case.request(rows=1)
+    case.offer(record.number + 1)
+    case.wait_out(record)
+
+    # A partition fails when a row of its own is not zero under the window
+    result = 0x02
+    for angle, row in record.rows_by_angle.items():
+        words = row[FAULT_WORDS]
+        if not (np.all(words == 0) or np.all(words == -1)):
+            raise zbp.ModelError("fault row of angle %d is neither zeros nor -1" % angle)
+        if np.any(words != 0):
+            result |= 0x04 | 1 << (4 + angle // zbp.PARTITION_ANGLES)
+    case.bist(window=FAULT_WINDOW, result=result)
+    case.status(bist_busy=0, bist_done=1, bist_fail=result >> 2 & 1, ring_empty=1)
 
 
 # Runs
@@ -500,10 +567,14 @@ def case_bist():
     case.bist()
     case.status(bist_busy=0, bist_done=1, bist_fail=0, ring_empty=1, ring_full=0)
 
+    # Faults in the third slice of every partition, then in the second
+    fault_bist(case, (2, 5, 8, 11))
+    fault_bist(case, (1, 4, 7, 10))
+
     # A pass, then BIST in the middle of the next one
     short_setup(case, rows=4)
     first = case.request()
-    case.offer(3)
+    case.offer(first.number + 3)
     case.wait_out(first)
     second = case.request(rows=8)
     case.wait_out(second, 2 * zbp.ROW_WORDS)
@@ -523,13 +594,13 @@ def case_bist():
 def case_reset_core():
     case = Case("reset_core", COARSE_NARROW, 0x500)
 
-    # Core reset in the middle of a BIST run, which ends it, then a whole run
+    # Core reset in the middle of a BIST run, which stops the engines before
+    # the passes that follow
     case.bist_start()
     case.wait_core(3000)
     case.reset_core(0, 6)
     case.packet(zbp.null_packet())
     case.status(bist_busy=0, bist_done=0, bist_fail=0)
-    case.bist()
 
     # Core reset inside a view packet and the image phase
     short_setup(case, rows=8)
@@ -541,6 +612,9 @@ def case_reset_core():
     case.view(40, 100, 257)
     case.packet(zbp.null_packet())
     case.status(bad_packet=0, pass_pending=0, pass_running=0, ring_empty=1)
+
+    # A whole BIST run after the one that was cut
+    case.bist()
 
     # Everything again, with other views in the same slots
     short_setup(case, first_view=20, rows=4)
@@ -597,6 +671,10 @@ def case_reset_view():
 
 def case_reset_tap():
     case = Case("reset_tap", COARSE_WIDE, 0x700)
+
+    # All three resets in scan mode, then a NULL packet
+    case.scan_resets()
+    case.packet(zbp.null_packet())
 
     # TAP reset during a BIST run, then IDCODE at once
     case.idcode()

@@ -11,6 +11,7 @@ module zbp_tb;
   localparam int STALL_LIMIT = 60000;
   localparam int HOLD_WINDOW = 40;
   localparam int TAP_RELEASE = 2;
+  localparam int SCAN_READY = 2;
   localparam logic [31:0] IDCODE = 32'h1B9C0A6B;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -39,6 +40,8 @@ module zbp_tb;
   localparam logic [7:0] OP_TAP_CUT = 8'd17;
   localparam logic [7:0] OP_TAP_JOIN = 8'd18;
   localparam logic [7:0] OP_MARK = 8'd19;
+  localparam logic [7:0] OP_SCAN_RESETS = 8'd20;
+  localparam logic [7:0] OP_SCAN_WINDOW = 8'd21;
 
   // Ports of the design
   logic        core_clk = 1'b0;
@@ -141,15 +144,29 @@ module zbp_tb;
     loaded = 1'b1;
   end
 
-  // Clocks with unrelated phases
+  // Clocks with unrelated phases. The scan test stops core_clk and view_clk
+  // while they are low.
+  logic core_clock_on = 1'b1;
+  logic view_clock_on = 1'b1;
+
   initial begin
     #1.3;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      if (core_clock_on || core_clk) begin
+        core_clk = ~core_clk;
+      end
+    end
   end
 
   initial begin
     #4.7;
-    forever #8.0 view_clk = ~view_clk;
+    forever begin
+      #8.0;
+      if (view_clock_on || view_clk) begin
+        view_clk = ~view_clk;
+      end
+    end
   end
 
   initial begin
@@ -797,6 +814,145 @@ module zbp_tb;
     tap_at_reset = 1'b1;
   endtask
 
+  // Scan mode
+  // Change scan_mode only while tck and both functional clocks are low, so
+  // that the root muxes make no clock edge of their own.
+  task automatic scan_select(input logic value);
+    forever begin
+      if (core_clock_on) begin
+        @(negedge core_clk);
+      end else begin
+        @(negedge tck);
+      end
+      #0.5;
+      if (!core_clk && !view_clk && !tck) begin
+        break;
+      end
+    end
+    scan_mode = value;
+  endtask
+
+  // Raise scan_mode for some tck cycles in the middle of a BIST run. The
+  // SRAM wrappers hold every access off in scan mode, so the March writes of
+  // those cycles are lost, which makes faults for the engines to find.
+  task automatic scan_window(input int delay, input int cycles);
+    repeat (delay) @(posedge core_clk);
+    scan_select(1'b1);
+    $display("bench: scan_mode high for %0d tck cycles from %0t", cycles, $time);
+    repeat (cycles) @(posedge tck);
+    scan_select(1'b0);
+  endtask
+
+  // Reset all three domains in scan mode with the functional clocks stopped.
+  // The reset synchronizers pass the pins, so every domain leaves its reset
+  // with the pin and spends no edge in a synchronizer: the TAP follows tms
+  // from the first rising edge of tck, and each stream takes its first word
+  // by the second edge, when its ready has followed the release.
+  task automatic scan_resets();
+    logic [31:0] value;
+    logic        unused;
+    int          in_taken;
+    int          in_first;
+    int          link_first;
+
+    // Stop core_clk and view_clk and select tck
+    core_clock_on = 1'b0;
+    view_clock_on = 1'b0;
+    wait (!core_clk && !view_clk);
+    scan_select(1'b1);
+    $display("bench: scan mode from %0t", $time);
+
+    // Assert the three resets together
+    core_rst_n = 1'b0;
+    view_rst_n = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b0;
+    repeat (3) @(posedge tck);
+    if (img_in_tready || img_out_tvalid || view_tready) begin
+      error("a stream port is ready or valid during the resets in scan mode");
+    end
+
+    // Release them in the low half of tck, with a word offered on each stream
+    @(negedge tck);
+    #5.0;
+    trst_n = 1'b1;
+    view_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    img_in_tdata = 64'h0123_4567_89AB_CDEF;
+    img_in_tlast = 1'b0;
+    img_in_tvalid = 1'b1;
+    view_tdata = 32'h0000_0000;
+    view_tlast = 1'b1;
+    view_tvalid = 1'b1;
+    in_taken = 0;
+    in_first = 0;
+    link_first = 0;
+
+    fork
+      // Read IDCODE without the release cycles of functional mode
+      begin
+        tap_step(1'b0, 1'b0, unused);
+        tap_dr(32, '0, value);
+        if (value != IDCODE) begin
+          error($sformatf("IDCODE in scan mode right after trst_n: expected %h got %h", IDCODE, value));
+        end else begin
+          $display("bench: IDCODE %h in scan mode", value);
+        end
+      end
+
+      // Take four img_in words and one NULL packet
+      begin
+        for (int edges = 1; edges <= 4 * SCAN_READY; edges++) begin
+          @(posedge tck);
+          if (img_in_tvalid && img_in_tready) begin
+            in_taken++;
+            in_first = in_first == 0 ? edges : in_first;
+          end
+          if (view_tvalid && view_tready) begin
+            link_first = edges;
+          end
+          @(negedge tck);
+          img_in_tvalid = in_taken < 4;
+          img_in_tdata = ~img_in_tdata;
+          view_tvalid = link_first == 0;
+        end
+      end
+    join
+
+    $display("bench: scan mode, img_in first taken at tck edge %0d, the link at %0d", in_first, link_first);
+    if (in_taken != 4 || in_first == 0 || in_first > SCAN_READY) begin
+      error($sformatf("img_in in scan mode: %0d of 4 words taken, the first at tck edge %0d, limit %0d",
+                      in_taken, in_first, SCAN_READY));
+    end
+    if (link_first == 0 || link_first > SCAN_READY) begin
+      error($sformatf("link in scan mode: NULL packet taken at tck edge %0d, limit %0d", link_first,
+                      SCAN_READY));
+    end
+
+    // Leave scan mode through all three resets, as at power-on
+    @(negedge tck);
+    #2.0;
+    img_in_tvalid = 1'b0;
+    view_tvalid = 1'b0;
+    view_tlast = 1'b0;
+    core_rst_n = 1'b0;
+    view_rst_n = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    core_resets++;
+    scan_select(1'b0);
+    core_clock_on = 1'b1;
+    view_clock_on = 1'b1;
+    #250.3;
+    trst_n = 1'b1;
+    #20.0;
+    view_rst_n = 1'b1;
+    #13.1;
+    core_rst_n = 1'b1;
+    tap_at_reset = 1'b1;
+    repeat (4) @(posedge core_clk);
+  endtask
+
   // Script
   task automatic wait_out(int number, int words);
     while (!(out_pass > number || (out_pass == number && out_word >= words))) begin
@@ -936,6 +1092,12 @@ module zbp_tb;
         end
         OP_TAP_JOIN: begin
           wait (!tap_busy);
+        end
+        OP_SCAN_RESETS: begin
+          scan_resets();
+        end
+        OP_SCAN_WINDOW: begin
+          scan_window(int'(a), int'(b));
         end
         OP_MARK: begin
           if (a == 0) begin
