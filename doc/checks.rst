@@ -298,10 +298,12 @@ are in ``build/flat/timing/MODE_CORNER`` and
 ``build/flat/clock_tree/MODE_CORNER``.
 
 Both checks fail when a file is missing, when a session ends without its last
-line, when a line cannot be parsed, and when the SPEF files leave a driver
-with loads unannotated or partly annotated (``report_parasitic_annotation``).
-A driver without loads, such as a dummy load of the tree or an unread input,
-has no wire and is only counted.
+line, when a line cannot be parsed, and when reading a SPEF file or the
+constraints gives any warning, such as a net or a cell that the flat netlist
+does not have. They also fail when the SPEF files leave a driver with loads
+unannotated or partly annotated (``report_parasitic_annotation``). A driver
+without loads, such as a dummy load of the tree or an unread input, has no
+wire and is only counted.
 
 Flat timing
 ~~~~~~~~~~~
@@ -379,3 +381,160 @@ late_leaf     ``tests/faults/flat_clock_late_leaf.sdc``, which     ``core_clk sk
               derates the leaf clock driver of one register in
               ``u_part1`` by ten
 ============  ===================================================  ==============================================
+
+Bench runs
+----------
+
+The self-checking bench ``tb/zbp_tb.sv`` drives ``zbp_top`` from the case
+files in ``tests/cases``, which ``make model`` writes from the reference
+model (``model/make_cases.py``). A case holds the link script, the passes it
+requests and every img_out word that they must give. ``make test`` runs the
+twelve runs below, and the ``signoff`` bench, coverage and mutants checks run
+the same list at both levels. All twelve take about 26 s.
+
+==========  ======================================================================
+Run         What it drives
+==========  ======================================================================
+workload    64 views and two passes of twelve angles over 512 rows, with the next
+            views sent in the image phase; gives reload_cycles and row_cycles
+partial     passes with four, two, three and no partitions enabled
+idle        idle times with the root gate closed, each ended by a view word, an
+            img_in word or both
+bist        BIST from idle, two runs with faults made in scan mode, BIST in the
+            middle of a pass, and a pass after it that must be right
+reset_core  core resets in a BIST run, in a view packet and the image phase,
+            between packets and in a reload
+reset_view  view resets in a view packet and between packets
+reset_tap   resets of all three domains in scan mode, then TAP resets in a BIST
+            run and inside a scan
+config      shadow-set writes behind a pending pass, dropped table writes and
+            CONTROL clears
+packets     bad VIEW, CONFIG, PASS and NULL packets, unknown types and addresses,
+            and an img_in framing error
+stalls      random gaps on the link and img_in, and back-pressure on img_out
+edges       detector coordinates at both ends of the row, with ``|DUX|`` near 2
+            and over 2
+ring        a full ring, a view header held until a release, reads across the
+            wrap and the release of every slot
+==========  ======================================================================
+
+After the core reset that cuts a BIST run, ``reset_core`` runs its passes
+before the next BIST run. An engine that went on after the reset would then
+take its SRAM from the row writer and change the image.
+
+Scan mode
+~~~~~~~~~
+
+``reset_tap`` starts in scan mode. The bench stops core_clk and view_clk,
+sets scan_mode, asserts all three resets and releases them together. The
+reset synchronizers pass the pins in scan mode, so no domain spends an edge in
+a synchronizer, and the bench expects the following on tck:
+
+* While the resets are asserted, img_in_tready, img_out_tvalid and
+  view_tready are 0.
+* The TAP leaves Test-Logic-Reset at the first rising edge of tck after
+  trst_n, and IDCODE reads at once, without the two release edges of
+  functional mode.
+* img_in takes its first word and the link a NULL packet by the second rising
+  edge of tck, and img_in then takes four words in all.
+
+With core_clk and view_clk stopped, these transfers also show that the root
+muxes clock the core and view domains from tck. The bench then leaves scan
+mode with all three resets asserted, and releases them as at power-on.
+
+BIST faults
+~~~~~~~~~~~
+
+The bench does not reach inside the design, so it makes faults through scan
+mode, in which the SRAM wrappers hold every read and write off (Zelkova-BP
+plan, Wrappers). In two BIST runs of ``bist``, the bench raises scan_mode for
+24 tck cycles 220 core cycles after the start, which falls near word 200 in
+the first March element (up w0). The zeros of those cycles are not written.
+Before each run, one pass fills the rows from views of zeros (slots 0 and 1)
+and of -1 (slots 2 and 3) through an identity geometry table (vb and vs 0,
+cb = 1,024 k and cs = 4,096), so that every row is a copy of its view. Only
+the slices whose row holds -1 then read a wrong word in the next element. The
+ring holds those views in its words 0 to 127 and zeros above them, because
+the run before cleared it, so the ring passes.
+
+======  ===============================  ===============
+Run     Slices with rows of -1           MBIST register
+======  ===============================  ===============
+first   slice 2 of every partition       0xF6
+second  slice 1 of every partition       0xF6
+======  ===============================  ===============
+
+The slices of a partition are numbered 0 to 2. Each partition has one faulty
+slice in a run, so its fail bit shows that the engine of that slice writes,
+reads and compares. ``make model`` stops unless
+every row is all zeros or all -1 over words 100 to 399, and derives the
+expected register from the rows. The window depends on the time from the
+TAP's update to the first March element, and a change of that time must keep
+it inside those words.
+
+Mutants
+~~~~~~~
+
+``signoff run signoff/NAME.toml --only mutants`` draws 30 mutants over all
+modules and 20 more in control logic at each level, and needs 85% and 70% of
+them caught. The figures below come from two runs at each level on the RTL of
+commit 274b933, which drew the same mutants: one with the bench of that
+commit, and one with the bench of commit a403eba, which added the scan-mode
+and fault tests above.
+
+=========  =================  ====================  =====================  =========
+Level      Bench              Caught, all           Caught, control        Survivors
+=========  =================  ====================  =====================  =========
+zbp_part   274b933            27 of 30 (90.0%)      16 of 20 (80%)         7
+zbp_part   a403eba            29 of 30 (96.7%)      19 of 20 (95%)         2
+zbp_top    274b933            26 of 30 (86.7%)      17 of 20 (85%)         7
+zbp_top    a403eba            28 of 30 (93.3%)      17 of 20 (85%)         5
+=========  =================  ====================  =====================  =========
+
+These mutants survived the first runs and are caught now:
+
+=========  ======  ==================================================================  ==========
+Level      Number  Change                                                              Caught in
+=========  ======  ==================================================================  ==========
+zbp_part   2       bist_write of the slice 1 SRAM wrapper not held off in scan mode    bist
+zbp_part   28      data_bit of the slice 2 March engine inverted                       bist
+zbp_part   102     state of the slice 0 March engine not reset                         reset_core
+zbp_part   103     the slice 2 March engine never reads                                bist
+zbp_part   109     the slice 2 March engine ends after the first element               bist
+zbp_top    21      pin of the core reset synchronizer inverted in scan mode            reset_tap
+zbp_top    25      tck input of the view root mux stuck at 0                           reset_tap
+=========  ======  ==================================================================  ==========
+
+No port shows the survivors below, so no test at the top can catch them.
+
+=========  ======  ======================================================================
+Level      Number  Change, and why no port shows it
+=========  ======  ======================================================================
+zbp_part   6       The clock of the partition's active-set gate is inverted, so the copy
+                   of the shadow set lands half a cycle early. The copy reaches a
+                   partition at least four cycles after the last u of the old pass and
+                   before the first pair of the new one, so no pixel changes.
+zbp_part   106     ``u_io.bist_fail`` is not reset. The top reads a partition's fail bit
+                   only after the 16-cycle guard of a new BIST run, when the port
+                   already carries the engines' cleared result. Only a bench of
+                   ``zbp_part`` alone could see it, and none exists.
+zbp_top    0       ``u_part1`` BIST done is stuck at 1. The ring engines test 2,048 words
+                   and the partitions' 512, and the controller waits for all of them, so
+                   a partition's done never ends a run.
+zbp_top    18      The branch gate of ``u_part3`` never closes. That costs power only,
+                   because the partial sums of a partition that is not enabled are
+                   masked at the adder.
+zbp_top    93      The BIST write enable of one slice engine in ``u_part2`` is also high
+                   outside the March elements. The SRAM ignores its BIST port while
+                   A_BIST_EN is 0, and the one added access writes zeros to word 0 in the
+                   cycle before the first element writes them. That access breaks the
+                   datasheet's one-cycle rule, which the wrapper's assertion catches in
+                   every run with BIST, but the mutants are simulated without
+                   assertions.
+zbp_top    99      ``u_cfg.copy_busy`` is not reset. A core reset between a pass start
+                   and its copy leaves a copy that is sent after the reset, which copies
+                   the partitions' reset shadow set onto their reset active set.
+zbp_top    106     ``u_ring_march1.element`` is not reset. The engine reads it only in a
+                   run and sets it to 0 at each start. In idle it changes only the data
+                   pins of the BIST port, which the SRAM ignores.
+=========  ======  ======================================================================

@@ -196,6 +196,21 @@ def main():
           (f", {args.copies} x {args.block} from {args.block_out}" if args.block else ""))
     print(f"{name}: {len(sessions)} sessions, {args.jobs} at a time, reports in {args.work}")
 
+    # Stop before any session when an input is missing
+    inputs = [args.top_out / "layout" / "final.v"]
+    inputs += [args.top_out / "parasitics" / f"{CORNERS[corner]}.spef" for corner in args.corners]
+    if args.block:
+        inputs.append(args.block_out / "layout" / "final.v")
+        inputs += [args.block_out / "parasitics" / f"{CORNERS[corner]}.spef" for corner in args.corners]
+    inputs += [args.sdc_dir / f"{mode}.sdc" for mode in args.modes]
+    inputs += [pathlib.Path(path) for path in args.extra_sdc]
+    missing = [path for path in inputs if not path.is_file()]
+    for path in missing:
+        print(f"{name}: FAIL missing input {path}")
+    if missing:
+        print(f"{name}: FAIL")
+        return 1
+
     # Run the sessions
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
