@@ -1,4 +1,4 @@
-# Flat timing across the levels
+# Flat timing and clock trees across the levels
 
 # Keep the settings in one array, apart from the constraints' own variables
 set flat(task) $::env(FLAT_TASK)
@@ -108,7 +108,7 @@ set_propagated_clock [all_clocks]
 note spef_warnings $flat(warnings,spef)
 note sdc_warnings $flat(warnings,sdc)
 
-# Loads of a driver, or -1 for a name that is not found
+# Count the loads of a driver, -1 for a name that is not found
 proc load_count {name} {
   set pin [sta::find_pin $name]
   if {$pin eq "NULL" || $pin eq ""} {
@@ -241,7 +241,7 @@ if {$flat(task) eq "timing"} {
 # Measure the clock trees
 if {$flat(task) eq "clock_tree"} {
 
-  # Active transition of a sink at its clock pin, kept by cell and pin
+  # Find the active transition at a sink's clock pin, once for each cell pin
   proc active_transition {pin} {
     global active
     set key "[get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]"
@@ -263,7 +263,7 @@ if {$flat(task) eq "clock_tree"} {
     return $found
   }
 
-  # Early and late arrival of each clock at a pin, counted from the source edge
+  # Collect the early and late arrival of each clock at a pin, from its source edge
   proc pin_arrivals {pin transitions} {
     set found {}
     set vertex [lindex [$pin vertices] 0]
