@@ -6,7 +6,14 @@ FLAT_TOP ?= zbp_top
 FLAT_JOBS ?= 4
 FLAT_WORK := $(abspath $(BUILD))/flat
 FLAT_FAULTS := $(FLAT_WORK)/faults
-FLAT_RUN = python3 scripts/flat_timing.py --sdc-dir constraints/$(FLAT_TOP) --jobs $(FLAT_JOBS)
+FLAT_RUN = python3 scripts/flat_timing.py --sdc-dir constraints/$(FLAT_TOP) --jobs $(FLAT_JOBS) \
+  --cell-lib-dir $(FLAT_CELL_LIB_DIR)
+
+# Standard cells from the kit
+# The flow and sign-off read the older copy in the flow's platform
+# ($(FLOW_HOME)/platforms/ihp-sg13g2/lib), which gives them slightly faster
+# cells. Set this variable to that folder to compare with their figures.
+FLAT_CELL_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 
 # Levels read, from the partition's sign-off folder given as the argument
 # FLAT_TOP=zbp_part times the partition alone, as a smoke test of the scripts.

@@ -26,6 +26,7 @@ def parse_args():
     parser.add_argument("--block-out", type=pathlib.Path)
     parser.add_argument("--copies", type=int, default=0)
     parser.add_argument("--sdc-dir", required=True, type=pathlib.Path)
+    parser.add_argument("--cell-lib-dir", required=True, type=pathlib.Path)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True, choices=list(CORNERS))
     parser.add_argument("--extra-sdc", nargs="*", default=[])
@@ -54,6 +55,7 @@ def run_session(args, mode, corner):
         "FLAT_BLOCK_SPEF": str(args.block_out / "parasitics" / f"{CORNERS[corner]}.spef") if args.block else "",
         "FLAT_SDC": str(args.sdc_dir / f"{mode}.sdc"),
         "FLAT_EXTRA_SDC": " ".join(args.extra_sdc),
+        "FLAT_CELL_LIB_DIR": str(args.cell_lib_dir),
     })
     log = folder / "session.log"
     with open(log, "w") as output:
@@ -204,6 +206,7 @@ def main():
         inputs += [args.block_out / "parasitics" / f"{CORNERS[corner]}.spef" for corner in args.corners]
     inputs += [args.sdc_dir / f"{mode}.sdc" for mode in args.modes]
     inputs += [pathlib.Path(path) for path in args.extra_sdc]
+    inputs += [args.cell_lib_dir / f"sg13g2_stdcell_{CORNERS[corner]}.lib" for corner in args.corners]
     missing = [path for path in inputs if not path.is_file()]
     for path in missing:
         print(f"{name}: FAIL missing input {path}")

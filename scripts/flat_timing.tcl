@@ -43,7 +43,7 @@ proc read_step {kind command} {
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $flat(corner)]
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $flat(corner)]
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+set libraries [list $::env(FLAT_CELL_LIB_DIR)/sg13g2_stdcell_$cell_corner.lib]
 foreach size {512x64 2048x64} {
   lappend libraries $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_corner.lib
 }
