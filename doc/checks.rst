@@ -285,7 +285,8 @@ Parasitics     ``parasitics/CORNER.spef`` of the top, and the partition's file r
                once for each of ``u_part0`` to ``u_part3`` with ``read_spef -path``
 Libraries      the kit's standard cells and both SRAMs at one corner a session
                (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``; the SRAMs'
-               fast view is ``fast_1p32V_m55C``)
+               fast view is ``fast_1p32V_m55C``), the cells from
+               ``FLAT_CELL_LIB_DIR``
 Constraints    ``constraints/zbp_top/MODE.sdc`` as committed, read with
                ``clock_tree_built`` set and every clock propagated
 =============  =========================================================================
@@ -538,3 +539,70 @@ zbp_top    106     ``u_ring_march1.element`` is not reset. The engine reads it o
                    run and sets it to 0 at each start. In idle it changes only the data
                    pins of the BIST port, which the SRAM ignores.
 =========  ======  ======================================================================
+
+The kit's standard-cell Liberty (revision 0.1.4) is slightly slower than the
+older copy in the flow's platform (revision 0.1.3), which the flow and
+sign-off read. On the partition alone this makes the flat setup slack 49 ps
+and the fast hold slack 29 ps smaller than sign-off's, while the clock
+arrivals are the same. To compare the two, set ``FLAT_CELL_LIB_DIR`` to
+``$FLOW_HOME/platforms/ihp-sg13g2/lib``.
+
+Results
+~~~~~~~
+
+The flat run of the top has not been done, because the top has not been
+through ``signoff run`` yet. The partition alone was run as the smoke test at
+commit ba0467a, on its routed database extracted by
+``signoff run signoff/zbp_part.toml --only parasitics``, with
+``FLAT_TOP=zbp_part`` and ``FLAT_PART_OUT`` at that folder. Each target took
+about 15 s.
+
+===========  ==============  ==============  ============  ============
+Mode         Setup, slow     Setup, fast     Hold, slow    Hold, fast
+===========  ==============  ==============  ============  ============
+func         +1.226 ns       +2.431 ns       +0.156 ns     +0.040 ns
+shift        +11.493 ns      +13.362 ns      +0.248 ns     +0.051 ns
+bist         +1.226 ns       +2.431 ns       +0.156 ns     +0.040 ns
+===========  ==============  ==============  ============  ============
+
+No mode had negative slack, ``check_setup`` reported nothing, and every
+loaded net was annotated (134 drivers without loads, the tree's dummy loads
+and five unread configuration bits). With ``FLAT_CELL_LIB_DIR`` at the
+platform's copy, all twelve figures equalled those of
+``signoff run signoff/zbp_part.toml --only slack,clocks`` on the same folder.
+
+=======  =====  =================  ============  ============
+Corner   Sinks  Insertion          Mean          Skew
+=======  =====  =================  ============  ============
+slow     2,124  1.244 to 1.720 ns  1.386 ns      0.476 ns
+typ      2,124  0.800 to 1.098 ns  0.888 ns      0.298 ns
+fast     2,124  0.541 to 0.743 ns  0.602 ns      0.202 ns
+=======  =====  =================  ============  ============
+
+The 2,124 sinks are 2,118 flip-flops and the six clock pins of the three
+SRAMs. The slow figures equal sign-off's own clock_latency_ns (1.386 ns) and
+clock_skew_ns (0.476 ns) for the partition. Note that the partition's tree
+alone reaches 1.72 ns, over the 1.4 ns that the plan gives to the inside of a
+partition, and that its 0.48 ns of skew leaves 0.22 ns of the 0.7 ns for the
+top's own tree and its balance against the partition pins.
+
+``make check-flat-faults`` on the same folder failed each case as expected:
+the missing SPEF by name, the cut SPEF with 2,029 unannotated drivers, and
+the late leaf with 1.425 ns of skew.
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+* The flat run of the top, with four partitions and the top's own tree, has
+  not been done yet.
+* The constraints' port budgets count from the mean clock arrival over every
+  register that the timer sees. In the flat run that includes the
+  partitions' registers and the SRAMs, while sign-off of the top counts only
+  the top's own registers, so the image and view ports may be timed against
+  a different reference register than in sign-off.
+* The SPEF files are read without coupling capacitance, so crosstalk is not
+  timed.
+* The clock trees are measured in the functional and shift modes. The bist
+  mode uses the functional clocks and is not measured apart.
+* Skew is the global spread of insertion at one corner. The skew between
+  the launch and capture registers of a path is part of the flat timing.
