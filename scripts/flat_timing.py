@@ -39,10 +39,9 @@ def parse_args():
 def run_session(args, mode, corner):
     folder = args.work / f"{mode}_{corner}"
     folder.mkdir(parents=True, exist_ok=True)
-    netlists = []
+    netlists = [args.top_out / "layout" / "final.v"]
     if args.block:
         netlists.append(args.block_out / "layout" / "final.v")
-    netlists.append(args.top_out / "layout" / "final.v")
     environment = dict(os.environ)
     environment.update({
         "FLAT_TASK": args.task,
@@ -99,6 +98,10 @@ def judge_inputs(args, lines, returncode, log, label, problems):
     blocks = lines.get("blocks", [""])[0].split()
     if args.block and (not blocks or int(blocks[0]) != args.copies):
         problems.append(f"{label}: found {blocks[:1] or ['no']} copies of {args.block}, expected {args.copies}")
+    for value in lines.get("block_cells", []):
+        block, count = value.split()
+        if int(count) == 0:
+            problems.append(f"{label}: {block} holds no cells")
     for kind in ("spef", "sdc"):
         count = number(lines, f"{kind}_warnings", problems, label)
         if count:

@@ -53,7 +53,10 @@ foreach library $libraries {
   note read liberty $library
 }
 
-# Read the netlists, blocks first
+# Read the netlists, the top first
+# A later module of the same name replaces an earlier one without a warning,
+# so the block's netlist must come after any empty module that the top's
+# netlist declares for it.
 foreach netlist $::env(FLAT_NETLISTS) {
   require_file $netlist
   read_verilog $netlist
@@ -73,6 +76,9 @@ if {$block_name ne ""} {
   set flat(blocks) [lsort $flat(blocks)]
 }
 note blocks [llength $flat(blocks)] $flat(blocks)
+foreach block $flat(blocks) {
+  note block_cells $block [llength [get_cells $block/*]]
+}
 
 # Read the parasitics, the top's and each copy's
 # The block's SPEF is read once for every copy, under that copy's path.
