@@ -280,7 +280,8 @@ sign-off extracted. You choose other folders with ``FLAT_PART_OUT`` (default
 Input          Source
 =============  =========================================================================
 Netlists       ``layout/final.v`` of the top, then of the partition, linked at
-               ``zbp_top``. Exactly four instances of ``zbp_part`` must be found.
+               ``zbp_top``. Exactly four instances of ``zbp_part``, each with its cells,
+               must be found.
 Parasitics     ``parasitics/CORNER.spef`` of the top, and the partition's file read
                once for each of ``u_part0`` to ``u_part3`` with ``read_spef -path``
 Libraries      the kit's standard cells and both SRAMs at one corner a session
