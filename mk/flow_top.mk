@@ -1,6 +1,6 @@
 # zbp_top flow through placement
 
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 TOP_CONFIG := $(abspath flow/zbp_top/config.mk)
 TOP_WORK := $(abspath $(BUILD))/zbp_top
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/zbp_top/base
@@ -28,7 +28,8 @@ TOP_PLACE_IN := $(TOP_STAMPS)/floorplan.sum $(TOP_SETTINGS) $(TOP_LAYOUT) flow/c
   $(addprefix flow/zbp_top/,strap_blockages.tcl after_place.tcl)
 TOP_PLACED_GRT_IN := $(TOP_STAMPS)/place.sum $(TOP_SETTINGS) $(TOP_LAYOUT) flow/common/fastroute.tcl
 TOP_BACKEND := $(TOP_SETTINGS) $(TOP_LAYOUT) flow/zbp_top/backend.mk
-TOP_CTS_IN := $(TOP_STAMPS)/place.sum $(TOP_BACKEND) $(TOP_SDC) flow/common/before_cts.tcl flow/common/after_cts.tcl
+TOP_CTS_IN := $(TOP_STAMPS)/place.sum $(TOP_BACKEND) $(TOP_SDC) flow/common/before_cts.tcl flow/zbp_top/before_cts.tcl \
+  flow/common/after_cts.tcl
 TOP_GRT_IN := $(TOP_STAMPS)/cts.sum $(TOP_BACKEND) flow/common/fastroute.tcl flow/zbp_top/before_grt.tcl \
   flow/common/after_grt.tcl
 TOP_ROUTE_IN := $(TOP_STAMPS)/grt.sum $(TOP_BACKEND)

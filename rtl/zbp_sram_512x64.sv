@@ -71,8 +71,19 @@ module zbp_sram_512x64 (
     end
   end
 
+  // Arm the check once a reset has been seen, so that a start from random
+  // register contents is not judged before reset acts
+  bit check_armed = 1'b0;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end else begin
+      check_armed <= check_armed;
+    end
+  end
+
   always @(posedge clk) begin
-    if (rst_n_last && bist_en != bist_en_last) begin
+    if (check_armed && rst_n_last && bist_en != bist_en_last) begin
       assert (!access_last && !access)
         else $error("memory enabled next to a change of bist_en");
     end

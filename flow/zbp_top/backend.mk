@@ -23,12 +23,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -macro_clustering_size $(CTS_CLUSTER_SIZE) -macro_clustering_max_diameter 200 \
   -distance_between_buffers $(CTS_BUF_DISTANCE)
-export PRE_CTS_TCL = $(ZBP_COMMON)/before_cts.tcl
+export PRE_CTS_TCL = $(ZBP_TOP)/before_cts.tcl
 
 # Timing is repaired in the hook, once the constraints are read again with the
 # tree built, so that the port budgets count from the mean clock arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(ZBP_COMMON)/after_cts.tcl
+export POST_CTS_TCL = $(ZBP_TOP)/after_cts.tcl
+export ZBP_PART_SLOW_VIEW = $(PART_VIEWS)/zbp_part_slow.lib
 
 # Hold is repaired to 0.1 ns at both corners, and to 0.2 ns at the ring
 # SRAMs' inputs, as in the partition (flow/zbp_part/backend.mk).

@@ -1,0 +1,42 @@
+# Rebuild every level to GDS and sign it off
+
+SIGNOFF_JOBS ?= 6
+SIGNOFF_CHECKS := flat-timing check-clock-tree checks check-scan-chains \
+  check-floorplan-part-final check-floorplan-top-final
+
+.PHONY: signoff signoff-part signoff-top signoff-checks check-floorplan-part-final check-floorplan-top-final
+
+# Sign-off of the partition, whose figures go into runs/signoff.csv
+signoff-part: abstract-part
+	signoff run signoff/zbp_part.toml -j $(SIGNOFF_JOBS) --record
+
+# Sign-off of the top with the partition's views and layout
+signoff-top: final-top abstract-part
+	signoff run signoff/zbp_top.toml -j $(SIGNOFF_JOBS) --record
+
+# The project's own checks on the routed levels, each run even when another fails
+signoff-checks:
+	@failed=""; \
+	for target in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-checks: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff-checks: all passed"
+
+# Floorplan targets held on the routed databases
+check-floorplan-part-final: final-part
+	FLOORPLAN_ODB=$(PART_FINAL_ODB) FLOORPLAN_SETTINGS="$(PART_FLOORPLAN_SETTINGS)" \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-top-final: final-top
+	FLOORPLAN_ODB=$(TOP_FINAL_ODB) FLOORPLAN_SETTINGS="flow/common/layout.mk flow/zbp_top/layout.mk" \
+	  openroad -no_init -exit scripts/check_floorplan_top.tcl
+
+# Everything, from a clean checkout: both levels to GDS, sign-off at both
+# levels, then the own checks; the status is the worst of the three
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-part || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
