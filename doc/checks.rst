@@ -553,9 +553,9 @@ Results
 
 The flat run of the top has not been done, because the top has not been
 through ``signoff run`` yet. The partition alone was run as the smoke test at
-commit ba0467a, on its routed database extracted by
-``signoff run signoff/zbp_part.toml --only parasitics``, with
-``FLAT_TOP=zbp_part`` and ``FLAT_PART_OUT`` at that folder. Each target took
+commit ad5bcac with ``FLAT_TOP=zbp_part``, on ``build/signoff/zbp_part`` from
+the whole ``signoff run signoff/zbp_part.toml`` of the partition's routed
+database (``6_final.odb``, SHA-256 beginning a38eb3e7). Each target took
 about 15 s.
 
 ===========  ==============  ==============  ============  ============
@@ -570,7 +570,8 @@ No mode had negative slack, ``check_setup`` reported nothing, and every
 loaded net was annotated (134 drivers without loads, the tree's dummy loads
 and five unread configuration bits). With ``FLAT_CELL_LIB_DIR`` at the
 platform's copy, all twelve figures equalled those of
-``signoff run signoff/zbp_part.toml --only slack,clocks`` on the same folder.
+``signoff run signoff/zbp_part.toml --only slack,clocks`` on the same
+database.
 
 =======  =====  =================  ============  ============
 Corner   Sinks  Insertion          Mean          Skew
