@@ -588,6 +588,17 @@ alone reaches 1.72 ns, over the 1.4 ns that the plan gives to the inside of a
 partition, and that its 0.48 ns of skew leaves 0.22 ns of the 0.7 ns for the
 top's own tree and its balance against the partition pins.
 
+As an estimate only, ``make check-clock-tree`` was also run on the top's
+clock-tree database (``4_cts.odb`` built at commit 830fe14), written out by
+OpenROAD with its wires estimated from placement, and the partition's
+sign-off folder. It found all 15,791 sinks and read every name of the
+constraints. At the slow corner core_clk reached 4.97 to 8.04 ns (3.07 ns of
+skew): the top's own sinks 4.97 to 8.04 ns, with the ring BIST registers
+(``u_ring_march2`` and ``u_ring_march3``) at both ends, and the four
+partitions 5.05 to 5.94 ns. In the same estimate the shift mode failed
+``check_setup``, since core_clk and view_clk are inputs without a clock or
+an input delay there.
+
 ``make check-flat-faults`` on the same folder failed each case as expected:
 the missing SPEF by name, the cut SPEF with 2,029 unannotated drivers, and
 the late leaf with 1.425 ns of skew.
