@@ -6,6 +6,7 @@ import concurrent.futures
 import os
 import pathlib
 import re
+import shutil
 import subprocess
 import sys
 
@@ -38,7 +39,8 @@ def parse_args():
 # Start one sta session for a mode and a corner
 def run_session(args, mode, corner):
     folder = args.work / f"{mode}_{corner}"
-    folder.mkdir(parents=True, exist_ok=True)
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
     netlists = [args.top_out / "layout" / "final.v"]
     if args.block:
         netlists.append(args.block_out / "layout" / "final.v")
