@@ -254,8 +254,8 @@ partition's Liberty views, so it never sees a path through a partition's
 ports as one path, nor the clock arrival at a partition's registers from the
 top. Two checks read both levels as one flat design in OpenSTA (``sta``):
 ``make flat-timing`` times setup and hold in every mode, and
-``make check-clock-tree`` measures the clock insertion and skew across the
-hierarchy, which the specification limits to 5.1 ns and 0.7 ns.
+``make check-clock-tree`` holds the clock insertion and skew across the
+hierarchy to the specification's limits.
 
 ==========================  ===============================================================
 Target                      What it does
