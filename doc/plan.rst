@@ -308,6 +308,26 @@ zbp_top    The north row holds the ring (2 x 784.48 um with a 20 um    5,236.80 
            partitions is the 813.60 um that the outline leaves.
 =========  ==========================================================  =======================
 
+Outlines and die areas at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outlines are fixed as the requirements give them and enter the limits
+with these die areas:
+
+=========  ===================================  ======================  ==================
+Level      Rule                                 Die (um)                Die area (um2)
+=========  ===================================  ======================  ==================
+zbp_part   1:2 (width to height), 52%           841.92 x 1,683.84       1,417,658.57
+           utilization of cells and SRAMs at
+           the floorplan
+zbp_top    2:1, channels between the blocks     5,236.80 x 2,618.40     13,712,037.12
+           of at most 40 um (39.84 um drawn)
+=========  ===================================  ======================  ==================
+
+Each area is the product of the die's width and height, derived in the
+table above. Sign-off reads the partition's core as the extent of its rows,
+821.76 x 1,659.42 um (1,363,645 um2).
+
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -10,8 +10,11 @@ TOP_SYNTH_V := $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
 PART_VIEWS := $(abspath $(BUILD))/zbp_part/abstract
 
+# The flow's timing metrics never end at the top, where scan_mode selects the
+# clock ahead of the constraints' reference pins, so they are left out.
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) PART_VIEWS=$(PART_VIEWS) NUM_CORES=$(TOP_THREADS)
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) PART_VIEWS=$(PART_VIEWS) NUM_CORES=$(TOP_THREADS) \
+  SKIP_REPORT_METRICS=1
 
 # Inputs of each stage, by content
 # The constraints count for synthesis, which copies them for the later stages.
@@ -45,7 +48,7 @@ define top_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "zbp_top: $(notdir $(basename $@)) inputs changed"; fi
 endef
 
-.PHONY: synth-top floorplan-top place-top grt-placed-top cts-top grt-top route-top final-top gds-top count-top abstract-part-placed picture-top check-floorplan-top place FORCE
+.PHONY: synth-top floorplan-top place-top grt-placed-top cts-top grt-top route-top final-top gds-top picture-top-routed count-top abstract-part-placed picture-top check-floorplan-top place FORCE
 synth-top: $(TOP_STAMPS)/synth.done
 floorplan-top: $(TOP_STAMPS)/floorplan.done
 place-top: $(TOP_STAMPS)/place.done
@@ -173,3 +176,10 @@ $(TOP_PICTURE): $(TOP_STAMPS)/place.done flow/zbp_top/picture.py
 check-floorplan-top: place-top
 	FLOORPLAN_ODB=$(TOP_PLACED_ODB) FLOORPLAN_SETTINGS="flow/common/layout.mk flow/zbp_top/layout.mk" \
 	  openroad -no_init -exit scripts/check_floorplan_top.tcl
+
+# Layout picture of the routed top
+TOP_ROUTED_PICTURE := runs/zbp_top_routed.png
+picture-top-routed: $(TOP_ROUTED_PICTURE)
+
+$(TOP_ROUTED_PICTURE): $(TOP_STAMPS)/final.done flow/zbp_top/picture.py
+	python3 flow/zbp_top/picture.py $(TOP_FINAL_ODB) $@ --lefs $(TOP_LEFS)
