@@ -551,9 +551,7 @@ arrivals are the same. To compare the two, set ``FLAT_CELL_LIB_DIR`` to
 Results
 ~~~~~~~
 
-The flat run of the top has not been done, because the top has not been
-through ``signoff run`` yet. The partition alone was run as the smoke test at
-commit ad5bcac with ``FLAT_TOP=zbp_part``, on ``build/signoff/zbp_part`` from
+The partition alone was run as the smoke test at commit ad5bcac with ``FLAT_TOP=zbp_part``, on ``build/signoff/zbp_part`` from
 the whole ``signoff run signoff/zbp_part.toml`` of the partition's routed
 database (``6_final.odb``, SHA-256 beginning a38eb3e7). Each target took
 about 15 s.
@@ -588,16 +586,46 @@ alone reaches 1.72 ns, over the 1.4 ns that the plan gives to the inside of a
 partition, and that its 0.48 ns of skew leaves 0.22 ns of the 0.7 ns for the
 top's own tree and its balance against the partition pins.
 
-As an estimate only, ``make check-clock-tree`` was also run on the top's
-clock-tree database (``4_cts.odb`` built at commit 830fe14), written out by
-OpenROAD with its wires estimated from placement, and the partition's
-sign-off folder. It found all 15,791 sinks and read every name of the
-constraints. At the slow corner core_clk reached 4.97 to 8.04 ns (3.07 ns of
-skew): the top's own sinks 4.97 to 8.04 ns, with the ring BIST registers
-(``u_ring_march2`` and ``u_ring_march3``) at both ends, and the four
-partitions 5.05 to 5.94 ns. In the same estimate the shift mode failed
-``check_setup``, since core_clk and view_clk are inputs without a clock or
-an input delay there.
+The flat run of the whole hierarchy was done once on folders that were not
+those of a whole ``signoff run`` of the top. The top's routed database
+(``6_final.odb`` from the flow at commit 8f694ef, SHA-256 beginning
+2a183b96) was extracted by
+``signoff run signoff/zbp_top.toml --only parasitics`` into a folder of its
+own, given as ``FLAT_TOP_OUT``, with the partition's whole sign-off folder
+above. Both targets found four partitions, 15,791 sinks and every name of
+the constraints, and every loaded net was annotated. Each took about 2
+minutes. Both failed.
+
+========  ==================  ============  ============  ========================
+Corner    core_clk insertion  Mean          Skew          Result
+========  ==================  ============  ============  ========================
+slow      4.078 to 5.608 ns   4.446 ns      1.529 ns      FAIL, insertion and skew
+typ       2.592 to 3.761 ns   2.837 ns      1.169 ns      FAIL, skew
+fast      1.751 to 2.682 ns   1.921 ns      0.931 ns      FAIL, skew
+========  ==================  ============  ============  ========================
+
+At the slow corner the four partitions' sinks lie between 4.083 and
+4.778 ns, and 98% of all sinks between 4.09 and 4.81 ns. The 53 sinks over
+5.1 ns are in the top: the clock pins of the ring SRAMs ``u_ring2`` and
+``u_ring3`` (5.39 and 5.40 ns), 39 registers of their BIST engines
+``u_ring_march2`` and ``u_ring_march3`` (up to 5.608 ns), and a few in
+``u_cfg``, ``u_rebin`` and ``u_ring_ctrl``. The earliest sink is in
+``u_img_in`` (4.078 ns). view_clk reaches 1.75 to 3.47 ns and tck in the
+functional mode 0.51 to 1.14 ns.
+
+=========  ==============  ==============  ============  ============
+Mode       Setup, slow     Setup, fast     Hold, slow    Hold, fast
+=========  ==============  ==============  ============  ============
+func       -0.845 ns       +4.243 ns       -0.378 ns     -0.150 ns
+shift      -0.411 ns       +2.409 ns       -3.213 ns     -1.432 ns
+bist       -0.845 ns       +4.243 ns       -0.378 ns     -0.150 ns
+=========  ==============  ==============  ============  ============
+
+The worst functional paths run between the late ring SRAMs and their BIST
+engines (``u_ring3`` to ``u_ring_march3``, and ``u_ring_march2`` to
+``u_ring2``). In the shift mode the worst hold path is
+``u_tap/bist_req`` to ``u_mbist/u_req_sync/meta``, and ``check_setup``
+reports core_clk and view_clk as inputs without a clock or an input delay.
 
 ``make check-flat-faults`` on the same folder failed each case as expected:
 the missing SPEF by name, the cut SPEF with 2,029 unannotated drivers, and
@@ -606,8 +634,8 @@ the late leaf with 1.425 ns of skew.
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
-* The flat run of the top, with four partitions and the top's own tree, has
-  not been done yet.
+* The flat run of the top has not been done on the folder of a whole
+  ``signoff run`` of the top, which did not exist yet.
 * The constraints' port budgets count from the mean clock arrival over every
   register that the timer sees. In the flat run that includes the
   partitions' registers and the SRAMs, while sign-off of the top counts only
