@@ -77,3 +77,38 @@ sources.VDD = [["TopMetal2", 436.40, 2595.28], ["TopMetal2", 2182.00, 2595.28], 
                ["TopMetal2", 436.40, 20.48], ["TopMetal2", 2182.00, 20.48], ["TopMetal2", 3927.60, 20.48]]
 sources.VSS = [["TopMetal2", 1309.20, 2570.28], ["TopMetal2", 3054.80, 2570.28], ["TopMetal2", 4800.40, 2570.28],
                ["TopMetal2", 1309.20, 45.48], ["TopMetal2", 3054.80, 45.48], ["TopMetal2", 4800.40, 45.48]]
+
+# Clock and reset crossings (doc/plan.rst, Clocks and resets)
+# In scan test the reset synchronizers pass the raw resets (review R4), so
+# the resets reach every register there, timed on tck. The bench's run
+# reset_tap resets every domain in scan mode.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "view_rst_n", "trst_n"]
+modes = ["shift"]
+reason = "scan test: zbp_rst_sync passes each raw reset in scan_mode, so a reset reaches the registers directly while the tester holds the clocks"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "view_rst_n", "trst_n"]
+reason = "each reset is asserted asynchronously and released through a two-flop zbp_rst_sync in every domain it reaches"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_view_fifo.wr_gray", "u_view_fifo.wr_binary[4]", "u_view_fifo.rd_gray", "u_clk_ctrl.view_gate_en",
+        "u_clk_ctrl.clock_on_core", "u_cfg.active_enable", "u_cfg.bist_state", "u_cfg.level", "u_cfg.sticky",
+        "u_mbist.bist_ack", "u_mbist.busy", "u_mbist.done", "u_mbist.fail", "u_mbist.part_failed",
+        "u_mbist.ring_failed", "u_tap.bist_req"]
+reason = "view FIFO Gray pointers (the top bit of the binary write pointer is the Gray pointer's top bit, which synthesis merged), the view gate state, and the BIST request, acknowledge and level status between the core and the TAP, each through a two-flop zbp_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_view_fifo.g_entry[*].entry"]
+reason = "view FIFO words, read on core_clk only after the write pointer that covers them has passed its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["*"]
+to = ["scan_out*", "u_part*.scan_in*"]
+modes = ["func", "bist"]
+reason = "scan ports carry nothing in operation: scan_en is held at 0, so every scan mux takes its functional input and the partitions' scan outputs and the top's scan_in reach only scan data pins and scan_out"
