@@ -627,6 +627,15 @@ engines (``u_ring3`` to ``u_ring_march3``, and ``u_ring_march2`` to
 ``u_tap/bist_req`` to ``u_mbist/u_req_sync/meta``, and ``check_setup``
 reports core_clk and view_clk as inputs without a clock or an input delay.
 
+With ``FLAT_CELL_LIB_DIR`` at the platform's copy, the functional figures
+equalled those of ``signoff run signoff/zbp_top.toml --only slack`` on the
+same database (setup -0.782 ns and hold -0.323 ns at the slow corner, hold
+-0.115 ns at the fast one, with the same endpoints), so the functional misses
+are the top's own and no path through a partition's ports is worse. In the
+shift mode the setup slack at ``u_tap/tdo`` from scan_en was -0.335 ns flat
+and -0.428 ns in sign-off, because the mean clock arrival that the port
+delays count from is taken over other registers (see below).
+
 ``make check-flat-faults`` on the same folder failed each case as expected:
 the missing SPEF by name, the cut SPEF with 2,029 unannotated drivers, and
 the late leaf with 1.425 ns of skew.
