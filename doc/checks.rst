@@ -307,6 +307,13 @@ unannotated or partly annotated (``report_parasitic_annotation``). A driver
 without loads, such as a dummy load of the tree or an unread input, has no
 wire and is only counted.
 
+The kit's standard-cell Liberty (revision 0.1.4) is slightly slower than the
+older copy in the flow's platform (revision 0.1.3), which the flow and
+sign-off read. On the partition alone this makes the flat setup slack 49 ps
+and the fast hold slack 29 ps smaller than sign-off's, while the clock
+arrivals are the same. To compare the two, set ``FLAT_CELL_LIB_DIR`` to
+``$FLOW_HOME/platforms/ihp-sg13g2/lib``.
+
 Flat timing
 ~~~~~~~~~~~
 
@@ -383,6 +390,115 @@ late_leaf     ``tests/faults/flat_clock_late_leaf.sdc``, which     ``core_clk sk
               derates the leaf clock driver of one register in
               ``u_part1`` by ten
 ============  ===================================================  ==============================================
+
+Results
+~~~~~~~
+
+The partition alone was run as the smoke test at commit ad5bcac with
+``FLAT_TOP=zbp_part``, on ``build/signoff/zbp_part`` from the whole
+``signoff run signoff/zbp_part.toml`` of the partition's routed database
+(``6_final.odb``, SHA-256 beginning a38eb3e7). Each target took about 15 s.
+
+===========  ==============  ==============  ============  ============
+Mode         Setup, slow     Setup, fast     Hold, slow    Hold, fast
+===========  ==============  ==============  ============  ============
+func         +1.226 ns       +2.431 ns       +0.156 ns     +0.040 ns
+shift        +11.493 ns      +13.362 ns      +0.248 ns     +0.051 ns
+bist         +1.226 ns       +2.431 ns       +0.156 ns     +0.040 ns
+===========  ==============  ==============  ============  ============
+
+No mode had negative slack, ``check_setup`` reported nothing, and every
+loaded net was annotated (134 drivers without loads, the tree's dummy loads
+and five unread configuration bits). With ``FLAT_CELL_LIB_DIR`` at the
+platform's copy, all twelve figures equalled those of
+``signoff run signoff/zbp_part.toml --only slack,clocks`` on the same
+database.
+
+=======  =====  =================  ============  ============
+Corner   Sinks  Insertion          Mean          Skew
+=======  =====  =================  ============  ============
+slow     2,124  1.244 to 1.720 ns  1.386 ns      0.476 ns
+typ      2,124  0.800 to 1.098 ns  0.888 ns      0.298 ns
+fast     2,124  0.541 to 0.743 ns  0.602 ns      0.202 ns
+=======  =====  =================  ============  ============
+
+The 2,124 sinks are 2,118 flip-flops and the six clock pins of the three
+SRAMs. The slow figures equal sign-off's own clock_latency_ns (1.386 ns) and
+clock_skew_ns (0.476 ns) for the partition. Note that the partition's tree
+alone reaches 1.72 ns, over the 1.4 ns that the plan gives to the inside of a
+partition, and that its 0.48 ns of skew leaves 0.22 ns of the 0.7 ns for the
+top's own tree and its balance against the partition pins.
+
+The flat run of the whole hierarchy was done once on folders that were not
+those of a whole ``signoff run`` of the top. The top's routed database
+(``6_final.odb`` from the flow at commit 8f694ef, SHA-256 beginning
+2a183b96) was extracted by
+``signoff run signoff/zbp_top.toml --only parasitics`` into a folder of its
+own, given as ``FLAT_TOP_OUT``, with the partition's whole sign-off folder
+above. Both targets found four partitions, 15,791 sinks and every name of
+the constraints, and every loaded net was annotated. Each took about 2
+minutes. Both failed.
+
+========  ==================  ============  ============  ========================
+Corner    core_clk insertion  Mean          Skew          Result
+========  ==================  ============  ============  ========================
+slow      4.078 to 5.608 ns   4.446 ns      1.529 ns      FAIL, insertion and skew
+typ       2.592 to 3.761 ns   2.837 ns      1.169 ns      FAIL, skew
+fast      1.751 to 2.682 ns   1.921 ns      0.931 ns      FAIL, skew
+========  ==================  ============  ============  ========================
+
+At the slow corner the four partitions' sinks lie between 4.083 and
+4.778 ns, and 98% of all sinks between 4.09 and 4.81 ns. The 53 sinks over
+5.1 ns are in the top: the clock pins of the ring SRAMs ``u_ring2`` and
+``u_ring3`` (5.39 and 5.40 ns), 39 registers of their BIST engines
+``u_ring_march2`` and ``u_ring_march3`` (up to 5.608 ns), and a few in
+``u_cfg``, ``u_rebin`` and ``u_ring_ctrl``. The earliest sink is in
+``u_img_in`` (4.078 ns). view_clk reaches 1.75 to 3.47 ns and tck in the
+functional mode 0.51 to 1.14 ns.
+
+=========  ==============  ==============  ============  ============
+Mode       Setup, slow     Setup, fast     Hold, slow    Hold, fast
+=========  ==============  ==============  ============  ============
+func       -0.845 ns       +4.243 ns       -0.378 ns     -0.150 ns
+shift      -0.411 ns       +2.409 ns       -3.213 ns     -1.432 ns
+bist       -0.845 ns       +4.243 ns       -0.378 ns     -0.150 ns
+=========  ==============  ==============  ============  ============
+
+The worst functional paths run between the late ring SRAMs and their BIST
+engines (``u_ring3`` to ``u_ring_march3``, and ``u_ring_march2`` to
+``u_ring2``). In the shift mode the worst hold path is
+``u_tap/bist_req`` to ``u_mbist/u_req_sync/meta``, and ``check_setup``
+reports core_clk and view_clk as inputs without a clock or an input delay.
+
+With ``FLAT_CELL_LIB_DIR`` at the platform's copy, the functional figures
+equalled those of ``signoff run signoff/zbp_top.toml --only slack`` on the
+same database (setup -0.782 ns and hold -0.323 ns at the slow corner, hold
+-0.115 ns at the fast one, with the same endpoints), so the functional misses
+are the top's own and no path through a partition's ports is worse. In the
+shift mode the setup slack at ``u_tap/tdo`` from scan_en was -0.335 ns flat
+and -0.428 ns in sign-off, because the mean clock arrival that the port
+delays count from is taken over other registers (see below).
+
+``make check-flat-faults`` on the same folder failed each case as expected:
+the missing SPEF by name, the cut SPEF with 2,029 unannotated drivers, and
+the late leaf with 1.425 ns of skew.
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+* The flat run of the top has not been done on the folder of a whole
+  ``signoff run`` of the top, which did not exist yet.
+* The constraints' port budgets count from the mean clock arrival over every
+  register that the timer sees. In the flat run that includes the
+  partitions' registers and the SRAMs, while sign-off of the top counts only
+  the top's own registers, so the image and view ports may be timed against
+  a different reference register than in sign-off.
+* The SPEF files are read without coupling capacitance, so crosstalk is not
+  timed.
+* The clock trees are measured in the functional and shift modes. The bist
+  mode uses the functional clocks and is not measured apart.
+* Skew is the global spread of insertion at one corner. The skew between
+  the launch and capture registers of a path is part of the flat timing.
 
 Bench runs
 ----------
@@ -540,119 +656,3 @@ zbp_top    106     ``u_ring_march1.element`` is not reset. The engine reads it o
                    run and sets it to 0 at each start. In idle it changes only the data
                    pins of the BIST port, which the SRAM ignores.
 =========  ======  ======================================================================
-
-The kit's standard-cell Liberty (revision 0.1.4) is slightly slower than the
-older copy in the flow's platform (revision 0.1.3), which the flow and
-sign-off read. On the partition alone this makes the flat setup slack 49 ps
-and the fast hold slack 29 ps smaller than sign-off's, while the clock
-arrivals are the same. To compare the two, set ``FLAT_CELL_LIB_DIR`` to
-``$FLOW_HOME/platforms/ihp-sg13g2/lib``.
-
-Results
-~~~~~~~
-
-The partition alone was run as the smoke test at commit ad5bcac with ``FLAT_TOP=zbp_part``, on ``build/signoff/zbp_part`` from
-the whole ``signoff run signoff/zbp_part.toml`` of the partition's routed
-database (``6_final.odb``, SHA-256 beginning a38eb3e7). Each target took
-about 15 s.
-
-===========  ==============  ==============  ============  ============
-Mode         Setup, slow     Setup, fast     Hold, slow    Hold, fast
-===========  ==============  ==============  ============  ============
-func         +1.226 ns       +2.431 ns       +0.156 ns     +0.040 ns
-shift        +11.493 ns      +13.362 ns      +0.248 ns     +0.051 ns
-bist         +1.226 ns       +2.431 ns       +0.156 ns     +0.040 ns
-===========  ==============  ==============  ============  ============
-
-No mode had negative slack, ``check_setup`` reported nothing, and every
-loaded net was annotated (134 drivers without loads, the tree's dummy loads
-and five unread configuration bits). With ``FLAT_CELL_LIB_DIR`` at the
-platform's copy, all twelve figures equalled those of
-``signoff run signoff/zbp_part.toml --only slack,clocks`` on the same
-database.
-
-=======  =====  =================  ============  ============
-Corner   Sinks  Insertion          Mean          Skew
-=======  =====  =================  ============  ============
-slow     2,124  1.244 to 1.720 ns  1.386 ns      0.476 ns
-typ      2,124  0.800 to 1.098 ns  0.888 ns      0.298 ns
-fast     2,124  0.541 to 0.743 ns  0.602 ns      0.202 ns
-=======  =====  =================  ============  ============
-
-The 2,124 sinks are 2,118 flip-flops and the six clock pins of the three
-SRAMs. The slow figures equal sign-off's own clock_latency_ns (1.386 ns) and
-clock_skew_ns (0.476 ns) for the partition. Note that the partition's tree
-alone reaches 1.72 ns, over the 1.4 ns that the plan gives to the inside of a
-partition, and that its 0.48 ns of skew leaves 0.22 ns of the 0.7 ns for the
-top's own tree and its balance against the partition pins.
-
-The flat run of the whole hierarchy was done once on folders that were not
-those of a whole ``signoff run`` of the top. The top's routed database
-(``6_final.odb`` from the flow at commit 8f694ef, SHA-256 beginning
-2a183b96) was extracted by
-``signoff run signoff/zbp_top.toml --only parasitics`` into a folder of its
-own, given as ``FLAT_TOP_OUT``, with the partition's whole sign-off folder
-above. Both targets found four partitions, 15,791 sinks and every name of
-the constraints, and every loaded net was annotated. Each took about 2
-minutes. Both failed.
-
-========  ==================  ============  ============  ========================
-Corner    core_clk insertion  Mean          Skew          Result
-========  ==================  ============  ============  ========================
-slow      4.078 to 5.608 ns   4.446 ns      1.529 ns      FAIL, insertion and skew
-typ       2.592 to 3.761 ns   2.837 ns      1.169 ns      FAIL, skew
-fast      1.751 to 2.682 ns   1.921 ns      0.931 ns      FAIL, skew
-========  ==================  ============  ============  ========================
-
-At the slow corner the four partitions' sinks lie between 4.083 and
-4.778 ns, and 98% of all sinks between 4.09 and 4.81 ns. The 53 sinks over
-5.1 ns are in the top: the clock pins of the ring SRAMs ``u_ring2`` and
-``u_ring3`` (5.39 and 5.40 ns), 39 registers of their BIST engines
-``u_ring_march2`` and ``u_ring_march3`` (up to 5.608 ns), and a few in
-``u_cfg``, ``u_rebin`` and ``u_ring_ctrl``. The earliest sink is in
-``u_img_in`` (4.078 ns). view_clk reaches 1.75 to 3.47 ns and tck in the
-functional mode 0.51 to 1.14 ns.
-
-=========  ==============  ==============  ============  ============
-Mode       Setup, slow     Setup, fast     Hold, slow    Hold, fast
-=========  ==============  ==============  ============  ============
-func       -0.845 ns       +4.243 ns       -0.378 ns     -0.150 ns
-shift      -0.411 ns       +2.409 ns       -3.213 ns     -1.432 ns
-bist       -0.845 ns       +4.243 ns       -0.378 ns     -0.150 ns
-=========  ==============  ==============  ============  ============
-
-The worst functional paths run between the late ring SRAMs and their BIST
-engines (``u_ring3`` to ``u_ring_march3``, and ``u_ring_march2`` to
-``u_ring2``). In the shift mode the worst hold path is
-``u_tap/bist_req`` to ``u_mbist/u_req_sync/meta``, and ``check_setup``
-reports core_clk and view_clk as inputs without a clock or an input delay.
-
-With ``FLAT_CELL_LIB_DIR`` at the platform's copy, the functional figures
-equalled those of ``signoff run signoff/zbp_top.toml --only slack`` on the
-same database (setup -0.782 ns and hold -0.323 ns at the slow corner, hold
--0.115 ns at the fast one, with the same endpoints), so the functional misses
-are the top's own and no path through a partition's ports is worse. In the
-shift mode the setup slack at ``u_tap/tdo`` from scan_en was -0.335 ns flat
-and -0.428 ns in sign-off, because the mean clock arrival that the port
-delays count from is taken over other registers (see below).
-
-``make check-flat-faults`` on the same folder failed each case as expected:
-the missing SPEF by name, the cut SPEF with 2,029 unannotated drivers, and
-the late leaf with 1.425 ns of skew.
-
-What is not checked
-~~~~~~~~~~~~~~~~~~~
-
-* The flat run of the top has not been done on the folder of a whole
-  ``signoff run`` of the top, which did not exist yet.
-* The constraints' port budgets count from the mean clock arrival over every
-  register that the timer sees. In the flat run that includes the
-  partitions' registers and the SRAMs, while sign-off of the top counts only
-  the top's own registers, so the image and view ports may be timed against
-  a different reference register than in sign-off.
-* The SPEF files are read without coupling capacitance, so crosstalk is not
-  timed.
-* The clock trees are measured in the functional and shift modes. The bist
-  mode uses the functional clocks and is not measured apart.
-* Skew is the global spread of insertion at one corner. The skew between
-  the launch and capture registers of a path is part of the flat timing.
