@@ -469,6 +469,11 @@ engines (``u_ring3`` to ``u_ring_march3``, and ``u_ring_march2`` to
 ``u_ring2``). In the shift mode the worst hold path is
 ``u_tap/bist_req`` to ``u_mbist/u_req_sync/meta``, and ``check_setup``
 reports core_clk and view_clk as inputs without a clock or an input delay.
+In that mode they reach only the deselected inputs of the root muxes and an
+antenna diode, and sign-off's own constrained check passes the top there
+(``--only constrained`` on the same database), so the flat check is the
+stricter of the two on these ports and fails the shift mode until the
+constraints give them a delay.
 
 With ``FLAT_CELL_LIB_DIR`` at the platform's copy, the functional figures
 equalled those of ``signoff run signoff/zbp_top.toml --only slack`` on the
