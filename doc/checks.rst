@@ -429,15 +429,15 @@ alone reaches 1.72 ns, over the 1.4 ns that the plan gives to the inside of a
 partition, and that its 0.48 ns of skew leaves 0.22 ns of the 0.7 ns for the
 top's own tree and its balance against the partition pins.
 
-The flat run of the whole hierarchy was done once on folders that were not
-those of a whole ``signoff run`` of the top. The top's routed database
-(``6_final.odb`` from the flow at commit 8f694ef, SHA-256 beginning
-2a183b96) was extracted by
-``signoff run signoff/zbp_top.toml --only parasitics`` into a folder of its
-own, given as ``FLAT_TOP_OUT``, with the partition's whole sign-off folder
-above. Both targets found four partitions, 15,791 sinks and every name of
-the constraints, and every loaded net was annotated. Each took about 2
-minutes. Both failed.
+The whole hierarchy was run at commit fe8c976 with the default folders,
+that is the partition's whole sign-off folder and the top's, whose
+``signoff run signoff/zbp_top.toml`` was still going on but had written its
+netlist and parasitics. The top's routed database was ``6_final.odb`` from
+the flow at commit 8f694ef. An extraction of the same database by
+``--only parasitics`` into a folder of its own gave the same figures. Both
+targets found four partitions, 15,791 sinks and every name of the
+constraints, and every loaded net was annotated. Each took about 2 minutes.
+Both failed.
 
 ========  ==================  ============  ============  ========================
 Corner    core_clk insertion  Mean          Skew          Result
@@ -484,15 +484,18 @@ shift mode the setup slack at ``u_tap/tdo`` from scan_en was -0.335 ns flat
 and -0.428 ns in sign-off, because the mean clock arrival that the port
 delays count from is taken over other registers (see below).
 
-``make check-flat-faults`` on the same folder failed each case as expected:
-the missing SPEF by name, the cut SPEF with 2,029 unannotated drivers, and
-the late leaf with 1.425 ns of skew.
+``make check-flat-faults`` failed each case as expected, on the partition
+alone and on the whole hierarchy. On the partition alone the cut SPEF left
+2,029 drivers unannotated and the late leaf raised the skew from 0.476 to
+1.425 ns. On the whole hierarchy the late leaf raised it from 1.529 to
+1.621 ns, which shows the fault but is no test of the limit while the
+hierarchy fails it anyway.
 
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
-* The flat run of the top has not been done on the folder of a whole
-  ``signoff run`` of the top, which did not exist yet.
+* The top's sign-off run that wrote the folders read here had not ended
+  when the checks ran, so its verdict is not known here.
 * The constraints' port budgets count from the mean clock arrival over every
   register that the timer sees. In the flat run that includes the
   partitions' registers and the SRAMs, while sign-off of the top counts only
