@@ -96,18 +96,22 @@ proc zbp_mark_gate_paths {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq "zbp_part"} {
-      set pin [$inst findITerm core_clk]
+      set pins [list [$inst findITerm core_clk]]
     } elseif {$master eq "sg13g2_slgcp_1"} {
-      set pin [$inst findITerm CLK]
+      set pins [list [$inst findITerm CLK]]
+    } elseif {$master eq "sg13g2_mux2_1" && [string match u_clk_ctrl/* [$inst getName]]} {
+      set pins [list [$inst findITerm A0] [$inst findITerm A1]]
     } else {
       continue
     }
-    set net [$pin getNet]
-    while {$net ne "NULL"} {
-      set driver [zbp_driver $net]
-      if {$driver eq "" || ![zbp_is_buffer [$driver getInst]]} break
-      set ::zbp_gate_path([[$driver getInst] getName]) 1
-      set net [[[$driver getInst] findITerm A] getNet]
+    foreach pin $pins {
+      set net [$pin getNet]
+      while {$net ne "NULL"} {
+        set driver [zbp_driver $net]
+        if {$driver eq "" || ![zbp_is_buffer [$driver getInst]]} break
+        set ::zbp_gate_path([[$driver getInst] getName]) 1
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
     }
   }
 }
@@ -142,6 +146,27 @@ proc zbp_balance_groups {part_insertion} {
     set point [zbp_group_point $iterm]
     set key "[[$point getInst] getName] [[$point getMTerm] getName]"
     set ::zbp_point($key) $point
+    set total($key) [expr {[info exists total($key)] ? $total($key) + $arrival : $arrival}]
+    incr count($key)
+  }
+  # The TAP's registers, clocked from tck alone, join at their arrival in
+  # scan test, where tck reaches the core registers through the core mux
+  set core_pins [all_registers -clock_pins -clock core_clk]
+  set mux u_clk_ctrl/u_core_mux/u_cell
+  set offset [expr {[get_property [get_pins $mux/A0] arrival_max_rise] -
+                    [get_property [get_pins $mux/A1] arrival_max_rise]}]
+  foreach pin [all_registers -clock_pins -clock tck] {
+    if {[lsearch -exact $core_pins $pin] >= 0} continue
+    # The falling-edge tdo register takes tck inverted, half a period later
+    if {[string match {*_DFF_N*} [get_full_name $pin]]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    set point [zbp_group_point $iterm]
+    set key "[[$point getInst] getName] [[$point getMTerm] getName]"
+    set ::zbp_point($key) $point
+    set arrival [expr {$arrival + $offset}]
     set total($key) [expr {[info exists total($key)] ? $total($key) + $arrival : $arrival}]
     incr count($key)
   }

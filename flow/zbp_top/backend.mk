@@ -37,6 +37,13 @@ export HOLD_SLACK_MARGIN = 0.1
 export ZBP_SRAM_MASTERS = RM_IHPSG13_1P_2048x64_c2_bm_bist
 export ZBP_SRAM_HOLD_UNCERTAINTY = 0.15
 
+# Repair
+# Slew and capacitance are repaired with 20% to spare, as in the partition.
+# Without it, run t1 left the rebinner's row broadcast to the four partitions
+# at up to 822 fF against 600 fF once the wires were extracted.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Global routing
 # The partitions' abstract has no antenna values, so diodes are put beside
 # their inputs and beside the gates they drive before global routing. The

@@ -87,7 +87,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Build a tree on every core and view clock net and on no tck net
+# Build a tree on every clock net of the three clocks
 # Left to itself, the tree builder balances the tck tree first, whose paths
 # pass the root muxes into the core and view trees, and then pads the
 # always-on registers with up to 55 delay buffers (5.4 ns). The listed nets
@@ -122,6 +122,6 @@ proc clock_nets {ports} {
   }
   return $nets
 }
-set tree_nets [clock_nets {core_clk view_clk}]
+set tree_nets [clock_nets {core_clk view_clk tck}]
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $tree_nets { }]}"
-utl::info FLW 939 "clock trees on [llength $tree_nets] nets of core_clk and view_clk"
+utl::info FLW 939 "clock trees on [llength $tree_nets] nets of core_clk, view_clk and tck"
