@@ -132,13 +132,12 @@ proc zbp_group_point {iterm} {
   }
 }
 
-proc zbp_balance_groups {part_insertion} {
+proc zbp_balance_groups {clock part_insertion} {
   estimate_parasitics -placement
   zbp_mark_gate_paths
   array set total {}
   array set count {}
-  array set pins {}
-  foreach pin [all_registers -clock_pins -clock core_clk] {
+  foreach pin [all_registers -clock_pins -clock $clock] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} continue
     set arrival [get_property $pin arrival_max_rise]
@@ -149,6 +148,14 @@ proc zbp_balance_groups {part_insertion} {
     set total($key) [expr {[info exists total($key)] ? $total($key) + $arrival : $arrival}]
     incr count($key)
   }
+  if {$clock ne "core_clk"} {
+    set groups {}
+    foreach key [array names total] {
+      lappend groups [list $key [expr {$total($key) / $count($key)}] $count($key)]
+    }
+    return [lsort -real -index 1 $groups]
+  }
+
   # The TAP's registers, clocked from tck alone, join at their arrival in
   # scan test, where tck reaches the core registers through the core mux
   set core_pins [all_registers -clock_pins -clock core_clk]
@@ -192,35 +199,38 @@ proc zbp_balance_groups {part_insertion} {
 # tree's own buffers do. Each round adds what the last one left short of
 # the first round's latest group, counting 0.14 ns a buffer, so that no
 # group passes the target.
-set chain_buffers 0
-set target ""
-for {set round 1} {$round <= 4} {incr round} {
-  set groups [zbp_balance_groups $part_insertion]
-  if {$target eq ""} {
-    set target [lindex $groups end 1]
-  }
-  set early [lindex $groups 0]
-  utl::info FLW 950 "round $round: [llength $groups] clock groups, mean arrivals [format %.3f [lindex $early 1]] ([lindex $early 0]) to [format %.3f [lindex $groups end 1]] ([lindex $groups end 0]) ns, target [format %.3f $target] ns"
-  set added 0
-  foreach group $groups {
-    lassign $group key arrival members
-    set buffers [expr {int(($target - $arrival) / 0.14)}]
-    if {$buffers < 1} continue
-    set point $::zbp_point($key)
-    lassign [$point getAvgXY] found x y
-    for {set index 0} {$index < $buffers} {incr index} {
-      set net [$point getNet]
-      set name "clock_delay_${chain_buffers}"
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins [$point getName]]] \
-        -location [list [zbp_um $x] [zbp_um $y]] -buffer_name $name -net_name "${name}_net"
-      incr chain_buffers
-      incr added
+set ::chain_buffers 0
+proc zbp_balance {clock part_insertion} {
+  set target ""
+  for {set round 1} {$round <= 4} {incr round} {
+    set groups [zbp_balance_groups $clock $part_insertion]
+    if {$target eq ""} {
+      set target [lindex $groups end 1]
     }
+    set early [lindex $groups 0]
+    utl::info FLW 950 "$clock round $round: [llength $groups] clock groups, mean arrivals [format %.3f [lindex $early 1]] ([lindex $early 0]) to [format %.3f [lindex $groups end 1]] ([lindex $groups end 0]) ns, target [format %.3f $target] ns"
+    set added 0
+    foreach group $groups {
+      lassign $group key arrival members
+      set buffers [expr {int(($target - $arrival) / 0.14)}]
+      if {$buffers < 1} continue
+      set point $::zbp_point($key)
+      lassign [$point getAvgXY] found x y
+      for {set index 0} {$index < $buffers} {incr index} {
+        set name "clock_delay_$::chain_buffers"
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins [$point getName]]] \
+          -location [list [zbp_um $x] [zbp_um $y]] -buffer_name $name -net_name "${name}_net"
+        incr ::chain_buffers
+        incr added
+      }
+    }
+    if {$added == 0} break
   }
-  if {$added == 0} break
+  set groups [zbp_balance_groups $clock $part_insertion]
+  utl::info FLW 951 "$clock: $::chain_buffers delay buffers in all; group mean arrivals [format %.3f [lindex $groups 0 1]] to [format %.3f [lindex $groups end 1]] ns"
 }
-set groups [zbp_balance_groups $part_insertion]
-utl::info FLW 951 "$chain_buffers delay buffers; group mean arrivals [format %.3f [lindex $groups 0 1]] to [format %.3f [lindex $groups end 1]] ns"
+zbp_balance core_clk $part_insertion
+zbp_balance view_clk $part_insertion
 
 detailed_placement
 
