@@ -32,6 +32,7 @@ TOP_PLACE_IN := $(TOP_STAMPS)/floorplan.sum $(TOP_SETTINGS) $(TOP_LAYOUT) flow/c
 TOP_PLACED_GRT_IN := $(TOP_STAMPS)/place.sum $(TOP_SETTINGS) $(TOP_LAYOUT) flow/common/fastroute.tcl
 TOP_BACKEND := $(TOP_SETTINGS) $(TOP_LAYOUT) flow/zbp_top/backend.mk
 TOP_CTS_IN := $(TOP_STAMPS)/place.sum $(TOP_BACKEND) $(TOP_SDC) flow/common/before_cts.tcl flow/zbp_top/before_cts.tcl \
+  flow/zbp_top/after_cts.tcl $(PART_VIEWS)/zbp_part_slow.lib \
   flow/common/after_cts.tcl
 TOP_GRT_IN := $(TOP_STAMPS)/cts.sum $(TOP_BACKEND) flow/common/fastroute.tcl flow/zbp_top/before_grt.tcl \
   flow/common/after_grt.tcl
