@@ -183,68 +183,58 @@ of full load.
 Results
 -------
 
-The figures below come from ``make checks`` at commit 8a1f3b3, on the
-partition's placed database from before its chains were stitched and on the
-top's placed database with chains 8 to 11 stitched. The top was placed again
-while the checks ran, so the power figures read the placement just before the
-one that the other checks read. Every figure is from placement, before the
-clock trees.
+The figures below come from ``make checks`` on the routed databases of
+partition run r6 and top run t1 (``runs/zbp_part_r6.rst``,
+``runs/zbp_top_t1.rst``), with the wires extracted from the routing.
 
 =============  ==========================================================  ==========  ========  ========
 Check          Figure                                                      Limit       Result    Time
 =============  ==========================================================  ==========  ========  ========
-xprop          117 of 3,381 samples unknown, all of them scan_out[9]       0           FAIL      30 s
-clock_gating   zbp_part 98.6% (2,089 of 2,118), zbp_top 98.6% (7,182 of    90%         PASS      18 s
-               7,285), all 99.3% (15,654 of 15,757)
-sram_enable    42 of 42 proof cases on 16 SRAMs; in ``workload`` and       no excess   PASS      3.4 min
+xprop          0 of 3,381 samples unknown                                  0           PASS      30 s
+clock_gating   zbp_part 98.6% (2,089 of 2,118), zbp_top 98.6% (7,182 of    90%         PASS      20 s
+               7,285), all 99.3%
+sram_enable    42 of 42 proof cases on 16 SRAMs; in ``workload`` and       no excess   PASS      4 min
                ``partial`` every SRAM enabled exactly as often as it
-               reads or writes, and never more than the accesses allowed
-power_idle     2.2% of full-load cell power (estimate)                     15%         PASS      18 min
-power_partial  56.7% of full-load cell and SRAM power (estimate)           60%         PASS      (power)
+               reads or writes
+power_idle     8.2% of full-load cell power (estimate)                     15%         PASS      8 min
+power_partial  60.8% of full-load cell and SRAM power (estimate)           60%         FAIL      (power)
 =============  ==========================================================  ==========  ========  ========
 
-The xprop miss is in the top's stitched chains. Chain 9 ends on bit 8 of the
-rebinner's row_sample register, and in the placement before, chain 10 ended
-on bit 3 of img_in FIFO entry 10. Neither register has a reset, and neither
-is loaded before a pass, so the chain's scan_out is unknown from reset on.
-The partition's chains were not stitched in the database read, so its
-scan_out pins were tie cells.
+The power figures are estimates: typical corner, and SRAM power from the
+SRAMs' typical-only Liberty. At partial load the top's own cells take
+26.7 mW of their 27.7 mW at full load. Most of that is the top's clock tree,
+which keeps running for the two active partitions and now holds 880 delay
+buffers that balance its register groups (``runs/zbp_top_t1.rst``). An
+idle partition still takes 1.35 mW.
 
 Power by level, in mW at the typical corner:
 
 ========  ===============  ==============  =====================  ====================  =============  =============
 Run       zbp_top cells    zbp_top SRAMs   each zbp_part, cells   each zbp_part, SRAMs  All cells      All SRAMs
 ========  ===============  ==============  =====================  ====================  =============  =============
-full      13.849           0.018           7.094 to 7.526         17.578                42.992         70.329
-idle      0.269            0.011           0.169 to 0.170         0.004                 0.947          0.027
-partial   13.441           0.009           7.609, 7.881, 0.178,   17.497, 17.497,       29.289         35.008
-                                           0.179                  0.003, 0.003
+full      27.739           0.019           13.409 to 13.910       17.578                82.246         70.329
+idle      1.327            0.011           1.352 to 1.354         0.004                 6.739          0.027
+partial   26.719           0.009           13.986, 14.293,        17.497, 17.497,       57.732         35.008
+                                           1.367, 1.368           0.003, 0.003
 ========  ===============  ==============  =====================  ====================  =============  =============
 
 The ring SRAMs take almost nothing in these windows, because the ring is read
 only in the reload, which no window contains. The full-load window lasts
-1,541 us and its simulation on the netlists takes about 9 minutes, most of
-the 18 minutes that ``make power`` needs with its build. ``make check-faults``
+1,541 us and its simulation on the routed netlists takes about 5 minutes. ``make check-faults``
 takes about 6 minutes.
 
 What is not checked
 -------------------
 
-* The xprop run has no delays and only the functional mode. It sampled the
-  partition's scan_out as tie cells, since the partition's chains were not
-  stitched in the database read.
+* The xprop run has no delays and only the functional mode.
 * The clock gating check counts flip-flops only. It lists the ungated ones
   by the source of their clock, but does not judge the share of always-on
   registers, which the plan keeps under 2%.
 * The SRAM proofs treat every register output as free, and do not check
   that the enables come straight from registers. The counts are taken on the
   RTL, and rely on the netlist matching it, which sign-off proves.
-* The power figures rest on placement without clock trees, so the clock tree
-  power, which idle power depends on most, is missing. The simulation has no
-  delays, so glitches are not counted. The windows leave out the reload,
-  about 4.5% of a pass. The branch of ``scripts/power_report.tcl`` that
-  extracts a routed database has not run yet, since no routed database
-  exists.
+* The power simulation has no delays, so glitches are not counted. The
+  windows leave out the reload, about 4.5% of a pass.
 
 Flat timing and clock trees
 ---------------------------
