@@ -47,19 +47,23 @@ First review
      - high
      - Always-on registers are balanced with the gated ones; the enable leaves
        late and the gate sees its clock early.
-     - The clock_tree script and sign-off's gating checks (not run yet: the
-       clock tree is built in the first full pass).
+     - Sign-off's gating and crossing checks pass on the routed top, and
+       the always-on registers are delayed with the gated groups
+       (``runs/zbp_top_t1.rst``). The clock_tree script fails run t1: 1.53 ns
+       of flat skew at the slow corner, from the late south ring SRAMs, not
+       from the gate enables. Open.
    * - R4
      - Scan turns reset synchronizer stages into scan flops; a shifted 0
        resets a domain in the middle of the shift.
      - high
      - ``zbp_rst_sync`` passes the raw reset while scan_mode is 1. The reset
        crossing entry applies in func, with its own entry for the test modes.
-     - The scan_chains script passes on both placed levels
-       (``doc/scan.rst``). Bench run ``reset_tap`` resets every domain in
+     - Bench run ``reset_tap`` resets every domain in
        scan mode and passes: each leaves reset with its pin, and the TAP
-       follows tms from the first tck edge. Sign-off crossings in every mode
-       have not run yet.
+       follows tms from the first tck edge. Sign-off crossings pass at both
+       levels in every mode, with the resets' own entry for scan test
+       (``signoff/zbp_top.toml``), and the scan_chains script passes on both
+       routed levels.
    * - R5
      - view_rst_n in the middle of a view packet lets the parser take sample
        words as headers.
@@ -106,17 +110,20 @@ First review
      - The SRAMs stand R90 as north-south strips with a logic column beside
        each pin edge, and each has its own March engine.
      - Partition placement in CI and the floorplan check pass (R90 strips,
-       halos, pins south). Global route of the partition: see
-       ``runs/README.rst``.
+       halos, pins south), on the placed and on the routed database. Run r6
+       routes the partition with no overflow and no router violation
+       (``runs/zbp_part_r6.rst``).
    * - R11
      - Without north-south top metal over the partitions, the stock TopMetal2
        straps give about 5.4% drop against the top's 1.1% share.
      - medium
      - TopMetal2 covers at least 20% of the area for each rail, fed from the
        twelve taps.
-     - TopMetal2 covers 23.8% of the die for each rail
-       (``runs/zbp_top_p8.rst``), and the twelve taps are the power sources
-       of ``signoff/zbp_top.toml``. Sign-off ir has not run yet.
+     - TopMetal2 covers 23.8% of the die for each rail, and the twelve taps
+       are the power sources of ``signoff/zbp_top.toml``. Sign-off ir on run
+       t1 gives 5.16% on VDD, at the row ends just south of u_part3, which
+       reach the grid only through long Metal1 rails; elsewhere the drop is
+       far lower (0.22% on average). Open.
 
 Second review
 -------------
@@ -159,8 +166,11 @@ Second review
      - medium
      - The shift mode holds only scan_mode, so shift and capture paths are
        both timed on tck, with hold repair.
-     - constraints/zbp_top/shift.sdc and sign-off slack in the shift mode
-       (not run yet: hold is judged after the clock tree).
+     - constraints/zbp_top/shift.sdc and sign-off slack in the shift mode:
+       the partition holds +0.080 ns (run r6); the top misses by 3.15 ns on
+       19 endpoints in run t1, where the TAP's registers on tck alone launch
+       into core registers behind the core mux and tree. Open; run t2 delays
+       the TAP's groups.
    * - S5
      - A configuration for a later pass overwrites the shadow set that a
        pending pass still needs.

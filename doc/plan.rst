@@ -308,8 +308,22 @@ zbp_top    The north row holds the ring (2 x 784.48 um with a 20 um    5,236.80 
            partitions is the 813.60 um that the outline leaves.
 =========  ==========================================================  =======================
 
-Outlines and die areas at RTL freeze
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the first full pass on, in which both levels were
+rebuilt to GDS and run through sign-off in every mode (runs r6 and t1 in
+``runs/``).
+The last changes before freeze only arm the assertions in ``rtl/zbp_top.sv``
+and the SRAM wrappers once a reset has been seen, so that gate-level runs
+from random starts are not judged before reset; the netlists did not change.
+The reports of that pass call for no RTL change. The top's setup miss on the
+March compare and its hold misses at the ring SRAMs' inputs both come from
+the south ring SRAMs' clock pins arriving about 0.8 ns late, which the clock
+tree has to mend (``runs/zbp_top_t1.rst``).
+
+From freeze on, coverage runs in CI, and any RTL change needs a reason from a
+report, a review or a failing test.
 
 The outlines are fixed as the requirements give them and enter the limits
 with these die areas:
@@ -337,6 +351,13 @@ is 0.4 ns for the root mux and gate, up to 2.9 ns for the top trunk to the
 partition pins and the ring, 1.4 ns inside a partition, and 0.4 ns of margin.
 The top balances its own sinks against the partition pins plus the internal
 insertion that the partition's timing views give.
+
+Measured flat on run t1 at the slow corner, core_clk reaches the sinks in
+4.08 to 5.61 ns (4.45 ns on average) with 1.53 ns of skew, against 5.1 and
+0.7 ns. 98% of the sinks lie within 4.09 to 4.81 ns; the late ones are the
+south ring SRAMs and the registers beside them. The partition alone reaches
+1.39 ns on average with 0.48 ns of skew (run r6), over its 1.4 ns budget at
+its latest sinks.
 
 IR drop
 ~~~~~~~

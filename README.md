@@ -9,7 +9,7 @@ pass into a running 512 x 512 image that streams in and out beside the DRAM
 controller. The design is one top level, `zbp_top`, and the partition
 `zbp_part`, placed four times: 85,440 cells at first synthesis and 16 SRAMs.
 
-![zbp_top placed, run p8: the ring at the south-west, the four partitions along the north edge](runs/zbp_top_placed.png)
+![zbp_top routed, run t1: the ring SRAMs at the west, the four partitions along the north edge and the top's own cells in the south band](runs/zbp_top_routed.png)
 
 The specification is `doc/interface.rst` (ports, packets, registers and
 arithmetic) and `doc/plan.rst` (structure, pipelines, floorplan and budgets).
@@ -19,36 +19,40 @@ checks in `doc/checks.rst`.
 
 ## Status
 
-**Not signed off.** The RTL, the reference model and the self-checking bench
-are complete at full size, and all twelve bench runs pass, with coverage and
-mutants passing at both levels. Both levels are placed on their designed
-floorplans with scan flops and stitched chains, and meet setup at placement;
-the top's global route has no overflow (run p9).
-Clock trees, routing, GDS, the partition's routed abstracts and the whole
-`signoff run` at each level are not done yet. The RTL is not frozen. The
-project's own xprop check fails: a top scan chain ends on a flip-flop without
-a reset, so its scan_out is unknown in functional mode. Open items are listed
-in `signoff/pending`.
+**Not signed off.** The RTL is frozen (see `doc/plan.rst`, RTL freeze).
+Both levels have been rebuilt from a clean checkout to routed GDS: the
+partition in run r6, the top in run t1 (`runs/`). The partition's sign-off
+ends SIGNOFF OPEN with 27 checks passing and only electrical open (seven
+pins over their slew or capacitance limit at the slow corner). The top's
+sign-off ran whole in every mode and fails on slack, electrical, clocks and
+ir; gatesim, equivalence, LVS, routing and antennas pass there. Its misses
+come mostly from the clock tree: the south ring SRAMs are clocked about
+0.8 ns late, and tck had no tree in run t1. The flat checks fail the
+specification's clock limits (5.61 ns insertion, 1.53 ns skew against 5.1
+and 0.7 ns) and partial-load power misses by 0.8 points. Every miss stands
+in `signoff/pending` with its figure and cause.
 
-Figures below come from commit history on `main` as named in each run
-record; placement figures are the flow's estimates with ideal clocks.
+Figures below come from the runs named in each row. Power figures are
+estimates at the typical corner, with SRAM power from the SRAMs'
+typical-only Liberty.
 
 ## Targets
 
 | Requirement | Target | Measured | Source |
 |---|---|---|---|
-| 1. Core clock, slow corner, 0.35 ns uncertainty, 5% OCV | 11.76 ns | zbp_part WNS +0.32 ns, zbp_top +0.32 ns at placement (estimate, ideal clocks) | CI placement of zbp_part; runs/zbp_top_p9.rst |
-| 2. Modes func, shift, bist; full scan; BIST on the netlist | all three timed; every flop on a chain | SDCs for all three modes at both levels; 15,756 top flops and 2 x 1,059 a partition on chains; BIST passes on RTL | constraints/; doc/scan.rst; bench run `bist` |
-| 3. Pin edges | view west, image east, test south | as planned; floorplan checks pass | `make check-floorplan-part`, `check-floorplan-top` |
-| 4. Outlines | zbp_part 1:2 at 52%, zbp_top 2:1, channels at most 40 um | 841.92 x 1,683.84 um at 52.00%; 5,236.80 x 2,618.40 um, 39.84 um channels | runs/zbp_part_p2.rst, runs/zbp_top_p8.rst |
-| 5. Static IR drop at 1.25 x full load | 2% (0.5% partition, 1.1% top) | not measured yet | needs the routed grid |
-| 6. Idle standard-cell power | at most 15% of full load | 2.2% (estimate: placed netlists, typical corner, no clock tree) | `make check-power` |
-| 7. Partial-load power | at most 60% of full load | 56.7% (estimate as above, SRAM power from its typical-only Liberty) | `make check-power` |
-| 8. Clock gating; SRAM enables | 90% of flops gated; no enable without access | zbp_part 98.6%, zbp_top's own 98.6%, 99.3% in all, on placed netlists; MEN = REN or WEN proved at all 16 SRAMs, and no SRAM enabled beyond its accesses in the workload | `make check-clock-gating`, `make check-sram-enable` |
-| 9. Clock insertion and skew, flat | 5.1 ns, 0.7 ns | not measured yet | needs the clock trees |
+| 1. Core clock, slow corner, 0.35 ns uncertainty, 5% OCV | 11.76 ns | zbp_part setup +1.27 ns, hold +0.068 ns; zbp_top setup -0.782 ns, hold -0.323 ns (ring SRAMs), shift hold -3.15 ns | sign-off, runs r6 and t1 |
+| 2. Modes func, shift, bist; full scan; BIST on the netlist | all three timed; every flop on a chain | all three modes timed by sign-off at both levels; every chain shifts 0s and 1s on the routed netlists; gatesim (with BIST) passes at both levels | `signoff`, `make check-scan-chains` |
+| 3. Pin edges | view west, image east, test south | as planned; floorplan checks pass on the routed databases | `make check-floorplan-part-final`, `check-floorplan-top-final` |
+| 4. Outlines | zbp_part 1:2 at 52%, zbp_top 2:1, channels at most 40 um | 841.92 x 1,683.84 um (1,417,658.57 um2); 5,236.80 x 2,618.40 um (13,712,037.12 um2), 39.84 um channels | `doc/plan.rst` |
+| 5. Static IR drop at 1.25 x full load | 2% (0.5% partition, 1.1% top) | zbp_part 0.059%; zbp_top VDD 5.16% at row ends beside u_part3 | sign-off ir, runs r6 and t1 |
+| 6. Idle standard-cell power | at most 15% of full load | 8.2% (estimate) | `make check-power`, run t1 |
+| 7. Partial-load power | at most 60% of full load | 60.8% (estimate), missed | `make check-power`, run t1 |
+| 8. Clock gating; SRAM enables | 90% of flops gated; no enable without access | zbp_part 98.6%, zbp_top 98.6%, all 99.3%; 42 of 42 enable proofs and no excess enable | `make check-clock-gating`, `make check-sram-enable`, run t1 |
+| 9. Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 4.08 to 5.61 ns, skew 1.53 ns at the slow corner, missed | `make check-clock-tree`, run t1 |
 | 10. Coordinate to partial sum | at most 11 cycles, equal in all partitions | 10 cycles, held by an RTL assertion | rtl/zbp_top.sv, every bench run |
 | Reload per 12 angles | at most 6,200 cycles | 6,154 | bench run `workload` |
 | Image row | 256 cycles | 256.00 | bench run `workload` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 
 ## Use
 
@@ -57,7 +61,8 @@ Verilator, Icarus Verilog, Yosys, OpenROAD with OpenROAD-flow-scripts in
 `$FLOW_HOME`, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 `$PDK_ROOT`. Only SIGNOFF PASS from `signoff` counts as signed off. The
 project's own scripts check what `signoff` does not measure: scan shift,
-unknown outputs after reset, clock gating, SRAM enables and the power ratios.
+unknown outputs after reset, clock gating, SRAM enables, the power ratios,
+and timing and clock insertion flat across the hierarchy.
 
 | Command | What it does |
 |---|---|
@@ -65,7 +70,10 @@ unknown outputs after reset, clock gating, SRAM enables and the power ratios.
 | `make model` | regenerates `tests/cases` from the reference model |
 | `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the partition's flow through placement, early constraint checks at both levels, the partition's floorplan check and scan shift |
 | `make place` | both levels through placement |
+| `make abstract-part`, `make final-top` | the partition to GDS with its views, then the top to GDS |
 | `make checks` | the project's own design checks on the latest netlists |
+| `make flat-timing`, `make check-clock-tree` | flat timing and clock insertion across the hierarchy, from both sign-off folders |
+| `make signoff` | rebuilds both levels from a clean checkout to GDS, runs `signoff` at both levels and every own check; takes about three hours |
 
 `.ci/run` installs what is missing and calls `make ci`. `build/` holds every
 result and may be a link to a cache folder.
