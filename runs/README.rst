@@ -23,13 +23,14 @@ r2     sign-off                   +1.32      0         -0.025     0         0   
 r3     sign-off                   +1.31      0         +0.034     0         0      763,933 (56.0%)     ``zbp_part_r3.rst``
 r4     global route failed        +0.07      0         +0.10      2         n/a    759,100 (56%)       ``zbp_part_r4.rst``
 r5     sign-off                   +0.94      0         +0.051     0         0      768,807 (56.4%)     ``zbp_part_r5.rst``
+r6     sign-off, clean rebuild    +1.27      0         +0.068     0         0      768,990 (56.4%)     ``zbp_part_r6.rst``
 =====  =========================  =========  ========  =========  ========  =====  ==================  ============================
 
 The cell area includes the three SRAMs (450,307 um2) and is given over the
 core. From r1 on, the runs went through the clock tree. r1 and r4 give the
 flow's own timing after the repair that follows the tree, on placement
 parasitics at the slow and fast corner together, and the area as the tree
-stage starts. r2, r3 and r5 give
+stage starts. r2, r3, r5 and r6 give
 sign-off's figures on the extracted layout: setup at the slow corner, hold
 at the worst mode and corner, and DRC from the kit's deck.
 
@@ -64,3 +65,17 @@ The top's cell area leaves out the partitions and the ring SRAMs (7,637,188
 um2 together) and is given over the core. p1's hold was read at the slow
 corner only (-0.59 ns), and p6's figures are the flow's own after its
 repair.
+
+From run t1 on, the top is routed on the views of the routed partition, and
+its row gives sign-off's figures like the partition's: setup at the slow
+corner and hold at the worst mode and corner, in func unless named, with the
+flow's overflow and the router's violations.
+
+=====  =========================  ===============  ========  ================  ========  =====  ============================
+Run    Stage reached              WNS (ns)         TNS (ns)  Hold (ns)         Overflow  DRC    Record
+=====  =========================  ===============  ========  ================  ========  =====  ============================
+t1     sign-off                   -0.782           -6.26     -3.146 (shift)    0         0      ``zbp_top_t1.rst``
+=====  =========================  ===============  ========  ================  ========  =====  ============================
+
+The DRC column of t1 counts the router's violations; the deck's own count is
+in the record.
