@@ -121,9 +121,9 @@ First review
        twelve taps.
      - TopMetal2 covers 23.8% of the die for each rail, and the twelve taps
        are the power sources of ``signoff/zbp_top.toml``. Sign-off ir on run
-       t1 gives 5.16% on VDD, at the row ends just south of u_part3, which
-       reach the grid only through long Metal1 rails; elsewhere the drop is
-       far lower (0.22% on average). Open.
+       t1 gives 5.16% on VDD, all of it in the south band's top row under
+       the partitions, whose rail gets no via from the straps; every other
+       node stays under 1.1% (``runs/zbp_top_ir_t1.png``). Open.
 
 Second review
 -------------

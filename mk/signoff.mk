@@ -1,7 +1,7 @@
 # Rebuild every level to GDS and sign it off
 
 SIGNOFF_JOBS ?= 6
-SIGNOFF_CHECKS := flat-timing check-clock-tree checks check-scan-chains \
+SIGNOFF_CHECKS := flat-timing check-clock-tree checks check-scan-chains ir-maps \
   check-floorplan-part-final check-floorplan-top-final
 
 .PHONY: signoff signoff-part signoff-top signoff-checks check-floorplan-part-final check-floorplan-top-final
@@ -40,3 +40,11 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
+
+# IR drop maps of both levels from their sign-off folders, for the run records
+IR_PART_RUN ?= r6
+IR_TOP_RUN ?= t1
+.PHONY: ir-maps
+ir-maps:
+	python3 scripts/ir_map.py $(BUILD)/signoff/zbp_part/ir/VDD.voltage.csv runs/zbp_part_ir_$(IR_PART_RUN).png --width 250
+	python3 scripts/ir_map.py $(BUILD)/signoff/zbp_top/ir/VDD.voltage.csv runs/zbp_top_ir_$(IR_TOP_RUN).png --width 800 --scale 1.1

@@ -78,9 +78,16 @@ capacitance 822 fF against 600 fF        the rebinner's row broadcast to the fou
 (51 pins, slow)                          repaired with no margin
 slew 2.90 ns at partition diodes         same nets
 fanout 20 and 21 on two clock buffers    detailed routing's antenna diodes on clock nets
-drop 5.16% (VDD) against 1.1%            the row ends just south of u_part3 at y 850 um, which
-                                         reach the grid only through long Metal1 rails
+drop 5.16% (VDD) against 1.1%            the top row of the south band, at y 850 um under the
+                                         partitions from x 1,927 to 5,171 um, whose rail gets
+                                         no via from the straps; every other node is under 1.1%
 =======================================  ============================================================
+
+.. image:: zbp_top_ir_t1.png
+   :width: 600
+
+The IR map (``make ir-maps``, VDD, red at 1.1%) shows the drop rising
+toward the south-west ring and the south edge away from the taps.
 
 The flat checks on this database (``make flat-timing check-clock-tree``)
 gave core_clk 4.08 to 5.61 ns of insertion at the slow corner, 4.45 ns on
