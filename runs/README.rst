@@ -74,8 +74,8 @@ flow's overflow and the router's violations.
 =====  =========================  ===============  ========  ================  ========  =====  ============================
 Run    Stage reached              WNS (ns)         TNS (ns)  Hold (ns)         Overflow  DRC    Record
 =====  =========================  ===============  ========  ================  ========  =====  ============================
-t1     sign-off                   -0.782           -6.26     -3.146 (shift)    0         0      ``zbp_top_t1.rst``
+t1     sign-off                   -0.782           -6.26     -3.146 (shift)    0         0 (1)  ``zbp_top_t1.rst``
 =====  =========================  ===============  ========  ================  ========  =====  ============================
 
-The DRC column of t1 counts the router's violations; the deck's own count is
-in the record.
+The DRC column gives the router's violations and, in parentheses, the kit
+deck's markers in sign-off.

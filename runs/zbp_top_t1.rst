@@ -53,11 +53,15 @@ arrival, the partitions counted with the 1.53 ns of their slow view.
 Sign-off
 --------
 
-::
+``signoff run signoff/zbp_top.toml -j 8 --record`` took 46 minutes, 35 of
+them in the DRC decks::
 
-  SIGNOFF FAIL zbp_top: crossings, electrical, slack, clocks, ir failed
+  SIGNOFF FAIL zbp_top (not signed off): 23 passed; failed: crossings, ir,
+  drc, slack, clocks, electrical; open: levels; not applicable: frozen,
+  rebuilt, faults, record
 
-Crossings failed only because the top had no ``[[crossing]]`` entries; with
+levels stays open while the partition's run is OPEN. Crossings failed only
+because the top had no ``[[crossing]]`` entries; with
 them (commit 832a544) ``--only crossings`` passes. gatesim passes all 24
 runs, and lvs, routing, antenna, equiv, coverage and mutants pass.
 
@@ -78,6 +82,9 @@ capacitance 822 fF against 600 fF        the rebinner's row broadcast to the fou
 (51 pins, slow)                          repaired with no margin
 slew 2.90 ns at partition diodes         same nets
 fanout 20 and 21 on two clock buffers    detailed routing's antenna diodes on clock nets
+one DRC marker, TM2.bR at             a signal wire on TopMetal2 within 5 um of a wide strap
+(652.4, 716.5) um                        over a parallel run of more than 50 um, a rule the
+                                         router does not know
 drop 5.16% (VDD) against 1.1%            the top row of the south band, at y 850 um under the
                                          partitions from x 1,927 to 5,171 um, whose rail gets
                                          no via from the straps; every other node is under 1.1%
@@ -94,7 +101,9 @@ gave core_clk 4.08 to 5.61 ns of insertion at the slow corner, 4.45 ns on
 average, and 1.53 ns of skew. The 53 sinks over 5.1 ns are the south ring
 SRAMs, their March engines and a few registers in u_cfg, u_rebin and
 u_ring_ctrl; 98% of the sinks lie within 4.09 to 4.81 ns. Power on the
-routed netlists: idle 8.2% and partial load 60.8% of full load.
+routed netlists: idle 8.2% and partial load 60.8% of full load. Coverage
+is 99.9% of lines and 99.8% of branches, and the mutants check catches
+93.3%. The whole design holds 82,011 cells.
 
 Next
 ----
