@@ -2,6 +2,14 @@
 
 source $::env(FASTROUTE_TCL)
 
+# Keep signal wires off TopMetal1 and TopMetal2
+# Both carry the wide power straps, and their rules for wide lines (TM2.bR:
+# 5 um beside a line over 2.5 um wide for a parallel run over 50 um) are
+# unknown to the router, which left one such marker in run t1. Global
+# routing used 11% of Metal2 to Metal5 there.
+set_global_routing_layer_adjustment TopMetal1 1.0
+set_global_routing_layer_adjustment TopMetal2 1.0
+
 # Put a diode beside every partition input and every gate a partition drives
 # The partitions' abstract carries no antenna values, so a net that crosses
 # a partition's edge can break the kit's antenna rule in the GDS while the
