@@ -140,8 +140,9 @@ chain, and with 2 when it cannot read or run something. Its work files are in
 =========  ===========================  =================  ==========  ===============
 Level      Netlists                     Verilator build    Shift       Result
 =========  ===========================  =================  ==========  ===============
-zbp_part   placed                       31 s               under 1 s   2 chains PASS
-zbp_top    placed top and partition     131 s              under 1 s   12 chains PASS
+zbp_part   routed (run r6)              17 s               under 1 s   2 chains PASS
+zbp_top    routed top and partition     74 s               under 1 s   12 chains PASS
+           (runs t1 and r6)
 =========  ===========================  =================  ==========  ===============
 
 Seen to fail
@@ -149,7 +150,8 @@ Seen to fail
 
 ``make check-scan-faults`` applies each deliberate fault in ``tests/faults`` to the
 partition's database and runs the check on the result, and it passes only when
-the check fails on every fault.
+the check fails on every fault. It last ran on the routed partition of run r6,
+and caught both faults.
 
 =====================  ============================================  ==========================================================
 Fault                  What it breaks                                What the check printed
@@ -169,5 +171,5 @@ The models have no delays, so the check proves connection, order, polarity and
 length, but not shift timing. Hold across trees, the lockup latches' margin and
 the tester's strobe on scan_out are left to sign-off's shift mode. The models are
 two-state, so an unknown value in a chain is not seen here either. The check has
-run on placed netlists, and on the partition after its clock tree with an
-earlier ordering of the same chains, but not yet on a routed netlist.
+run on the routed netlists of runs r6 and t1, with every chain ending on a
+flip-flop that the reset clears.
