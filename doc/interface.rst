@@ -205,8 +205,8 @@ The value of the angle at pixel p is
 
 a signed 16-bit number. Samples outside 0 to 511 thus count as zero, on both
 sides of the detector. The read holds all four samples of both pixels while
-|DUX| < 2, and a sample that falls outside the word read counts as zero when
-|DUX| >= 2.
+abs(DUX) < 2, and a sample that falls outside the word read counts as zero when
+abs(DUX) >= 2.
 
 Partition p adds the values of its three angles into two signed 24-bit
 partial sums, one for each pixel of the pair. The top adds the partial sums of
