@@ -7,7 +7,7 @@ with ``--record``. The flow as of commit 8f694ef made it: the
 clock tree hooks ``flow/zbp_top/before_cts.tcl`` and ``after_cts.tcl``, the
 diodes of ``before_grt.tcl`` and the stages of ``mk/flow_top.mk``.
 
-.. image:: zbp_top_routed.png
+.. image:: zbp_top_routed_t1.png
    :width: 600
 
 Flow
