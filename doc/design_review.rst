@@ -123,7 +123,8 @@ First review
        are the power sources of ``signoff/zbp_top.toml``. Sign-off ir on run
        t1 gives 5.16% on VDD, all of it in the south band's top row under
        the partitions, whose rail gets no via from the straps; every other
-       node stays under 1.1% (``runs/zbp_top_ir_t1.png``). Open.
+       node stays under 1.1% (``runs/zbp_top_ir_t1.png``); run t2 gives 5.52% in
+       the same row. Open.
 
 Second review
 -------------
@@ -169,8 +170,9 @@ Second review
      - constraints/zbp_top/shift.sdc and sign-off slack in the shift mode:
        the partition holds +0.080 ns (run r6); the top misses by 3.15 ns on
        19 endpoints in run t1, where the TAP's registers on tck alone launch
-       into core registers behind the core mux and tree. Open; run t2 delays
-       the TAP's groups.
+       into core registers behind the core mux and tree. Run t2 delayed the
+       TAP's groups about 3 ns too far, and misses by 3.44 ns the other way
+       (``runs/zbp_top_t2.rst``). Open.
    * - S5
      - A configuration for a later pass overwrites the shadow set that a
        pending pass still needs.
