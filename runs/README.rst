@@ -75,7 +75,7 @@ flow's overflow and the router's violations.
 Run    Stage reached              WNS (ns)         TNS (ns)  Hold (ns)         Overflow  DRC    Record
 =====  =========================  ===============  ========  ================  ========  =====  ============================
 t1     sign-off                   -0.782           -6.26     -3.146 (shift)    0         0 (1)  ``zbp_top_t1.rst``
-t2     sign-off                   -0.738           -5.18     -3.436 (shift)    0         0 (D)  ``zbp_top_t2.rst``
+t2     sign-off                   -0.738           -5.18     -3.436 (shift)    0         0 (0)  ``zbp_top_t2.rst``
 =====  =========================  ===============  ========  ================  ========  =====  ============================
 
 The DRC column gives the router's violations and, in parentheses, the kit

@@ -27,12 +27,21 @@ the TAP, and 43 for view_clk.
 Sign-off
 --------
 
-``signoff run signoff/zbp_top.toml -j 10 --record`` on t2, as far as it had
-run when this record was written (everything but drc):
+``signoff run signoff/zbp_top.toml -j 10 --record`` took 46 minutes::
+
+  SIGNOFF FAIL zbp_top (not signed off): 24 passed; failed: drc; open: ir,
+  slack, clocks, electrical, levels; not applicable: frozen, rebuilt, faults,
+  record
+
+The kit's DRC deck found no marker, so the TopMetal2 marker of t1 is gone
+with the signal wires off the top metals. drc failed only on the row that
+``signoff/pending`` still held for t1's marker when the run started, and
+that row has since been removed. Every other failure is a pending row.
 
 ==========================  ======================================  ======================================
 Item                        t1                                      t2
 ==========================  ======================================  ======================================
+DRC markers                 1 (TM2.bR)                              0
 crossings                   FAIL (no entries)                       PASS, 11 of 11
 electrical                  7 of 28                                 16 of 28
 slack                       45 of 60                                49 of 60
