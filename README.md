@@ -26,7 +26,7 @@ sign-off ends SIGNOFF OPEN with 27 checks passing and only electrical open
 (seven pins over their slew or capacitance limit at the slow corner). The
 top's sign-off ran whole in every mode on both runs and fails on slack,
 electrical, clocks and ir; gatesim, equivalence, crossings, LVS, routing
-and antennas pass there. Its misses come mostly from the clock tree: the
+and antennas pass there, and the kit's DRC deck finds no marker in t2. Its misses come mostly from the clock tree: the
 south ring SRAMs are clocked late, and in t2 the TAP's registers are delayed
 about 3 ns too far. The flat checks fail the specification's clock limits
 (5.67 ns insertion, 1.51 ns skew against 5.1 and 0.7 ns) and partial-load
