@@ -58,8 +58,46 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Write the timing view, and the LEF once
-write_timing_model -library_name zbp_part_$corner -cell_name zbp_part \
-  [file join $::env(ZBP_VIEWS) zbp_part_$corner.lib]
+set view [file join $::env(ZBP_VIEWS) zbp_part_$corner.lib]
+write_timing_model -library_name zbp_part_$corner -cell_name zbp_part $view
+
+# Give each input the capacitance of its whole net inside the partition
+# The timing model counts only the gates' pins, while a flat sign-off sees
+# the wires behind the port too: a row broadcast to four partitions carried
+# 810 fF where the top's flow had counted 290 fF (run t2).
+array set input_load {}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  sta::redirect_string_begin
+  report_net -digits 5 $name
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: (?:[0-9.]+-)?([0-9.]+)} $text -> load]} {
+    utl::error FLW 976 "no capacitance for input $name: $text"
+  }
+  set input_load($name) $load
+}
+set file [open $view]
+set lines [split [read $file] "\n"]
+close $file
+set pin ""
+set patched 0
+set out {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+  } elseif {$pin ne "" && [info exists input_load($pin)] && [regexp {^(\s*capacitance : )[0-9.eE+-]+;} $line -> head]} {
+    set line "${head}[format %.5f $input_load($pin)];"
+    incr patched
+    set pin ""
+  }
+  lappend out $line
+}
+if {$patched != [array size input_load]} {
+  utl::error FLW 977 "$patched of [array size input_load] input capacitances written to $view"
+}
+set file [open $view w]
+puts -nonewline $file [join $out "\n"]
+close $file
+utl::info FLW 978 "$patched input capacitances of whole nets written to $view"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers [file join $::env(ZBP_VIEWS) zbp_part.lef]
 }
