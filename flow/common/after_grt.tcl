@@ -1,5 +1,18 @@
 # Antenna repair and layers after global routing
 
+# Buffer long wires and repair capacitance again with more margin
+# Extraction counts the coupling between parallel wires and to the straps,
+# which the global routes' estimate leaves out: a 2.7 mm row broadcast at the
+# top read 290 fF here and 810 fF at sign-off, and a partition net across an
+# SRAM strip 240 fF and 402 fF (runs t2 and r6). The hold repair before this
+# hook also loads nets that the first repair had left just in range.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -max_wire_length $::env(ZBP_MAX_WIRE_LENGTH) \
+  -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(ZBP_GRT_CAP_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_long_wires.rpt]
+
 # Add diodes where a net breaks the ratio by a margin
 # The margin of 30% covers the detours that detailed routing adds to the
 # guides, which would otherwise break the rule again after this repair.

@@ -46,3 +46,8 @@ export POST_GLOBAL_ROUTE_TCL = $(ZBP_COMMON)/after_grt.tcl
 # The decap cells break the kit's rule M1.b, so the rows are filled with plain
 # fill cells.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Wires longer than this get a buffer after global routing, and the
+# capacitance repair there keeps this margin (flow/common/after_grt.tcl)
+export ZBP_MAX_WIRE_LENGTH = 300
+export ZBP_GRT_CAP_MARGIN = 45
