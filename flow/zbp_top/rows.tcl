@@ -28,3 +28,29 @@ foreach row [$block getRows] {
   }
 }
 utl::info FLW 964 [format "%d rows removed north of the ring (above y %.2f um, west of x %.2f um)" $removed $ring_top $part_west]
+
+# Remove the rows just south of the partitions
+# The TopMetal1 stripes stop about 8 um short of a partition's halo, so the
+# Metal1 rail along the top of these rows met no stripe between x 1,927 um and
+# 5,171 um, and it dropped 5.5% of VDD at sign-off (run t2).
+set reach [expr {$halo + 8.0}]
+set parts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "zbp_part"} {
+    lappend parts [$inst getBBox]
+  }
+}
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach part $parts {
+    if {[$box xMax] <= [$part xMin] - int($halo * [$block getDefUnits]) || [$box xMin] >= [$part xMax]} continue
+    set gap [ord::dbu_to_microns [expr {[$part yMin] - [$box yMax]}]]
+    if {$gap >= 0 && $gap < $reach} {
+      odb::dbRow_destroy $row
+      incr removed
+      break
+    }
+  }
+}
+utl::info FLW 967 [format "%d rows removed within %.1f um south of the partitions" $removed $reach]
