@@ -18,6 +18,9 @@ set_timing_derate -late 1.05 -net_delay
 # scan_mode is held for the whole scan test. scan_en stays free, so that both
 # shift and capture paths are timed.
 set_case_analysis 1 [get_ports scan_mode]
+# The tester holds core_clk and view_clk low in scan test, and the root muxes
+# pass tck in their place.
+set_case_analysis 0 [get_ports {core_clk view_clk}]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
