@@ -25,6 +25,23 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers $(CTS_BUF_DISTANCE)
 export PRE_CTS_TCL = $(ZBP_TOP)/before_cts.tcl
 
+# Tree buffers are moved to the centre of their loads after the tree is
+# built, and clock wires longer than this are buffered again.
+export ZBP_CLOCK_WIRE_LENGTH = 400
+
+# Sinks whose clock arrivals lie within this spread (ns, slow corner) are
+# delayed as one group when the tree is balanced.
+export ZBP_GROUP_SPREAD = 0.15
+
+# The March compares behind the ring SRAMs are clocked this much (ns, slow
+# corner) after the other registers, as the SRAMs' read path needs it.
+export ZBP_LATE_SINKS = u_ring_march*/mismatch*
+export ZBP_LATE_SKEW = 0.9
+
+# Delay chains are built of buf_2 in place of run t2's buf_4, whose 1,118
+# chain buffers counted in the partial-load power.
+export ZBP_DELAY_CELL = sg13g2_buf_2
+
 # Timing is repaired in the hook, once the constraints are read again with the
 # tree built, so that the port budgets count from the mean clock arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -34,6 +51,9 @@ export ZBP_PART_SLOW_VIEW = $(PART_VIEWS)/zbp_part_slow.lib
 # Hold is repaired to 0.1 ns at both corners, and to 0.2 ns at the ring
 # SRAMs' inputs, as in the partition (flow/zbp_part/backend.mk).
 export HOLD_SLACK_MARGIN = 0.1
+
+# Setup is repaired to 0.1 ns, which the extracted wires then take up.
+export SETUP_SLACK_MARGIN = 0.1
 export ZBP_SRAM_MASTERS = RM_IHPSG13_1P_2048x64_c2_bm_bist
 export ZBP_SRAM_HOLD_UNCERTAINTY = 0.15
 
@@ -60,3 +80,8 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # The GDS takes each partition's routed layout, SRAMs included
 PART_GDS ?= $(ZBP_ROOT)/build/zbp_part/results/ihp-sg13g2/zbp_part/base/6_final.gds
 export ADDITIONAL_GDS += $(PART_GDS)
+
+# Wires longer than this get a buffer after global routing, and the
+# capacitance repair there keeps this margin (flow/common/after_grt.tcl)
+export ZBP_MAX_WIRE_LENGTH = 800
+export ZBP_GRT_CAP_MARGIN = 40
