@@ -1,6 +1,6 @@
 # zbp_top flow through placement
 
-TOP_THREADS ?= 6
+TOP_THREADS ?= 8
 TOP_CONFIG := $(abspath flow/zbp_top/config.mk)
 TOP_WORK := $(abspath $(BUILD))/zbp_top
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/zbp_top/base

@@ -305,9 +305,15 @@ proc zbp_add_sink {path arrival} {
 }
 
 # Take a point as a group once its sinks lie within the spread, else its children
+# A wide point whose latest sink is still a buffer's delay early takes the
+# common delay first, placed by its latest sink, and its children take the
+# rest in a later round.
 proc zbp_select {key spread} {
   if {$::zbp_high($key) - $::zbp_low($key) <= $spread || ![llength $::zbp_children($key)]} {
     return [list [list $key [expr {($::zbp_low($key) + $::zbp_high($key)) / 2.0}] $::zbp_low($key) $::zbp_high($key)]]
+  }
+  if {$::zbp_target - $::zbp_high($key) >= $::env(ZBP_DELAY_STEP)} {
+    return [list [list $key $::zbp_high($key) $::zbp_low($key) $::zbp_high($key)]]
   }
   set groups {}
   foreach child $::zbp_children($key) {
@@ -380,6 +386,9 @@ proc zbp_balance_groups {clock part_insertion} {
       zbp_add_sink [list [$inst findITerm core_clk]] [expr {$arrival + $part_insertion}]
     }
   }
+  if {$::zbp_target eq ""} {
+    set ::zbp_target [tcl::mathfunc::max {*}[lmap key $::zbp_tops {set ::zbp_high($key)}]]
+  }
   set groups {}
   foreach key $::zbp_tops {
     lappend groups {*}[zbp_select $key $::env(ZBP_GROUP_SPREAD)]
@@ -405,17 +414,15 @@ proc zbp_report_spread {clock groups} {
 
 # Delay every early group to the latest one
 # The delay is a chain of small buffers ahead of the group's point, each
-# about 0.14 ns at the slow corner, which follows the corners as the tree's
-# own buffers do. Each round adds what the last one left short of the first
-# round's latest group, rounded down, so that no group passes the target.
+# about ZBP_DELAY_STEP at the slow corner, which follows the corners as the
+# tree's own buffers do. Each round adds what the last one left short of the first
+# round's latest sink, rounded down, so that no group passes the target.
 set ::chain_buffers 0
 proc zbp_balance {clock part_insertion} {
-  set target ""
-  for {set round 1} {$round <= 6} {incr round} {
+  set ::zbp_target ""
+  for {set round 1} {$round <= 10} {incr round} {
     set groups [zbp_balance_groups $clock $part_insertion]
-    if {$target eq ""} {
-      set target [lindex $groups end 1]
-    }
+    set target $::zbp_target
     set early [lindex $groups 0]
     if {$round == 1} {
       zbp_report_spread $clock $groups
@@ -424,7 +431,7 @@ proc zbp_balance {clock part_insertion} {
     set added 0
     foreach group $groups {
       lassign $group key arrival low high
-      set buffers [expr {int(($target - $arrival) / 0.14)}]
+      set buffers [expr {int(($target - $arrival) / $::env(ZBP_DELAY_STEP))}]
       if {$buffers < 1} continue
       set point $::zbp_point($key)
       lassign [$point getAvgXY] found x y

@@ -39,8 +39,11 @@ export ZBP_LATE_SINKS = u_ring_march*/mismatch*
 export ZBP_LATE_SKEW = 0.9
 
 # Delay chains are built of buf_2 in place of run t2's buf_4, whose 1,118
-# chain buffers counted in the partial-load power.
+# chain buffers counted in the partial-load power. A buf_2 in a chain adds
+# about 0.094 ns at the slow corner, and each round counts 0.1 ns a buffer
+# so as not to pass the target.
 export ZBP_DELAY_CELL = sg13g2_buf_2
+export ZBP_DELAY_STEP = 0.1
 
 # Timing is repaired in the hook, once the constraints are read again with the
 # tree built, so that the port budgets count from the mean clock arrival.
