@@ -10,6 +10,20 @@ source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment TopMetal1 1.0
 set_global_routing_layer_adjustment TopMetal2 1.0
 
+# Route the delay chains without the clock's non-default rule
+# Each chain buffer stands beside the next, and their nets took the rule of
+# the net that they were cut from. Crowded around the configuration table's
+# clock gates, they made the global router drop the rule net by net after
+# 30 extra passes each, which took over an hour in run t4's first try.
+set relaxed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match *clock_delay_* [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr relaxed
+  }
+}
+utl::info FLW 959 "$relaxed delay chain nets routed without the clock's non-default rule"
+
 # Put a diode beside every partition input and every gate a partition drives
 # The partitions' abstract carries no antenna values, so a net that crosses
 # a partition's edge can break the kit's antenna rule in the GDS while the
