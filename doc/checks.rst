@@ -184,8 +184,8 @@ Results
 -------
 
 The figures below come from ``make checks`` on the routed databases of
-partition run r6 and top run t1 (``runs/zbp_part_r6.rst``,
-``runs/zbp_top_t1.rst``), with the wires extracted from the routing.
+partition run r7 and top run t4 (``runs/zbp_part_r7.rst``,
+``runs/zbp_top_t4.rst``), with the wires extracted from the routing.
 
 =============  ==========================================================  ==========  ========  ========
 Check          Figure                                                      Limit       Result    Time
@@ -196,26 +196,26 @@ clock_gating   zbp_part 98.6% (2,089 of 2,118), zbp_top 98.6% (7,182 of    90%  
 sram_enable    42 of 42 proof cases on 16 SRAMs; in ``workload`` and       no excess   PASS      4 min
                ``partial`` every SRAM enabled exactly as often as it
                reads or writes
-power_idle     8.2% of full-load cell power (estimate)                     15%         PASS      8 min
-power_partial  60.8% of full-load cell and SRAM power (estimate)           60%         FAIL      (power)
+power_idle     8.8% of full-load cell power (estimate)                     15%         PASS      8 min
+power_partial  60.7% of full-load cell and SRAM power (estimate)           60%         FAIL      (power)
 =============  ==========================================================  ==========  ========  ========
 
 The power figures are estimates: typical corner, and SRAM power from the
 SRAMs' typical-only Liberty. At partial load the top's own cells take
-26.7 mW of their 27.7 mW at full load. Most of that is the top's clock tree,
-which keeps running for the two active partitions and now holds 880 delay
-buffers that balance its register groups (``runs/zbp_top_t1.rst``). An
-idle partition still takes 1.35 mW.
+26.3 mW of their 27.2 mW at full load. Most of that is the top's clock tree,
+which keeps running for the two active partitions and holds 3,019 buf_2 in
+the delay chains that balance its register groups, besides the hold
+buffers (``runs/zbp_top_t4.rst``). An idle partition still takes 1.37 mW.
 
 Power by level, in mW at the typical corner:
 
 ========  ===============  ==============  =====================  ====================  =============  =============
 Run       zbp_top cells    zbp_top SRAMs   each zbp_part, cells   each zbp_part, SRAMs  All cells      All SRAMs
 ========  ===============  ==============  =====================  ====================  =============  =============
-full      27.739           0.019           13.409 to 13.910       17.578                82.246         70.329
-idle      1.327            0.011           1.352 to 1.354         0.004                 6.739          0.027
-partial   26.719           0.009           13.986, 14.293,        17.497, 17.497,       57.732         35.008
-                                           1.367, 1.368           0.003, 0.003
+full      27.151           0.019           13.458 to 13.960       17.578                81.855         70.329
+idle      1.774            0.011           1.352 to 1.354         0.004                 7.186          0.027
+partial   26.261           0.009           14.039, 14.353,        17.497, 17.497,       57.388         35.008
+                                           1.368, 1.368           0.003, 0.003
 ========  ===============  ==============  =====================  ====================  =============  =============
 
 The ring SRAMs take almost nothing in these windows, because the ring is read

@@ -48,10 +48,11 @@ First review
      - Always-on registers are balanced with the gated ones; the enable leaves
        late and the gate sees its clock early.
      - Sign-off's gating and crossing checks pass on the routed top, and
-       the always-on registers are delayed with the gated groups
-       (``runs/zbp_top_t1.rst``). The clock_tree script fails run t1: 1.53 ns
-       of flat skew at the slow corner, from the late south ring SRAMs, not
-       from the gate enables. Open.
+       the always-on registers are balanced with the gated groups at the
+       tree stage (``runs/zbp_top_t4.rst``). The clock_tree script fails run
+       t4: 1.74 ns of flat skew at the slow corner, from extracted wires that
+       spread the balance and the March compares clocked late on purpose,
+       not from the gate enables. Open.
    * - R4
      - Scan turns reset synchronizer stages into scan flops; a shifted 0
        resets a domain in the middle of the shift.
@@ -110,9 +111,9 @@ First review
      - The SRAMs stand R90 as north-south strips with a logic column beside
        each pin edge, and each has its own March engine.
      - Partition placement in CI and the floorplan check pass (R90 strips,
-       halos, pins south), on the placed and on the routed database. Run r6
-       routes the partition with no overflow and no router violation
-       (``runs/zbp_part_r6.rst``).
+       halos, pins south), on the placed and on the routed database. Run r7
+       routes the partition with no overflow, and its sign-off passes
+       (``runs/zbp_part_r7.rst``).
    * - R11
      - Without north-south top metal over the partitions, the stock TopMetal2
        straps give about 5.4% drop against the top's 1.1% share.
@@ -120,11 +121,11 @@ First review
      - TopMetal2 covers at least 20% of the area for each rail, fed from the
        twelve taps.
      - TopMetal2 covers 23.8% of the die for each rail, and the twelve taps
-       are the power sources of ``signoff/zbp_top.toml``. Sign-off ir on run
-       t1 gives 5.16% on VDD, all of it in the south band's top row under
-       the partitions, whose rail gets no via from the straps; every other
-       node stays under 1.1% (``runs/zbp_top_ir_t1.png``); run t2 gives 5.52% in
-       the same row. Open.
+       are the power sources of ``signoff/zbp_top.toml``. Runs t1 and t2
+       dropped 5.2% and 5.5% of VDD in the south band's top row under the
+       partitions, whose rail no strap reached, and from run t3 on that row
+       and the one below it are removed. Sign-off ir on run t4 gives 0.82% on
+       VDD and 1.02% on VSS against 1.1% (``runs/zbp_top_ir_t4.png``).
 
 Second review
 -------------
@@ -168,11 +169,12 @@ Second review
      - The shift mode holds only scan_mode, so shift and capture paths are
        both timed on tck, with hold repair.
      - constraints/zbp_top/shift.sdc and sign-off slack in the shift mode:
-       the partition holds +0.080 ns (run r6); the top misses by 3.15 ns on
-       19 endpoints in run t1, where the TAP's registers on tck alone launch
-       into core registers behind the core mux and tree. Run t2 delayed the
-       TAP's groups about 3 ns too far, and misses by 3.44 ns the other way
-       (``runs/zbp_top_t2.rst``). Open.
+       the partition meets hold in every mode (run r7). The top's TAP groups,
+       which overshot by about 3 ns in run t2, now join the core registers
+       at their scan-test arrival. Run t4 still misses shift hold by 1.56 ns
+       on 92 endpoints from the view FIFO into the core domain's
+       synchronizers, because under tck the view tree is about 2 ns shorter
+       than the core tree (``runs/zbp_top_t4.rst``). Open.
    * - S5
      - A configuration for a later pass overwrites the shadow set that a
        pending pass still needs.

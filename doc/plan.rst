@@ -350,14 +350,35 @@ core_clk to every register and SRAM clock pin of all five blocks. The budget
 is 0.4 ns for the root mux and gate, up to 2.9 ns for the top trunk to the
 partition pins and the ring, 1.4 ns inside a partition, and 0.4 ns of margin.
 The top balances its own sinks against the partition pins plus the internal
-insertion that the partition's timing views give.
+insertion that the partition's timing views give. After the tree builder,
+``flow/zbp_top/after_cts.tcl`` removes its single-load buffers, moves every
+tree buffer to the centre of its loads and buffers clock wires longer than
+400 um. It then reads each sink's arrival for its own clock at the slow
+corner, with the SRAM clock pins and the partitions among the sinks, and
+delays each group of sinks that lie within 0.15 ns of each other with a
+chain of buf_2 ahead of the group's tree buffer. The TAP's registers join at
+their arrival in scan test, where tck reaches the core registers through the
+root mux.
 
-Measured flat on run t1 at the slow corner, core_clk reaches the sinks in
-4.08 to 5.61 ns (4.45 ns on average) with 1.53 ns of skew, against 5.1 and
-0.7 ns. 98% of the sinks lie within 4.09 to 4.81 ns; the late ones are the
-south ring SRAMs and the registers beside them. The partition alone reaches
-1.39 ns on average with 0.48 ns of skew (run r6), over its 1.4 ns budget at
-its latest sinks.
+The March compares of the ring SRAMs (``u_ring_march*/mismatch``) are
+clocked 0.9 ns after the other sinks. Their data are the ring SRAMs' read,
+which takes 9.52 ns of the 11.76 ns period at the slow corner, and they
+missed setup by 0.52 ns when clocked with the rest (run t3). The flat skew
+counts them, so this useful skew costs the skew limit 0.9 ns.
+
+On placement wires at the tree stage of run t4, core_clk's sinks lay within
+5.18 to 5.40 ns at the slow corner, with the March compares counted 0.9 ns
+early.
+Measured flat on the extracted run t4, core_clk reaches them in 4.81 to
+6.55 ns (5.26 ns on average), with 1.74 ns of skew at the slow corner, 1.06
+ns at typical and 0.715 ns at fast, against 5.1 and 0.7 ns. 90% of the
+sinks lie within 4.83 to 5.87 ns, and the latest are the March compares and
+configuration table words of ``u_cfg``. The extracted wires spread what the
+placement estimate had balanced. view_clk reaches its sinks in 2.86 to 3.20
+ns, about 2 ns before core_clk, which in scan test, where tck takes both
+trees, gives hold misses from the view FIFO into the core domain's
+synchronizers. The partition alone reaches 1.39 ns on average with 0.44 ns
+of skew (run r7).
 
 IR drop
 ~~~~~~~

@@ -70,13 +70,17 @@ repair.
 From run t1 on, the top is routed on the views of the routed partition, and
 its row gives sign-off's figures like the partition's: setup at the slow
 corner and hold at the worst mode and corner, in func unless named, with the
-flow's overflow and the router's violations.
+flow's overflow and the router's violations. (1) t3 was stopped in detailed
+routing, so its row gives the flow's figures on its global routes after the
+repair.
 
 =====  =========================  ===============  ========  ================  ========  =====  ============================
 Run    Stage reached              WNS (ns)         TNS (ns)  Hold (ns)         Overflow  DRC    Record
 =====  =========================  ===============  ========  ================  ========  =====  ============================
 t1     sign-off                   -0.782           -6.26     -3.146 (shift)    0         0 (1)  ``zbp_top_t1.rst``
 t2     sign-off                   -0.738           -5.18     -3.436 (shift)    0         0 (0)  ``zbp_top_t2.rst``
+t3     global route (1)           -0.517           -2.9      -0.008            0         n/a    ``zbp_top_t3.rst``
+t4     sign-off                   -0.040           -0.04     -1.564 (shift)    0         0 (0)  ``zbp_top_t4.rst``
 =====  =========================  ===============  ========  ================  ========  =====  ============================
 
 The DRC column gives the router's violations and, in parentheses, the kit

@@ -12,7 +12,7 @@ it) and rebuilt the clock tree, routing and GDS with ``make final-top`` at
 - Slew and capacitance are repaired with 20% to spare.
 - Global routing gives TopMetal1 and TopMetal2 no capacity for signals.
 
-.. image:: zbp_top_routed.png
+.. image:: zbp_top_routed_t2.png
    :width: 600
 
 Flow
