@@ -1,7 +1,7 @@
 zbp_part run p2: placed partition
 =================================
 
-This run is the partition of this milestone, placed and repaired for
+This run is the partition placed and repaired for
 setup with scan flops, the RTL's 40 clock gates, 5% OCV and 0.35 ns of
 setup uncertainty. It was made by ``make place-part`` with 8 threads, and
 ``make check-floorplan-part`` passes on it.

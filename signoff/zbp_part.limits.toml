@@ -21,3 +21,9 @@ name = "tck"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.35]
+
+# Outline at RTL freeze: 841.92 x 1,683.84 um, 1:2 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1417600
+max = 1417700

@@ -87,3 +87,9 @@ max = 6200
 [[goal]]
 figure = "bench_row_cycles"
 max = 256
+
+# Outline at RTL freeze: 5,236.80 x 2,618.40 um, 2:1 with 39.84 um channels
+[[goal]]
+figure = "die_area_um2"
+min = 13711900
+max = 13712100
