@@ -1,5 +1,5 @@
 zbp_part run r5: routed partition for the top's first views
-=========================================================
+===========================================================
 
 This run is the routed partition that the top's views come from. It was
 made in ``build/`` by ``make abstract-part`` with 6 threads, from the
