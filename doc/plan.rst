@@ -324,6 +324,11 @@ tree has to mend (``runs/zbp_top_t1.rst``).
 
 From freeze on, coverage runs in CI, and any RTL change needs a reason from a
 report, a review or a failing test.
+After top run t4, the ring March engines register the SRAM word and compare it
+one cycle later (``READ_STAGE`` of ``zbp_march``), because the ring SRAMs'
+read takes 9.52 ns of the 11.76 ns period at the slow corner and missed setup
+into the compare by 0.040 ns even with the compares clocked 0.9 ns late, which
+the skew limit of 0.7 ns does not allow.
 
 The outlines are fixed as the requirements give them and enter the limits
 with these die areas:

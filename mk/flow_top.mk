@@ -14,7 +14,15 @@ PART_VIEWS := $(abspath $(BUILD))/zbp_part/abstract
 # clock ahead of the constraints' reference pins, so they are left out.
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) PART_VIEWS=$(PART_VIEWS) NUM_CORES=$(TOP_THREADS) \
-  SKIP_REPORT_METRICS=1
+  SKIP_REPORT_METRICS=1 ZBP_SRAM_LIBS=$(TOP_SRAM_LIBS)
+
+# Copies of the ring SRAMs' timing views with half the pin limits, for the flow alone
+TOP_SRAM_LIBS := $(TOP_WORK)/lib
+TOP_SRAM_VIEWS := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C,\
+  $(TOP_SRAM_LIBS)/RM_IHPSG13_1P_2048x64_c2_bm_bist_$(corner).lib)
+$(TOP_SRAM_LIBS)/%.lib: $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/%.lib
+	@mkdir -p $(@D)
+	awk '$$1 ~ /^max_(transition|capacitance)$$/ { match($$0, /[0-9.]+/); limit = substr($$0, RSTART, RLENGTH); sub(limit, limit / 2) } { print }' $< > $@
 
 # Inputs of each stage, by content
 # The constraints count for synthesis, which copies them for the later stages.
@@ -24,7 +32,7 @@ TOP_LAYOUT := flow/zbp_top/layout.mk flow/common/layout.mk
 TOP_SDC := flow/zbp_top/flow.sdc constraints/zbp_top/func.sdc
 TOP_VIEWS := $(PART_VIEWS)/zbp_part.lef $(PART_VIEWS)/zbp_part_slow.lib $(PART_VIEWS)/zbp_part_fast.lib
 TOP_SYNTH_IN := $(TOP_RTL) $(TOP_SETTINGS) $(TOP_SDC) flow/zbp_top/canonicalize.tcl
-TOP_FLOORPLAN_IN := $(TOP_SYNTH_V) $(TOP_SETTINGS) $(TOP_LAYOUT) $(TOP_SDC) $(TOP_VIEWS) \
+TOP_FLOORPLAN_IN := $(TOP_SYNTH_V) $(TOP_SETTINGS) $(TOP_LAYOUT) $(TOP_SDC) $(TOP_VIEWS) $(TOP_SRAM_VIEWS) \
   $(addprefix flow/common/,tracks.tcl fastroute.tcl scan.tcl) \
   $(addprefix flow/zbp_top/,die.tcl floorplan.tcl pins.tcl macros.tcl rows.tcl pdn.tcl taps.tcl)
 TOP_PLACE_IN := $(TOP_STAMPS)/floorplan.sum $(TOP_SETTINGS) $(TOP_LAYOUT) flow/common/scan_stitch.tcl \
@@ -32,10 +40,11 @@ TOP_PLACE_IN := $(TOP_STAMPS)/floorplan.sum $(TOP_SETTINGS) $(TOP_LAYOUT) flow/c
 TOP_PLACED_GRT_IN := $(TOP_STAMPS)/place.sum $(TOP_SETTINGS) $(TOP_LAYOUT) flow/common/fastroute.tcl
 TOP_BACKEND := $(TOP_SETTINGS) $(TOP_LAYOUT) flow/zbp_top/backend.mk
 TOP_CTS_IN := $(TOP_STAMPS)/place.sum $(TOP_BACKEND) $(TOP_SDC) flow/common/before_cts.tcl flow/zbp_top/before_cts.tcl \
-  flow/zbp_top/after_cts.tcl $(PART_VIEWS)/zbp_part_slow.lib \
+  flow/zbp_top/after_cts.tcl flow/zbp_top/clock_sinks.tcl flow/common/balance.tcl $(PART_VIEWS)/zbp_part_slow.lib \
   flow/common/after_cts.tcl
 TOP_GRT_IN := $(TOP_STAMPS)/cts.sum $(TOP_BACKEND) flow/common/fastroute.tcl flow/zbp_top/before_grt.tcl \
-  flow/common/after_grt.tcl
+  flow/common/after_grt.tcl flow/common/grt_balance.tcl flow/zbp_top/after_grt.tcl flow/zbp_top/clock_sinks.tcl \
+  flow/common/balance.tcl $(PART_VIEWS)/zbp_part_slow.lib
 TOP_ROUTE_IN := $(TOP_STAMPS)/grt.sum $(TOP_BACKEND)
 TOP_FINAL_IN := $(TOP_STAMPS)/route.sum $(TOP_BACKEND) $(PART_VIEWS)/zbp_part_typ.lib
 TOP_FINAL_ODB := $(TOP_RESULTS)/6_final.odb
@@ -64,7 +73,7 @@ place: place-top
 $(TOP_STAMPS)/synth.sum: FORCE
 	$(call top_stamp,$(TOP_SYNTH_IN))
 
-$(TOP_STAMPS)/floorplan.sum: $(TOP_STAMPS)/synth.done FORCE
+$(TOP_STAMPS)/floorplan.sum: $(TOP_STAMPS)/synth.done $(TOP_SRAM_VIEWS) FORCE
 	$(call top_stamp,$(TOP_FLOORPLAN_IN))
 
 $(TOP_STAMPS)/place.sum: $(TOP_STAMPS)/floorplan.done FORCE

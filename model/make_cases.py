@@ -595,9 +595,10 @@ def case_reset_core():
     case = Case("reset_core", COARSE_NARROW, 0x500)
 
     # Core reset in the middle of a BIST run, which stops the engines before
-    # the passes that follow
+    # the passes that follow. The reset falls where a read's compare is
+    # still pending, so that a compare flag left out of the reset fails.
     case.bist_start()
-    case.wait_core(3000)
+    case.wait_core(3001)
     case.reset_core(0, 6)
     case.packet(zbp.null_packet())
     case.status(bist_busy=0, bist_done=0, bist_fail=0)

@@ -1,10 +1,12 @@
 // March C- engine
 
 module zbp_march #(
-  parameter int ADDR_WIDTH = 9
+  parameter int ADDR_WIDTH = 9,
+  parameter bit READ_STAGE = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  start,
   output logic                  bist_en,
   output logic                  bist_ren,
@@ -43,6 +45,10 @@ module zbp_march #(
   logic                  data_bit;
   logic                  check;
   logic                  expect_bit;
+  logic                  compare_check;
+  logic                  compare_expect;
+  logic [63:0]           compare_word;
+  logic                  finished;
   logic [7:0]            mismatch;
 
   // Walk the elements: up w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; up r0
@@ -116,20 +122,72 @@ module zbp_march #(
   end
 
   assign bist_din = {64{data_bit}};
-  assign busy     = (state != IDLE);
 
-  // Compare the word in the cycle after its read, in two steps because the
-  // 2048x64 macro leaves little of the period after its data
+  // Mark the cycle that has a read's word on dout
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check      <= 1'b0;
       expect_bit <= 1'b0;
-      mismatch   <= '0;
     end else begin
       check      <= bist_ren;
       expect_bit <= data_bit;
+    end
+  end
+
+  // The 2048x64 macro gives its word 9.52 ns into the 11.76 ns period at the
+  // slow corner (top run t4), so READ_STAGE registers dout with no logic
+  // ahead of the flops and compares one cycle later. Done and busy wait for
+  // that cycle too, to report a fault in the last read with done.
+  if (READ_STAGE) begin : g_read_stage
+    logic        read_clk;
+    logic [63:0] read_word;
+    logic        read_check;
+    logic        read_expect;
+    logic        exit_late;
+
+    zbp_icg u_read_gate (
+      .clk (clk),
+      .en  (check),
+      .te  (scan_en),
+      .gclk(read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_word <= dout;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_check  <= 1'b0;
+        read_expect <= 1'b0;
+        exit_late   <= 1'b0;
+      end else begin
+        read_check  <= check;
+        read_expect <= expect_bit;
+        exit_late   <= (state == EXIT);
+      end
+    end
+
+    assign compare_check  = read_check;
+    assign compare_expect = read_expect;
+    assign compare_word   = read_word;
+    assign finished       = exit_late;
+    assign busy           = (state != IDLE) || exit_late;
+  end else begin : g_direct
+    assign compare_check  = check;
+    assign compare_expect = expect_bit;
+    assign compare_word   = dout;
+    assign finished       = (state == EXIT);
+    assign busy           = (state != IDLE);
+  end
+
+  // Compare in byte groups
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch <= '0;
+    end else begin
       for (int group = 0; group < 8; group++) begin
-        mismatch[group] <= check && (dout[8*group +: 8] != {8{expect_bit}});
+        mismatch[group] <= compare_check && (compare_word[8*group +: 8] != {8{compare_expect}});
       end
     end
   end
@@ -143,8 +201,30 @@ module zbp_march #(
       done <= 1'b0;
       fail <= 1'b0;
     end else begin
-      done <= done || (state == EXIT);
+      done <= done || finished;
       fail <= fail || (mismatch != '0);
+    end
+  end
+
+  // Check that fail never rises while done is high, unless a start clears
+  // both. The check is armed once a reset has been seen, so that a start
+  // from random register contents is not judged before reset acts, and it
+  // looks at the edge that would raise fail, because a partition's engine
+  // has its clock stopped right after. Synthesis drops it.
+  bit order_check_armed = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_check_armed <= 1'b1;
+    end else begin
+      order_check_armed <= order_check_armed;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (order_check_armed && done && !(state == IDLE && start)) begin
+      assert (fail || mismatch == '0)
+        else $error("March fail raised after done");
     end
   end
 

@@ -37,6 +37,7 @@ module zbp_part_mbist #(
     ) u_march (
       .clk      (march_clk),
       .rst_n    (rst_n),
+      .scan_en  (scan_en),
       .start    (start),
       .bist_en  (bist_en[angle]),
       .bist_ren (bist_ren[angle]),

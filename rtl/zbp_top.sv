@@ -356,10 +356,12 @@ module zbp_top (
   );
 
   zbp_march #(
-    .ADDR_WIDTH(11)
+    .ADDR_WIDTH(11),
+    .READ_STAGE(1'b1)
   ) u_ring_march0 (
     .clk      (clk_core_gated),
     .rst_n    (core_rst_sync_n),
+    .scan_en  (scan_en),
     .start    (ring_start),
     .bist_en  (ring_bist_en[0]),
     .bist_ren (ring_bist_ren[0]),
@@ -389,10 +391,12 @@ module zbp_top (
   );
 
   zbp_march #(
-    .ADDR_WIDTH(11)
+    .ADDR_WIDTH(11),
+    .READ_STAGE(1'b1)
   ) u_ring_march1 (
     .clk      (clk_core_gated),
     .rst_n    (core_rst_sync_n),
+    .scan_en  (scan_en),
     .start    (ring_start),
     .bist_en  (ring_bist_en[1]),
     .bist_ren (ring_bist_ren[1]),
@@ -422,10 +426,12 @@ module zbp_top (
   );
 
   zbp_march #(
-    .ADDR_WIDTH(11)
+    .ADDR_WIDTH(11),
+    .READ_STAGE(1'b1)
   ) u_ring_march2 (
     .clk      (clk_core_gated),
     .rst_n    (core_rst_sync_n),
+    .scan_en  (scan_en),
     .start    (ring_start),
     .bist_en  (ring_bist_en[2]),
     .bist_ren (ring_bist_ren[2]),
@@ -455,10 +461,12 @@ module zbp_top (
   );
 
   zbp_march #(
-    .ADDR_WIDTH(11)
+    .ADDR_WIDTH(11),
+    .READ_STAGE(1'b1)
   ) u_ring_march3 (
     .clk      (clk_core_gated),
     .rst_n    (core_rst_sync_n),
+    .scan_en  (scan_en),
     .start    (ring_start),
     .bist_en  (ring_bist_en[3]),
     .bist_ren (ring_bist_ren[3]),

@@ -13,6 +13,10 @@ module zbp_tb;
   localparam int TAP_RELEASE = 2;
   localparam int SCAN_READY = 2;
   localparam logic [31:0] IDCODE = 32'h1B9C0A6B;
+  localparam int RING_FAULT_DELAY = 8000;
+  localparam int RING_FAULT_CYCLES = 24;
+  localparam logic [7:0] MBIST_RING_FAIL = 8'h0C;
+  localparam logic [15:0] STATUS_BIST_FAIL = 16'h0800;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST = 4'b1000;
@@ -111,6 +115,8 @@ module zbp_tb;
   int          seed = 1;
   real         core_period = 11.76;
   logic        loaded = 1'b0;
+  logic        ring_fault_due = 1'b0;
+  logic        ring_fault_shown = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) begin
@@ -124,7 +130,17 @@ module zbp_tb;
       $display("BENCH FAIL no +test=NAME given");
       $finish;
     end
-    case_file = {"tests/cases/", test_name, ".hex"};
+    // The run bist_ring replays the cases of bist with a ring SRAM fault
+    if (test_name == "bist_ring") begin
+      ring_fault_due = 1'b1;
+    end
+    if ($test$plusargs("ring_fault")) begin
+      ring_fault_due = 1'b1;
+    end
+    if (ring_fault_due) begin
+      $display("bench: ring fault in the first BIST run");
+    end
+    case_file = {"tests/cases/", test_name == "bist_ring" ? "bist" : test_name, ".hex"};
     for (int i = 0; i < CASE_DEPTH; i++) begin
       case_mem[i] = '0;
     end
@@ -1058,16 +1074,28 @@ module zbp_tb;
           hold_longest = 0;
         end
         OP_STATUS: begin
-          tap_status(a, b[15:0]);
+          tap_status(a, ring_fault_shown ? b[15:0] | (a & STATUS_BIST_FAIL) : b[15:0]);
         end
         OP_IDCODE: begin
           tap_check_idcode();
         end
         OP_BIST_START: begin
           tap_bist_start();
+
+          // With +ring_fault (for the run bist), open a scan window in the
+          // first BIST run after the partition engines have ended, in the
+          // ring's third March element (up r1,w0). The ring words of those
+          // cycles keep their ones, so only the ring engines fail, in the
+          // next element, and the run expects their fail bits until the next
+          // BIST start.
+          ring_fault_shown = ring_fault_due;
+          if (ring_fault_due) begin
+            ring_fault_due = 1'b0;
+            scan_window(RING_FAULT_DELAY, RING_FAULT_CYCLES);
+          end
         end
         OP_BIST_WAIT: begin
-          tap_bist_wait(b[7:0]);
+          tap_bist_wait(ring_fault_shown ? b[7:0] | MBIST_RING_FAIL : b[7:0]);
         end
         OP_BYPASS: begin
           tap_bypass();

@@ -23,7 +23,15 @@ export PRE_CTS_TCL = $(ZBP_COMMON)/before_cts.tcl
 # Timing is repaired in the hook, once the constraints are read again with the
 # tree built, so that the port budgets count from the mean clock arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(ZBP_COMMON)/after_cts.tcl
+export POST_CTS_TCL = $(ZBP_PART)/after_cts.tcl
+
+# The gated groups are balanced after the tree and again on the global
+# routes (flow/common/balance.tcl). Groups are split at 0.10 ns, so that
+# the spread that extraction adds (0.13 ns in run r7) stays within the
+# partition's 0.30 ns share of the flat skew.
+export ZBP_GROUP_SPREAD = 0.10
+export ZBP_DELAY_CELL = sg13g2_buf_2
+export ZBP_DELAY_STEP = 0.12
 
 # Hold is repaired to 0.1 ns at both corners, and to 0.2 ns at the SRAM
 # inputs, where the repair sees a hold uncertainty of 0.15 ns in place of
@@ -40,7 +48,10 @@ export ZBP_SRAM_HOLD_UNCERTAINTY = 0.15
 # own repair lacks.
 export PRE_GLOBAL_ROUTE_TCL = $(ZBP_PART)/before_grt.tcl
 export SKIP_ANTENNA_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(ZBP_COMMON)/after_grt.tcl
+# The hook after it balances the clock again on the global routes and then
+# repairs design and timing in place of the flow.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(ZBP_PART)/after_grt.tcl
 
 # Detailed routing and fill
 # The decap cells break the kit's rule M1.b, so the rows are filled with plain

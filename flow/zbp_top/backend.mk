@@ -26,24 +26,30 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export PRE_CTS_TCL = $(ZBP_TOP)/before_cts.tcl
 
 # Tree buffers are moved to the centre of their loads after the tree is
-# built, and clock wires longer than this are buffered again.
-export ZBP_CLOCK_WIRE_LENGTH = 400
+# built, and clock wires longer than this are buffered again. In run t4,
+# with 400 um, the tree took 2.3 ns from the root gate's driver to the view
+# FIFO's gate, 2.6 mm away, in 15 buffers of about 0.13 ns each. Each
+# buffer's own delay exceeds its wire's, so longer spans make a shorter
+# tree.
+export ZBP_CLOCK_WIRE_LENGTH = 700
 
 # Sinks whose clock arrivals lie within this spread (ns, slow corner) are
-# delayed as one group when the tree is balanced.
+# delayed as one group when the tree is balanced (flow/common/balance.tcl).
 export ZBP_GROUP_SPREAD = 0.15
 
-# The March compares behind the ring SRAMs are clocked this much (ns, slow
-# corner) after the other registers, as the SRAMs' read path needs it.
-export ZBP_LATE_SINKS = u_ring_march*/mismatch*
-export ZBP_LATE_SKEW = 0.9
+# The image port registers are balanced once more as one group, split at
+# this spread.
+export ZBP_PORT_SPREAD = 0.05
+export ZBP_PORT_GROUP_INPUTS = img_in_t* img_out_tready
+export ZBP_PORT_GROUP_OUTPUTS = img_out_t* img_in_tready
 
 # Delay chains are built of buf_2 in place of run t2's buf_4, whose 1,118
 # chain buffers counted in the partial-load power. A buf_2 in a chain adds
-# about 0.094 ns at the slow corner, and each round counts 0.1 ns a buffer
-# so as not to pass the target.
+# about 0.094 ns at the slow corner where it stands beside the next, and
+# 0.11 to 0.12 ns once legalization has spread the chain out. Each round
+# counts 0.12 ns a buffer so as not to pass the target.
 export ZBP_DELAY_CELL = sg13g2_buf_2
-export ZBP_DELAY_STEP = 0.1
+export ZBP_DELAY_STEP = 0.12
 
 # Timing is repaired in the hook, once the constraints are read again with the
 # tree built, so that the port budgets count from the mean clock arrival.
@@ -73,7 +79,10 @@ export CAP_MARGIN = 20
 # flow's own antenna repair is replaced by the hook after it, with a margin.
 export PRE_GLOBAL_ROUTE_TCL = $(ZBP_TOP)/before_grt.tcl
 export SKIP_ANTENNA_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(ZBP_COMMON)/after_grt.tcl
+# The hook after it balances the clocks again on the global routes and then
+# repairs design and timing in place of the flow.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(ZBP_TOP)/after_grt.tcl
 
 # Detailed routing and fill
 # The decap cells break the kit's rule M1.b, so the rows are filled with plain

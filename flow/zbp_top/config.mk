@@ -19,10 +19,15 @@ RING_SRAM = RM_IHPSG13_1P_2048x64_c2_bm_bist
 PART_VIEWS ?= $(ZBP_ROOT)/build/zbp_part/abstract
 export ADDITIONAL_LEFS = $(call sram_lefs,$(RING_SRAM)) $(PART_VIEWS)/zbp_part.lef
 export ADDITIONAL_GDS = $(call sram_gds,$(RING_SRAM))
+# The flow times the ring SRAMs with copies of their views that have half
+# the pin limits, made by mk/flow_top.mk, as the partition does. Their data
+# inputs are shared by all four SRAMs, about 1.6 mm of wire, and with the
+# kit's limits one of them came out of extraction 25 ps over (run t4).
+ZBP_SRAM_LIBS ?= $(SRAM_DIR)/lib
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(call sram_libs,$(RING_SRAM),slow_1p08V_125C) $(PART_VIEWS)/zbp_part_slow.lib
+  $(ZBP_SRAM_LIBS)/$(RING_SRAM)_slow_1p08V_125C.lib $(PART_VIEWS)/zbp_part_slow.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(call sram_libs,$(RING_SRAM),fast_1p32V_m55C) $(PART_VIEWS)/zbp_part_fast.lib
+  $(ZBP_SRAM_LIBS)/$(RING_SRAM)_fast_1p32V_m55C.lib $(PART_VIEWS)/zbp_part_fast.lib
 
 # Synthesis
 # Yosys maps at the slow corner. The partition stays a black box, so that
