@@ -32,7 +32,7 @@ proc split_clock_net {net limit} {
   set size [expr {($count + $groups - 1) / $groups}]
   for {set group 1} {$group < $groups} {incr group} {
     set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set name "[$inst getName]_split$group"
+    set name "clock_split_[incr ::clock_splits]"
     set copy [odb::dbInst_create $block $master $name]
     set copy_net [odb::dbNet_create $block "${name}_net"]
     $copy_net setSigType CLOCK
@@ -53,6 +53,9 @@ proc split_clock_net {net limit} {
   return [expr {$groups - 1}]
 }
 
+# The copies' names carry no hierarchy, so that a hierarchical reader
+# matches them in the SPEF.
+set ::clock_splits 0
 set limit $::env(ZBP_CLOCK_FANOUT)
 set copies 0
 foreach net [[ord::get_db_block] getNets] {

@@ -26,22 +26,23 @@ proc zbp_um {value} {
   return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
 }
 
-# Mark the tree buffers that lead to a clock gate, a clock mux or a partition
-# A delay may go only where it moves registers alone.
+# Mark the tree buffers that lead to a root mux or a root gate
+# A delay there would move a whole clock, and under tck the other one too.
+proc zbp_is_root {inst} {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_mux2_1" && [string match u_clk_ctrl/* [$inst getName]]} {
+    return 1
+  }
+  return [expr {$master eq "sg13g2_slgcp_1" && [string match u_clk_ctrl/u_*_gate/u_cell [$inst getName]] &&
+                ![string match *u_part_gate* [$inst getName]]}]
+}
+
 proc zbp_mark_gate_paths {} {
   array unset ::zbp_gate_path
   foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master eq "zbp_part"} {
-      set pins [list [$inst findITerm core_clk]]
-    } elseif {$master eq "sg13g2_slgcp_1"} {
-      set pins [list [$inst findITerm CLK]]
-    } elseif {$master eq "sg13g2_mux2_1" && [string match u_clk_ctrl/* [$inst getName]]} {
-      set pins [list [$inst findITerm A0] [$inst findITerm A1]]
-    } else {
-      continue
-    }
-    foreach pin $pins {
+    if {![zbp_is_root $inst]} continue
+    foreach pin [$inst getITerms] {
+      if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
       set net [$pin getNet]
       while {$net ne "NULL"} {
         set driver [zbp_driver $net]
@@ -53,19 +54,32 @@ proc zbp_mark_gate_paths {} {
   }
 }
 
-# Path of tree points from the highest buffer that feeds registers only
-# Each point is a buffer's input or the sink itself, and a delay at a point
-# moves every sink below it.
+# Path of tree points from below the root gate down to the sink
+# Each point is a buffer's or a clock gate's clock input, or the sink
+# itself, and a delay at a point moves every sink below it. The path runs
+# through the clock gates, so that gates with equal needs share one chain
+# above them: in run t4 each of the 64 configuration table gates had a chain
+# of its own, up to 16 buffers, whose crowded wires extraction put up to
+# 0.24 ns later than the global routes did.
 proc zbp_sink_path {iterm} {
   set path [list $iterm]
   set net [$iterm getNet]
   while {1} {
     set driver [zbp_driver $net]
-    if {$driver eq "" || ![zbp_is_buffer [$driver getInst]] ||
-        [info exists ::zbp_gate_path([[$driver getInst] getName])]} {
+    if {$driver eq ""} {
       return $path
     }
-    set point [[$driver getInst] findITerm A]
+    set inst [$driver getInst]
+    if {[zbp_is_buffer $inst]} {
+      if {[info exists ::zbp_gate_path([$inst getName])]} {
+        return $path
+      }
+      set point [$inst findITerm A]
+    } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![zbp_is_root $inst]} {
+      set point [$inst findITerm CLK]
+    } else {
+      return $path
+    }
     set path [linsert $path 0 $point]
     set net [$point getNet]
   }

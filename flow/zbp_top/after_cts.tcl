@@ -108,8 +108,10 @@ foreach inst [$block getInsts] {
   # are: in run t4 the core mux drove its two loads with 0.46 ns of slew and
   # took 0.48 ns.
   if {$reach < 40 * $units && $master ne "sg13g2_mux2_1"} continue
+  # The names carry no hierarchy, which insert_buffer would add a second
+  # time, so that a hierarchical reader could not match them in the SPEF.
   insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_16 -location [list [zbp_um $x] [zbp_um $y]] \
-    -buffer_name "[$inst getName]_drive" -net_name "[$net getName]_drive"
+    -buffer_name "clock_drive_$strengthened" -net_name "clock_drive_${strengthened}_net"
   incr strengthened
 }
 utl::info FLW 946 "$strengthened clock cells followed by a strong buffer"

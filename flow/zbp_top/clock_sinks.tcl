@@ -53,7 +53,7 @@ proc zbp_extra_sinks {clock} {
     if {$arrival eq ""} {
       utl::error FLW 954 "no arrival of core_clk at [$inst getName]"
     }
-    zbp_add_sink [list [$inst findITerm core_clk]] [expr {$arrival + $::part_insertion}]
+    zbp_add_sink [zbp_sink_path [$inst findITerm core_clk]] [expr {$arrival + $::part_insertion}]
   }
 }
 
