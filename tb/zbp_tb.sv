@@ -16,6 +16,7 @@ module zbp_tb;
   localparam int RING_FAULT_DELAY = 8000;
   localparam int RING_FAULT_CYCLES = 24;
   localparam logic [7:0] MBIST_RING_FAIL = 8'h0C;
+  localparam logic [7:0] MBIST_FAIL_BITS = 8'hFC;
   localparam logic [15:0] STATUS_BIST_FAIL = 16'h0800;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -117,6 +118,7 @@ module zbp_tb;
   logic        loaded = 1'b0;
   logic        ring_fault_due = 1'b0;
   logic        ring_fault_shown = 1'b0;
+  logic        no_faults = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) begin
@@ -140,6 +142,19 @@ module zbp_tb;
     if (ring_fault_due) begin
       $display("bench: ring fault in the first BIST run");
     end
+
+    // With +no_faults the run opens none of its scan windows, so every BIST
+    // run must end without a fail bit
+    if ($test$plusargs("no_faults")) begin
+      if (ring_fault_due) begin
+        $display("BENCH FAIL +no_faults cannot go with a ring fault");
+        $finish;
+      end else begin
+        no_faults = 1'b1;
+        $display("bench: no scan windows, every BIST run must pass");
+      end
+    end
+
     case_file = {"tests/cases/", test_name == "bist_ring" ? "bist" : test_name, ".hex"};
     for (int i = 0; i < CASE_DEPTH; i++) begin
       case_mem[i] = '0;
@@ -1074,7 +1089,11 @@ module zbp_tb;
           hold_longest = 0;
         end
         OP_STATUS: begin
-          tap_status(a, ring_fault_shown ? b[15:0] | (a & STATUS_BIST_FAIL) : b[15:0]);
+          if (no_faults) begin
+            tap_status(a, b[15:0] & ~STATUS_BIST_FAIL);
+          end else begin
+            tap_status(a, ring_fault_shown ? b[15:0] | (a & STATUS_BIST_FAIL) : b[15:0]);
+          end
         end
         OP_IDCODE: begin
           tap_check_idcode();
@@ -1095,7 +1114,11 @@ module zbp_tb;
           end
         end
         OP_BIST_WAIT: begin
-          tap_bist_wait(ring_fault_shown ? b[7:0] | MBIST_RING_FAIL : b[7:0]);
+          if (no_faults) begin
+            tap_bist_wait(b[7:0] & ~MBIST_FAIL_BITS);
+          end else begin
+            tap_bist_wait(ring_fault_shown ? b[7:0] | MBIST_RING_FAIL : b[7:0]);
+          end
         end
         OP_BYPASS: begin
           tap_bypass();
@@ -1125,7 +1148,9 @@ module zbp_tb;
           scan_resets();
         end
         OP_SCAN_WINDOW: begin
-          scan_window(int'(a), int'(b));
+          if (!no_faults) begin
+            scan_window(int'(a), int'(b));
+          end
         end
         OP_MARK: begin
           if (a == 0) begin

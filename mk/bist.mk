@@ -1,0 +1,94 @@
+# Memory BIST through the TAP on the routed netlists
+
+BIST_OUT := $(abspath $(BUILD))/bist
+BIST_THREADS ?= 4
+BIST_TIMEOUT ?= 600
+BIST_PART_NETLIST ?= $(abspath $(BUILD))/zbp_part/results/ihp-sg13g2/zbp_part/base/6_final.v
+BIST_TOP_NETLIST ?= $(abspath $(BUILD))/zbp_top/results/ihp-sg13g2/zbp_top/base/6_final.v
+BIST_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BIST_CELL_LIB := $(BIST_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+BIST_SRAM_MODELS := $(addprefix $(BIST_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  RM_IHPSG13_1P_2048x64_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v)
+BIST_OWN_MODELS := $(sort $(wildcard tb/models/*.v))
+BIST_SIM := $(BIST_OUT)/obj/Vbist
+BIST_RUN = python3 scripts/bist_netlist.py --timeout $(BIST_TIMEOUT)
+
+.PHONY: bist-netlist bist-netlist-faults bist-force
+
+# Build the bench on a pair of netlists: binary, partition, top. Verilator
+# leaves a binary whose sources did not change as it was, so it is touched.
+define bist_build
+	@for netlist in $(2) $(3); do \
+	  test -f $$netlist || { echo "bist: no netlist $$netlist; build it or give BIST_PART_NETLIST and BIST_TOP_NETLIST"; \
+	  exit 1; }; \
+	done
+	@mkdir -p $(dir $(1))
+	@echo "bist: building the bench on $(2) and $(3)"
+	@start=$$(date +%s); \
+	verilator --binary --timing -j $(BIST_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	  --timescale 1ns/1ps +define+FUNCTIONAL --top-module zbp_tb -Mdir $(dir $(1)) -o $(notdir $(1)) \
+	  $(BIST_SRAM_MODELS) $(BIST_OUT)/cells.v $(BIST_OWN_MODELS) $(2) $(3) tb/zbp_tb.sv \
+	  > $(dir $(1))build.log 2>&1 || { tail -30 $(dir $(1))build.log; exit 1; }; \
+	echo "bist: built in $$(( $$(date +%s) - start )) s"
+	@touch $(1)
+endef
+
+# Netlist paths, written again when they change so that the bench is rebuilt
+$(BIST_OUT)/netlists.want: bist-force
+	@mkdir -p $(@D)
+	@echo "$(abspath $(BIST_PART_NETLIST)) $(abspath $(BIST_TOP_NETLIST))" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Cell models from the typical Liberty, less those in tb/models
+$(BIST_OUT)/cells.v: $(BIST_CELL_LIB) $(BIST_OWN_MODELS)
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(BIST_CELL_LIB); \
+	  delete $(basename $(notdir $(BIST_OWN_MODELS))); write_verilog -noattr $@"
+
+$(BIST_SIM): $(BIST_OUT)/netlists.want $(wildcard $(BIST_PART_NETLIST) $(BIST_TOP_NETLIST)) $(BIST_OUT)/cells.v \
+  $(BIST_OWN_MODELS) tb/zbp_tb.sv
+	$(call bist_build,$@,$(BIST_PART_NETLIST),$(BIST_TOP_NETLIST))
+
+# Good SRAMs, a ring SRAM fault and a partition SRAM fault, each its own run
+bist-netlist: $(BIST_SIM)
+	$(BIST_RUN) --sim $(BIST_SIM) --part $(BIST_PART_NETLIST) --top $(BIST_TOP_NETLIST) --work $(BIST_OUT)/runs
+
+# Broken netlists, on which the runs must fail
+BIST_FAULTS := $(BIST_OUT)/faults
+BIST_NO_WRITE := $(BIST_FAULTS)/no_write/zbp_part.v
+BIST_LOST_FAIL := $(BIST_FAULTS)/lost_fail/zbp_top.v
+
+# Slice 0's SRAM of every partition takes no BIST write
+$(BIST_NO_WRITE): $(BIST_OUT)/netlists.want $(wildcard $(BIST_PART_NETLIST)) scripts/bist_fault.py
+	@mkdir -p $(@D)
+	python3 scripts/bist_fault.py $(BIST_PART_NETLIST) $@ --instance "g_slice[0].u_angle/u_sram/u_macro" \
+	  --pin A_BIST_WEN --value "1'b0"
+
+# Partition 0's fail output reaches no MBIST bit
+$(BIST_LOST_FAIL): $(BIST_OUT)/netlists.want $(wildcard $(BIST_TOP_NETLIST)) scripts/bist_fault.py
+	@mkdir -p $(@D)
+	python3 scripts/bist_fault.py $(BIST_TOP_NETLIST) $@ --instance u_part0 --pin bist_fail --value open
+
+$(BIST_FAULTS)/no_write/obj/Vbist: $(BIST_NO_WRITE) $(BIST_OUT)/cells.v $(BIST_OWN_MODELS) tb/zbp_tb.sv
+	$(call bist_build,$@,$(BIST_NO_WRITE),$(BIST_TOP_NETLIST))
+
+$(BIST_FAULTS)/lost_fail/obj/Vbist: $(BIST_LOST_FAIL) $(BIST_OUT)/cells.v $(BIST_OWN_MODELS) tb/zbp_tb.sv
+	$(call bist_build,$@,$(BIST_PART_NETLIST),$(BIST_LOST_FAIL))
+
+# Run one outcome on a broken netlist: name, outcome, part, top, line it must print
+define bist_expect_fail
+	@echo "bist: $(2) on $(1), which must fail"
+	@$(BIST_RUN) --sim $(BIST_FAULTS)/$(1)/obj/Vbist --part $(3) --top $(4) --work $(BIST_FAULTS)/$(1) \
+	  --outcomes $(2) > $(BIST_FAULTS)/$(1)/check.log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "bist: $(2) on $(1) exited with $$status, not 1"; tail -5 $(BIST_FAULTS)/$(1)/check.log; exit 1; fi
+	@grep -q "$(5)" $(BIST_FAULTS)/$(1)/check.log || { \
+	  echo "bist: $(2) on $(1) failed for another reason, log $(BIST_FAULTS)/$(1)/check.log"; \
+	  tail -5 $(BIST_FAULTS)/$(1)/check.log; exit 1; }
+	@echo "bist: $(2) on $(1) failed as it must: $$(grep -m 1 "$(5)" $(BIST_FAULTS)/$(1)/check.log)"
+endef
+
+bist-netlist-faults: $(BIST_FAULTS)/no_write/obj/Vbist $(BIST_FAULTS)/lost_fail/obj/Vbist
+	$(call bist_expect_fail,no_write,good,$(BIST_NO_WRITE),$(BIST_TOP_NETLIST),BIST result: expected 02 got)
+	$(call bist_expect_fail,lost_fail,part,$(BIST_PART_NETLIST),$(BIST_LOST_FAIL),BIST result: expected f6 got)
+	@echo "bist: both broken netlists failed"
