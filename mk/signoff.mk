@@ -33,11 +33,12 @@ check-floorplan-top-final: final-top
 	  openroad -no_init -exit scripts/check_floorplan_top.tcl
 
 # Everything, from a clean checkout: both levels to GDS, sign-off at both
-# levels, then the own checks; the status is the worst of the three
+# levels, the hand-off views, then the own checks; the status is the worst
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-part || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
 
