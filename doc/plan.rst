@@ -351,39 +351,82 @@ Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Insertion of at most 5.1 ns and skew of at most 0.7 ns count flat from
-core_clk to every register and SRAM clock pin of all five blocks. The budget
-is 0.4 ns for the root mux and gate, up to 2.9 ns for the top trunk to the
-partition pins and the ring, 1.4 ns inside a partition, and 0.4 ns of margin.
-The top balances its own sinks against the partition pins plus the internal
-insertion that the partition's timing views give. After the tree builder,
-``flow/zbp_top/after_cts.tcl`` removes its single-load buffers, moves every
-tree buffer to the centre of its loads and buffers clock wires longer than
-400 um. It then reads each sink's arrival for its own clock at the slow
-corner, with the SRAM clock pins and the partitions among the sinks, and
-delays each group of sinks that lie within 0.15 ns of each other with a
-chain of buf_2 ahead of the group's tree buffer. The TAP's registers join at
-their arrival in scan test, where tck reaches the core registers through the
-root mux.
+core_clk to every register and SRAM clock pin of all five blocks. Both
+levels build their share of it, and the shares hold at the slow, typical
+and fast corners.
 
-The March compares of the ring SRAMs (``u_ring_march*/mismatch``) are
-clocked 0.9 ns after the other sinks. Their data are the ring SRAMs' read,
-which takes 9.52 ns of the 11.76 ns period at the slow corner, and they
-missed setup by 0.52 ns when clocked with the rest (run t3). The flat skew
-counts them, so this useful skew costs the skew limit 0.9 ns.
+===========================================  ==================  ==================
+Share                                        Insertion, slow     Skew, each corner
+===========================================  ==================  ==================
+Root mux, root gate and the top's tree       3.3 ns              0.30 ns
+Inside a partition                           1.4 ns              0.30 ns
+Margin                                       0.4 ns              0.10 ns
+===========================================  ==================  ==================
 
-On placement wires at the tree stage of run t4, core_clk's sinks lay within
-5.18 to 5.40 ns at the slow corner, with the March compares counted 0.9 ns
-early.
-Measured flat on the extracted run t4, core_clk reaches them in 4.81 to
-6.55 ns (5.26 ns on average), with 1.74 ns of skew at the slow corner, 1.06
-ns at typical and 0.715 ns at fast, against 5.1 and 0.7 ns. 90% of the
-sinks lie within 4.83 to 5.87 ns, and the latest are the March compares and
-configuration table words of ``u_cfg``. The extracted wires spread what the
-placement estimate had balanced. view_clk reaches its sinks in 2.86 to 3.20
-ns, about 2 ns before core_clk, which in scan test, where tck takes both
-trees, gives hold misses from the view FIFO into the core domain's
-synchronizers. The partition alone reaches 1.39 ns on average with 0.44 ns
-of skew (run r7).
+The top's skew share is the spread between its own groups of sinks and the
+partitions' clock pins plus their mean internal insertion. The partition's
+share is the spread of its own sinks, which sign-off reports as its
+clock_skew_ns. The margin covers the difference between the partition's
+timing view and the partition as routed inside the top, and the
+difference between the global routes, on which both levels are balanced
+last, and extraction.
+
+The tree builder places the core root mux and gate near the centre of the
+core clock's sinks (about 2.7 mm from the east edge), from where the trunks
+to the ring at the west end and to the image FIFOs at the east end are
+equally long. A trial that held the root beside the core_clk port gave the
+partition pins 2 ns more insertion, so the root is left where the builder
+puts it. The partitions' branch gates stand beside their clock pins.
+
+After the tree builder, ``flow/zbp_top/after_cts.tcl`` removes its
+single-load buffers, moves every tree buffer to the centre of its loads,
+buffers clock wires longer than 700 um and puts a buf_16 after each root
+mux and each clock gate with distant loads. Each buffer's own delay exceeds
+that of its wire, so fewer and longer spans give a shorter tree.
+
+The balance (``flow/common/balance.tcl``) then reads each sink's arrival for
+its own clock at the slow corner, with the SRAM clock pins among the sinks.
+In the top, each partition joins at its clock pin's arrival plus the
+insertion that its slow timing view gives, and the TAP's registers join at
+their arrival in scan test, where tck reaches the core registers through
+the core mux. Sinks whose arrivals lie within 0.15 ns (0.10 ns in the
+partition) form a group at the highest tree buffer that feeds them alone,
+and each early group gets a chain of buf_2 ahead of that buffer, up to the
+latest sink. The chains are legalized before each round reads them again.
+Both levels balance twice: after the tree on placement parasitics, and
+after global routing on the routes' parasitics
+(``flow/common/grt_balance.tcl``), before the timing repair.
+
+In scan test, tck drives both the core and the view tree through their root
+muxes, and the view registers must then be clocked with the core registers.
+A view sink's arrival a_v, counted from view_clk, is balanced as
+
+    a_v - V0 + V1 - C1 + C0
+
+against the core clock's target, where C0 and V0 are the arrivals of
+core_clk and view_clk at their muxes' functional inputs, and C1 and V1 those
+of tck at their test inputs. Under tck the view sink then arrives at
+V1 + (a_v - V0), exactly when a core sink at the target arrives, at
+C1 + (target - C0). The TAP's registers, which tck reaches directly, count
+as a_t + C0 - C1 in the same way. Balanced to the core target, view_clk's
+own insertion grows by C1 - V1 + V0 - C0 over core_clk's.
+
+The image port registers are balanced once more as one group, split at
+0.05 ns, because sign-off holds them within its port skew limit of 0.5 ns.
+One chain buffer adds 0.10 to 0.12 ns at the slow corner, so a group ends
+up to one buffer short of the target, and the port pass can move the other
+registers of a shared leaf by as much.
+
+The balance adds delay only. Its target is the latest sink, which it
+reports against the plan's 4.7 ns at the slow corner, and a group later
+than that is not pulled back in. A chain above a unit's clock gate runs
+whenever the root gate is open. The partitions' chains sit below their
+branch gates, so that a disabled partition's chain stops with it.
+
+The flat check (``make check-clock-tree``) takes each sink's latency as the
+mean of its early and late arrival, which removes the constraints'
+symmetric 5% derates, at the slow, typical and fast corners. The derates
+count in sign-off's setup and hold, not in the skew.
 
 IR drop
 ~~~~~~~

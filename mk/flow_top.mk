@@ -46,7 +46,9 @@ TOP_GRT_IN := $(TOP_STAMPS)/cts.sum $(TOP_BACKEND) flow/common/fastroute.tcl flo
   flow/common/after_grt.tcl flow/common/grt_balance.tcl flow/zbp_top/after_grt.tcl flow/zbp_top/clock_sinks.tcl \
   flow/common/balance.tcl $(PART_VIEWS)/zbp_part_slow.lib
 TOP_ROUTE_IN := $(TOP_STAMPS)/grt.sum $(TOP_BACKEND)
-TOP_FINAL_IN := $(TOP_STAMPS)/route.sum $(TOP_BACKEND) $(PART_VIEWS)/zbp_part_typ.lib
+TOP_ECO_IN := $(TOP_STAMPS)/route.sum $(TOP_BACKEND) $(TOP_SDC) flow/common/eco.tcl flow/zbp_top/eco.tcl \
+  flow/zbp_top/clock_sinks.tcl flow/common/balance.tcl $(PART_VIEWS)/zbp_part_slow.lib $(PART_VIEWS)/zbp_part_fast.lib
+TOP_FINAL_IN := $(TOP_STAMPS)/eco.sum $(TOP_BACKEND) $(PART_VIEWS)/zbp_part_typ.lib
 TOP_FINAL_ODB := $(TOP_RESULTS)/6_final.odb
 TOP_GDS := $(TOP_RESULTS)/6_final.gds
 
@@ -58,7 +60,7 @@ define top_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "zbp_top: $(notdir $(basename $@)) inputs changed"; fi
 endef
 
-.PHONY: synth-top floorplan-top place-top grt-placed-top cts-top grt-top route-top final-top gds-top picture-top-routed count-top abstract-part-placed picture-top check-floorplan-top place FORCE
+.PHONY: synth-top floorplan-top place-top grt-placed-top cts-top grt-top route-top eco-top final-top gds-top picture-top-routed count-top abstract-part-placed picture-top check-floorplan-top place FORCE
 synth-top: $(TOP_STAMPS)/synth.done
 floorplan-top: $(TOP_STAMPS)/floorplan.done
 place-top: $(TOP_STAMPS)/place.done
@@ -66,6 +68,7 @@ grt-placed-top: $(TOP_STAMPS)/grt_placed.done
 cts-top: $(TOP_STAMPS)/cts.done
 grt-top: $(TOP_STAMPS)/grt.done
 route-top: $(TOP_STAMPS)/route.done
+eco-top: $(TOP_STAMPS)/eco.done
 final-top: $(TOP_STAMPS)/final.done
 gds-top: final-top
 place: place-top
@@ -91,7 +94,10 @@ $(TOP_STAMPS)/grt.sum: $(TOP_STAMPS)/cts.done FORCE
 $(TOP_STAMPS)/route.sum: $(TOP_STAMPS)/grt.done FORCE
 	$(call top_stamp,$(TOP_ROUTE_IN))
 
-$(TOP_STAMPS)/final.sum: $(TOP_STAMPS)/route.done FORCE
+$(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/route.done FORCE
+	$(call top_stamp,$(TOP_ECO_IN))
+
+$(TOP_STAMPS)/final.sum: $(TOP_STAMPS)/eco.done FORCE
 	$(call top_stamp,$(TOP_FINAL_IN))
 
 # Synthesis, with the partition as a black box
@@ -140,10 +146,23 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sum
 	$(TOP_ORFS) do-grt
 	@touch $@
 
-# Detailed routing and fill cells
+# Detailed routing, kept as 5_2_drt.odb for the ECO
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum
 	@echo "zbp_top: detailed routing"
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-5_2_route
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_drt.odb
+	@touch $@
+
+# ECO on the routed database, then fill cells
+# flow/zbp_top/eco.tcl balances the clocks and repairs timing on extracted
+# wires and routes what it changed. The flow's run target hides the script's
+# status, so the stage checks that the script wrote its database.
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum
+	@echo "zbp_top: clock and timing ECO on the routed database"
+	rm -f $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/zbp_top/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco
+	@test -f $(TOP_RESULTS)/5_2_route.odb || { echo "zbp_top: the ECO wrote no database, log 5_2_eco.log"; exit 1; }
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
 # Final database, parasitics, reports and GDS with the partitions' and SRAMs' layouts

@@ -26,15 +26,16 @@ proc zbp_um {value} {
   return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
 }
 
-# Mark the tree buffers that lead to a root mux or a root gate
-# A delay there would move a whole clock, and under tck the other one too.
+# Mark the tree buffers that lead to a root mux or gate, or a branch gate
+# A delay above a root would move a whole clock, and under tck the other one
+# too. A partition's delay goes below its branch gate, so that it stops with
+# the partition in the slow-belt mode.
 proc zbp_is_root {inst} {
   set master [[$inst getMaster] getName]
   if {$master eq "sg13g2_mux2_1" && [string match u_clk_ctrl/* [$inst getName]]} {
     return 1
   }
-  return [expr {$master eq "sg13g2_slgcp_1" && [string match u_clk_ctrl/u_*_gate/u_cell [$inst getName]] &&
-                ![string match *u_part_gate* [$inst getName]]}]
+  return [expr {$master eq "sg13g2_slgcp_1" && [string match u_clk_ctrl/* [$inst getName]]}]
 }
 
 proc zbp_mark_gate_paths {} {
@@ -155,9 +156,11 @@ proc zbp_select {key spread} {
   return $groups
 }
 
-# The parasitics that the balance reads
-# placement after the tree, global_routing once the nets have routes.
+# The parasitics that the balance reads, and its rounds
+# placement after the tree, global_routing once the nets have routes, spef
+# once they are extracted.
 set ::zbp_parasitics placement
+set ::zbp_rounds 10
 
 # Extra sinks and offsets
 # A level that has them defines zbp_extra_sinks: it adds sinks with
@@ -171,7 +174,9 @@ array set ::zbp_offset {}
 # other. With a list of pins, only those are taken.
 proc zbp_balance_groups {clock spread {only {}}} {
   # Update the arrivals, which the path iterators below do not do themselves
-  estimate_parasitics -$::zbp_parasitics
+  if {$::zbp_parasitics ne "spef"} {
+    estimate_parasitics -$::zbp_parasitics
+  }
   report_worst_slack -max
   zbp_mark_gate_paths
   array unset ::zbp_low
@@ -204,6 +209,11 @@ proc zbp_balance_groups {clock spread {only {}}} {
   }
   if {![llength $::zbp_tops]} {
     utl::error FLW 995 "no clock sinks of $clock to balance"
+  }
+  if {$::zbp_target eq "" && [info exists ::env(ZBP_INSERTION_PLAN)] && ![llength $only] && $offset == 0.0} {
+    set latest [tcl::mathfunc::max {*}[lmap key $::zbp_tops {set ::zbp_high($key)}]]
+    utl::info FLW 979 [format "%s: latest sink %.3f ns at the slow corner on %s parasitics, against the plan's %.1f ns" \
+      $clock $latest $::zbp_parasitics $::env(ZBP_INSERTION_PLAN)]
   }
   if {$::zbp_target eq ""} {
     set ::zbp_target [tcl::mathfunc::max {*}[lmap key $::zbp_tops {set ::zbp_high($key)}]]
@@ -243,7 +253,7 @@ proc zbp_report_spread {clock groups} {
 set ::chain_buffers 0
 proc zbp_balance {clock spread {target ""} {only {}}} {
   set ::zbp_target $target
-  for {set round 1} {$round <= 10} {incr round} {
+  for {set round 1} {$round <= $::zbp_rounds} {incr round} {
     set groups [zbp_balance_groups $clock $spread $only]
     set target $::zbp_target
     set early [lindex $groups 0]

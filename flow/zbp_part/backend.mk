@@ -25,6 +25,10 @@ export PRE_CTS_TCL = $(ZBP_COMMON)/before_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ZBP_PART)/after_cts.tcl
 
+# The plan gives the partition 1.4 ns of insertion (doc/plan.rst). The
+# balance reports its latest sink against it.
+export ZBP_INSERTION_PLAN = 1.4
+
 # The gated groups are balanced after the tree and again on the global
 # routes (flow/common/balance.tcl). Groups are split at 0.10 ns, so that
 # the spread that extraction adds (0.13 ns in run r7) stays within the

@@ -33,6 +33,11 @@ export PRE_CTS_TCL = $(ZBP_TOP)/before_cts.tcl
 # tree.
 export ZBP_CLOCK_WIRE_LENGTH = 700
 
+# The plan gives the top 3.3 ns to the partition pins and the partition
+# 1.4 ns inside (doc/plan.rst), so the latest sink should come at 4.7 ns. The
+# balance reports its latest sink against it.
+export ZBP_INSERTION_PLAN = 4.7
+
 # Sinks whose clock arrivals lie within this spread (ns, slow corner) are
 # delayed as one group when the tree is balanced (flow/common/balance.tcl).
 export ZBP_GROUP_SPREAD = 0.15
