@@ -98,7 +98,7 @@ $(CHECKS_POWER_SIM): $(CHECKS_POWER)/cells.v $(CHECKS_OWN_MODELS) $(CHECKS_PART)
 	  || { tail -30 $(CHECKS_POWER)/build.log; exit 1; }
 
 $(CHECKS_POWER)/power.json: $(CHECKS_POWER_SIM) $(CHECKS_NET)/zbp_part.odb $(CHECKS_NET)/zbp_top.odb \
-  scripts/power_run.py scripts/power_report.tcl $(addprefix tests/cases/,workload.hex idle.hex partial.hex)
+  scripts/power_run.py scripts/power_report.tcl scripts/power_table.py $(addprefix tests/cases/,workload.hex idle.hex partial.hex)
 	python3 scripts/power_run.py --sim $(CHECKS_POWER_SIM) --part $(CHECKS_NET)/zbp_part.odb \
 	  --top $(CHECKS_NET)/zbp_top.odb --work $(CHECKS_POWER)
 

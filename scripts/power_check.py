@@ -8,6 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import checks_common as common  # noqa: E402
+import power_table  # noqa: E402
 
 NAME = "check_power"
 IDLE_LIMIT = 15.0
@@ -40,6 +41,17 @@ def main():
             window = runs[name].get("window_ns", [0, 0])
             print(f"{NAME}: {name:<8} cells {std:8.3f} mW, SRAM {sram:8.3f} mW, "
                   f"window {window[0] / 1000:.2f} to {window[1] / 1000:.2f} us")
+
+        # Breakdown, for reading only
+        if "breakdown" in figures:
+            try:
+                lines = power_table.text(figures)
+            except (KeyError, TypeError, ValueError, AttributeError) as error:
+                lines = [f"the breakdown in {args.figures} is unreadable ({error})"]
+        else:
+            lines = ["these figures hold no breakdown by level, unit and kind"]
+        for line in lines:
+            print(f"{NAME}: {line}".rstrip())
 
         full_std, full_sram = values["full"]
         if full_std <= 0 or full_std + full_sram <= 0:

@@ -11,6 +11,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import checks_common as common  # noqa: E402
+import power_table  # noqa: E402
 
 NAME = "power"
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -18,6 +19,20 @@ SCOPE = "zbp_power_tb/bench/dut"
 PARTITIONS = ("u_part0", "u_part1", "u_part2", "u_part3")
 PASS_WORDS = 512 * 256
 COVERAGE = 95.0
+
+# Units by the start of their cells' plain names, in data-flow order
+TOP_UNITS = ("u_view_rx", "u_view_fifo", "u_pkt_parse", "u_cfg", "u_ring_ctrl", r"u_ring\d+", "u_rebin", "u_seq",
+             "u_img_in", "u_img_out", "u_img_add", "u_tap", "u_mbist", r"u_ring_march\d+", "u_clk_ctrl",
+             "u_core_rst_sync", "u_view_rst_sync", "u_tap_rst_sync")
+PART_UNITS = (r"g_slice_\d+_u_angle", "u_io", "u_cfg", "u_tree", "u_mbist")
+KINDS = ("clock_tree", "registers", "logic", "sram")
+GROUPS = {"Clock": "clock_tree", "Sequential": "registers", "Combinational": "logic", "Macro": "sram"}
+METHOD = ("The clock tree holds every cell whose outputs all lie on the clock network that STA traces from the "
+          "clock ports through buffers, inverters, muxes and clock gates to the register clock pins, which is "
+          "also the rule of the Clock group of report_power. Registers are the other sequential cells (flip-flops "
+          "and latches), SRAM is the macros, and logic is every other cell, hold and repair buffers included. "
+          "A cell belongs to the unit whose instance name begins its own name. Buffers that the flow inserted "
+          "at a level's top (clkbuf, clock_delay, hold, wire) and the level's own glue logic are unassigned.")
 
 # Each run's bench case and how its window is found
 RUNS = {
@@ -101,10 +116,69 @@ def activity(binary, run, work):
             "window": label}
 
 
-def report(database, runs, scopes, work, label):
+def unit_name(plain):
+    """The RTL name of a unit from its plain name: g_slice_0_u_angle is g_slice[0].u_angle."""
+    return re.sub(r"^(g_[a-z_]+?)_(\d+)_", r"\1[\2].", plain)
+
+
+def breakdown(path, label, units, figures):
+    """Power of each kind and unit by run and scope, held against the level's total and report_power's groups."""
+    kinds = {}
+    groups = {}
+    cells = {}
+    with open(common.need_file(path, "power breakdown")) as handle:
+        for line in handle:
+            try:
+                run, scope, kind, unit, count, power = line.split()
+                power = float(power) * 1e3
+                count = int(count)
+            except ValueError:
+                raise common.CheckError(f"{path}: unparsed line: {line.strip()}")
+            if kind == "group":
+                groups.setdefault((run, scope), {})[unit] = power
+                continue
+            if kind not in KINDS:
+                raise common.CheckError(f"{path}: unknown kind {kind}")
+            level = kinds.setdefault((run, scope), {}).setdefault(unit, {})
+            level[kind] = level.get(kind, 0.0) + power
+            cells.setdefault((run, scope), {})[kind] = cells.get((run, scope), {}).get(kind, 0) + count
+    for key, (total, *_) in figures.items():
+        if key not in kinds or key not in groups:
+            raise common.CheckError(f"the power breakdown of {label} has no {' '.join(key)}, {path}")
+        sums = {kind: sum(unit.get(kind, 0.0) for unit in kinds[key].values()) for kind in KINDS}
+        if abs(sum(sums.values()) - total) > 1e-3 * total + 1e-6:
+            raise common.CheckError(f"the breakdown of {label} {' '.join(key)} adds up to "
+                                    f"{sum(sums.values()):.4f} mW, not {total:.4f} mW")
+
+        # report_power prints three digits
+        for group, kind in GROUPS.items():
+            theirs = groups[key].get(group)
+            if theirs is None or abs(theirs - sums[kind]) > 6e-3 * max(theirs, sums[kind]) + 1e-4:
+                raise common.CheckError(f"{kind} of {label} {' '.join(key)} is {sums[kind]:.4f} mW, "
+                                        f"but report_power's {group} group is {theirs} mW")
+    found = {unit for key in kinds for unit in kinds[key]}
+    for pattern in units:
+        if not any(re.fullmatch(pattern, unit) for unit in found):
+            raise common.CheckError(f"no cell of {label} belongs to the unit {pattern}; the unit list is out of date")
+
+    # Units in the list's order, unassigned last
+    def order(unit):
+        ranks = [index for index, pattern in enumerate(units) if re.fullmatch(pattern, unit)]
+        return (ranks[0] if ranks else len(units), [int(part) if part.isdigit() else part
+                                                    for part in re.split(r"(\d+)", unit)])
+
+    result = {}
+    for key, by_unit in kinds.items():
+        result[key] = {"kinds": {kind: sum(unit.get(kind, 0.0) for unit in by_unit.values()) for kind in KINDS},
+                       "units": {unit_name(unit): {kind: by_unit[unit].get(kind, 0.0) for kind in KINDS}
+                                 for unit in sorted(by_unit, key=order)}}
+    return result, cells[next(iter(cells))]
+
+
+def report(database, runs, scopes, units, work, label):
     out = os.path.join(work, f"{label}.power")
     listing = " ".join(f"{run} {data['saif']} {{{' '.join(scopes)}}}" for run, data in runs.items())
-    env = dict(os.environ, POWER_DB=database, POWER_RUNS=listing, POWER_OUT=out)
+    env = dict(os.environ, POWER_DB=database, POWER_RUNS=listing, POWER_OUT=out, POWER_UNITS="|".join(units))
     start = time.time()
     output = common.run(["openroad", "-no_init", "-no_splash", "-exit", os.path.join(HERE, "power_report.tcl")],
                         log=os.path.join(work, f"{label}_report.log"), env=env)
@@ -116,8 +190,11 @@ def report(database, runs, scopes, work, label):
             figures[(run, scope)] = (float(total) * 1e3, float(sram) * 1e3, int(annotated), int(pins))
     if len(figures) != len(runs) * len(scopes):
         raise common.CheckError(f"the power report of {label} is incomplete, {out}")
+    parts, cells = breakdown(out + ".breakdown", label, units, figures)
+    for line in re.findall(r"power_report: (clock tree cells by master: .*|\d+ cells named like .*)", output):
+        print(f"{NAME}: {label}: {line}")
     print(f"{NAME}: {label} reported in {time.time() - start:.0f} s, {wires.group(1) if wires else 'wires unknown'}")
-    return figures, wires.group(1) if wires else "unknown"
+    return figures, wires.group(1) if wires else "unknown", parts, cells
 
 
 def main():
@@ -132,8 +209,10 @@ def main():
     def body():
         os.makedirs(args.work, exist_ok=True)
         figures_path = os.path.join(args.work, "power.json")
-        if os.path.exists(figures_path):
-            os.remove(figures_path)
+        table_path = os.path.join(args.work, "breakdown.rst")
+        for path in (figures_path, table_path):
+            if os.path.exists(path):
+                os.remove(path)
         binary = common.need_file(args.sim, "simulation")
         sources = {}
         for level, database in (("zbp_part", args.part), ("zbp_top", args.top)):
@@ -150,14 +229,15 @@ def main():
         # Power of each level from that activity
         with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
             part = pool.submit(report, args.part, runs, [f"{SCOPE}/{name}" for name in PARTITIONS],
-                               args.work, "zbp_part")
-            top = pool.submit(report, args.top, runs, [SCOPE], args.work, "zbp_top")
-            part_figures, part_wires = part.result()
-            top_figures, top_wires = top.result()
+                               PART_UNITS, args.work, "zbp_part")
+            top = pool.submit(report, args.top, runs, [SCOPE], TOP_UNITS, args.work, "zbp_top")
+            part_figures, part_wires, part_parts, part_cells = part.result()
+            top_figures, top_wires, top_parts, top_cells = top.result()
 
         result = {"estimate": True, "sources": sources,
                   "wires": {"zbp_part": part_wires, "zbp_top": top_wires},
-                  "corner": "typical (1.20 V, 25 C); SRAM power from its typical Liberty only", "runs": {}}
+                  "corner": "typical (1.20 V, 25 C); SRAM power from its typical Liberty only", "runs": {},
+                  "breakdown": {"method": METHOD, "cells": {"zbp_top": top_cells, "zbp_part": part_cells}}}
         low = []
         print(f"{NAME}: {'run':<8} {'level':<10} {'cells mW':>9} {'SRAM mW':>9} {'pins annotated':>15}")
         for run in names:
@@ -172,7 +252,11 @@ def main():
                 print(f"{NAME}: {run:<8} {scope:<10} {total - sram:9.3f} {sram:9.3f} {share:14.1f}%")
             std = sum(level["std_mw"] for level in levels.values())
             sram = sum(level["sram_mw"] for level in levels.values())
-            result["runs"][run] = dict(runs[run], std_mw=std, sram_mw=sram, levels=levels)
+            parts = [("zbp_top", top_parts[(run, SCOPE)])] + \
+                [(name, part_parts[(run, f"{SCOPE}/{name}")]) for name in PARTITIONS]
+            result["runs"][run] = dict(runs[run], std_mw=std, sram_mw=sram, levels=levels,
+                                       breakdown={"kinds": {level: data["kinds"] for level, data in parts},
+                                                  "units": {level: data["units"] for level, data in parts}})
             print(f"{NAME}: {run:<8} {'all':<10} {std:9.3f} {sram:9.3f}")
         if low:
             raise common.CheckError(f"activity reached under {COVERAGE:.0f}% of the pins: {', '.join(low)}")
@@ -182,6 +266,16 @@ def main():
         print(f"{NAME}: wires of zbp_part: {part_wires}; of zbp_top: {top_wires}")
         print(f"{NAME}: typical corner, SRAM power from its typical Liberty only")
         print(f"{NAME}: figures in {figures_path}")
+
+        # Tables of the breakdown, which compare each run with full load
+        if set(power_table.RUNS) <= set(names):
+            for line in power_table.text(result):
+                print(f"{NAME}: {line}".rstrip())
+            with open(table_path, "w") as handle:
+                handle.write(power_table.rst(result, figures_path))
+            print(f"{NAME}: tables in {table_path}")
+        else:
+            print(f"{NAME}: no breakdown tables without the {', '.join(power_table.RUNS)} runs")
         return True
 
     common.main_wrapper(NAME, body)

@@ -1,0 +1,180 @@
+#!/usr/bin/env python3
+# Power breakdown tables
+
+import argparse
+import json
+import re
+import sys
+
+RUNS = ("full", "idle", "partial")
+KINDS = ("clock_tree", "registers", "logic", "sram")
+KIND_NAMES = {"clock_tree": "clock tree", "registers": "registers", "logic": "logic", "sram": "SRAM"}
+PARTITIONS = ("u_part0", "u_part1", "u_part2", "u_part3")
+HEADER = ("full mW", "idle mW", "idle %", "partial mW", "partial %")
+
+
+def family(unit):
+    """One line for numbered copies of a unit: u_ring0 to u_ring*, g_slice[2].u_angle to g_slice[*].u_angle."""
+    return re.sub(r"(?<=[a-z])\d+$", "*", re.sub(r"\[\d+\]", "[*]", unit))
+
+
+def total(parts):
+    """Sum of dictionaries of figures."""
+    result = {}
+    for part in parts:
+        for key, value in part.items():
+            result[key] = result.get(key, 0.0) + value
+    return result
+
+
+def row(label, values):
+    """A table line: each run in mW, idle and partial also as a share of the line at full load."""
+    full = values["full"]
+    cells = [label, f"{full:.3f}"]
+    for run in RUNS[1:]:
+        cells.append(f"{values[run]:.3f}")
+        cells.append(f"{100.0 * values[run] / full:.1f}" if full > 0 else "-")
+    return cells
+
+
+def kind_rows(kinds_of_run):
+    """Lines of one level's kinds, given {run: {kind: mW}}."""
+    rows = []
+    for kind in KINDS:
+        rows.append(row(KIND_NAMES[kind], {run: kinds_of_run[run].get(kind, 0.0) for run in RUNS}))
+        if kind == "logic":
+            rows.append(row("standard cells", {run: sum(kinds_of_run[run].get(name, 0.0) for name in KINDS[:3])
+                                      for run in RUNS}))
+    rows.append(row("total", {run: sum(kinds_of_run[run].values()) for run in RUNS}))
+    return rows
+
+
+def tables(figures):
+    """The three tables as (title, rows), rows as lists of cells, a row with one cell being a section."""
+    runs = figures["runs"]
+    breakdown = {run: runs[run]["breakdown"] for run in RUNS}
+
+    # By kind: the top, the partitions and the whole design
+    kinds = []
+    sections = (("zbp_top", ("zbp_top",)), ("zbp_part, four instances", PARTITIONS),
+                ("design", ("zbp_top",) + PARTITIONS))
+    for title, members in sections:
+        kinds.append([title])
+        kinds.extend(kind_rows({run: total(breakdown[run]["kinds"][level] for level in members) for run in RUNS}))
+
+    # By level
+    levels = []
+    for level in ("zbp_top",) + PARTITIONS:
+        levels.append(row(level, {run: sum(breakdown[run]["kinds"][level].values()) for run in RUNS}))
+    levels.append(row("total", {run: sum(sum(breakdown[run]["kinds"][level].values())
+                                         for level in ("zbp_top",) + PARTITIONS) for run in RUNS}))
+
+    # By unit, numbered copies on one line and the unassigned cells by kind
+    units = []
+    for title, members in (("zbp_top", ("zbp_top",)), ("zbp_part, four instances", PARTITIONS)):
+        units.append([title])
+        lines = {}
+        for run in RUNS:
+            for level in members:
+                for unit, kinds_of_unit in breakdown[run]["units"][level].items():
+                    if unit == "unassigned":
+                        shares = {f"unassigned, {KIND_NAMES[kind]}": kinds_of_unit[kind] for kind in KINDS}
+                    else:
+                        shares = {family(unit): sum(kinds_of_unit.values())}
+                    for name, power in shares.items():
+                        lines.setdefault(name, dict.fromkeys(RUNS, 0.0))[run] += power
+        ordered = sorted(lines, key=lambda name: name.startswith("unassigned"))
+        units.extend(row(name, lines[name]) for name in ordered if any(lines[name].values()))
+
+    return [("Power by kind", "Kind", kinds), ("Power by level", "Level", levels), ("Power by unit", "Unit", units)]
+
+
+def text(figures):
+    """Plain tables for a terminal."""
+    lines = []
+    for title, column, rows in tables(figures):
+        lines.append(f"{title}, % of the same line at full load")
+        lines.append(f"{column:<30}" + "".join(f"{cell:>11}" for cell in HEADER))
+        for cells in rows:
+            if len(cells) == 1:
+                lines.append(cells[0])
+            else:
+                lines.append(f"  {cells[0]:<28}" + "".join(f"{cell:>11}" for cell in cells[1:]))
+        lines.append("")
+    return lines
+
+
+def rst_table(column, rows):
+    header = [column] + list(HEADER)
+    body = [cells if len(cells) > 1 else [f"*{cells[0]}*"] + [""] * (len(header) - 1) for cells in rows]
+    widths = [max(len(cells[index]) for cells in [header] + body) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for cells in body:
+        cells = [cells[0].ljust(widths[0])] + [cell.rjust(width) for cell, width in zip(cells[1:], widths[1:])]
+        lines.append("  ".join(cells).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def rst(figures, source):
+    """The tables in reStructuredText, headed by the netlists and runs that made them."""
+    runs = figures["runs"]
+    sources = figures.get("sources", {})
+    wires = figures.get("wires", {})
+    lines = [f".. Generated by make power (scripts/power_table.py) from {source}, on the netlists "
+             f"{sources.get('zbp_top')} and {sources.get('zbp_part')} and the bench runs "
+             + ", ".join(runs[run]["case"] for run in RUNS) + ". Do not edit.",
+             "",
+             "Power breakdown",
+             "===============",
+             "",
+             "Power is estimated at the typical corner (1.20 V, 25 C) from the bench's activity on the netlists, "
+             "and the SRAMs' power comes from their typical Liberty only. Each partition instance is reported "
+             "from its own activity. Percentages are of the same line at full load.",
+             "",
+             figures.get("breakdown", {}).get("method", ""),
+             ""]
+    level_rows = [("Level", "Netlist", "Wires")] + \
+        [(level, str(sources.get(level)), str(wires.get(level))) for level in ("zbp_top", "zbp_part")]
+    run_rows = [("Run", "Case", "Window")]
+    for run in RUNS:
+        start, end = runs[run]["window_ns"]
+        run_rows.append((run, runs[run]["case"], f"{start / 1000:.2f} to {end / 1000:.2f} us, {runs[run]['window']}"))
+    for rows in (level_rows, run_rows):
+        widths = [max(len(cells[index]) for cells in rows) for index in range(len(rows[0]))]
+        rule = "  ".join("=" * width for width in widths)
+        lines += [rule, "  ".join(cell.ljust(width) for cell, width in zip(rows[0], widths)).rstrip(), rule]
+        lines += ["  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip() for cells in rows[1:]]
+        lines += [rule, ""]
+
+    # Cells of each kind at each level
+    counts = figures.get("breakdown", {}).get("cells", {})
+    if counts:
+        lines += ["The kinds hold these cells, with the partition counted once:", "",
+                  "==========  =======  ========", "Kind        zbp_top  zbp_part", "==========  =======  ========"]
+        for kind in KINDS:
+            lines.append(f"{KIND_NAMES[kind]:<10}  {counts['zbp_top'].get(kind, 0):>7}  "
+                         f"{counts['zbp_part'].get(kind, 0):>8}")
+        lines.append("==========  =======  ========")
+    for title, column, rows in tables(figures):
+        lines += ["", title, "-" * len(title), ""] + rst_table(column, rows)
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Power breakdown tables from power.json")
+    parser.add_argument("figures", help="power.json written by power_run.py")
+    parser.add_argument("--rst", help="write the tables in reStructuredText here")
+    args = parser.parse_args()
+    with open(args.figures) as handle:
+        figures = json.load(handle)
+    for line in text(figures):
+        print(line)
+    if args.rst:
+        with open(args.rst, "w") as handle:
+            handle.write(rst(figures, args.figures))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
