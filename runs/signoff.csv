@@ -7,18 +7,18 @@ zbp_part,bench_partial_start_ns,219966
 zbp_part,bench_pass_angles,12
 zbp_part,bench_reload_cycles,6154
 zbp_part,bench_row_cycles,256
-zbp_part,cell_area_um2,329239
+zbp_part,cell_area_um2,328945
 zbp_part,core_area_um2,1.36364e+06
 zbp_part,die_area_um2,1.41766e+06
 zbp_part,excepted_endpoints,0
 zbp_part,exceptions,7
-zbp_part,hold_slack_ns,0.044491
+zbp_part,hold_slack_ns,0.031491
 zbp_part,period_ns,11.76
-zbp_part,power_mw,25.1872
-zbp_part,setup_slack_ns,0.558373
-zbp_part,synth_cells,15142
+zbp_part,power_mw,25.1563
+zbp_part,setup_slack_ns,1.03093
+zbp_part,synth_cells,15129
 zbp_part,timed_endpoints,17980
-zbp_part,wire_length_um,1.0375e+06
+zbp_part,wire_length_um,1.00641e+06
 zbp_top,bench_cycles,297435
 zbp_top,bench_idle_end_ns,169786
 zbp_top,bench_idle_start_ns,146266

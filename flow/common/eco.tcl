@@ -37,20 +37,19 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Hold every cell where it stands
-# Only the cells that the balance and the repair add are legalized, next to
-# the routed ones.
+# Only the cells that the balance and the repair add or resize are
+# legalized, next to the routed ones.
 set held {}
+array set before {}
 foreach inst [[ord::get_db_block] getInsts] {
+  set before([$inst getName]) 1
   set status [$inst getPlacementStatus]
   if {$status in {PLACED FIRM}} {
-    lappend held [list $inst $status]
+    lappend held [list $inst $status [[$inst getMaster] getName] [$inst getLocation]]
     $inst setPlacementStatus LOCKED
   }
 }
 
-# Balance the clocks once on the extracted wires
-# The chains' new nets have no parasitics, so the balance takes one round
-# and counts ZBP_DELAY_STEP a buffer, which the legalized chains exceed.
 # Keep new wires off the layers that carry the power straps, as the global
 # routing stage does
 source $::env(FASTROUTE_TCL)
@@ -58,19 +57,62 @@ foreach layer {TopMetal1 TopMetal2} {
   catch {set_global_routing_layer_adjustment $layer 1.0}
 }
 global_route -start_incremental
+
+# Balance the clocks once on the extracted wires
+# The chains' new nets have no parasitics, so the balance takes one round
+# and counts ZBP_DELAY_STEP a buffer, which the legalized chains exceed.
 set ::zbp_parasitics spef
 set ::zbp_rounds 1
 zbp_balance_level
 
 # Repair setup and hold on the extracted wires
 repair_timing_helper
-detailed_placement
+
+# Legalize the new and the resized cells
+# A resized cell may overlap its neighbours.
 foreach entry $held {
-  lassign $entry inst status
-  $inst setPlacementStatus $status
+  lassign $entry inst status master
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+  }
 }
+detailed_placement
 check_placement -verbose
 global_connect
+
+# Route again every net of a new, resized or moved cell
+# The incremental global route sees the new cells, but a moved or resized
+# cell's old wires would still end at its old pins.
+set changed {}
+foreach entry $held {
+  lassign $entry inst status master location
+  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+    lappend changed $inst
+  }
+  $inst setPlacementStatus $status
+}
+set added 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![info exists before([$inst getName])]} {
+    lappend changed $inst
+    incr added
+  }
+}
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 968 "$added cells added and [expr {[llength $changed] - $added}] resized or moved; [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
 
 # Route the changed nets and repair antennas as the flow does

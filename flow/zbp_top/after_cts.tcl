@@ -18,25 +18,59 @@ proc zbp_tree_depth {inst} {
   set net [[$inst findITerm A] getNet]
   if {$net ne "NULL"} {
     set driver [zbp_driver $net]
-    if {$driver ne "" && [string match clkbuf_* [[$driver getInst] getName]]} {
+    if {$driver ne "" && [info exists ::zbp_tree_buffer([[$driver getInst] getName])]} {
       set depth [expr {[zbp_tree_depth [$driver getInst]] + 1}]
     }
   }
   set ::zbp_depth([$inst getName]) $depth
   return $depth
 }
-# Remove the tree's single-load buffers first
-# They stand every 200 um along the tree builder's trunks, whose routes the
-# move below shortens, and left in place they would only add delay.
+# Remove every single-load buffer of the clock trees first
+# The tree builder's stand every 200 um along its trunks, and the repairs of
+# placement and of the tree builder add more on the long wires, up to five
+# between core_clk and the root mux. The move below shortens the routes, and
+# the long wires are buffered again at 700 um spans. In run t4 the path to
+# the view FIFO passed 15 buffers of about 0.13 ns each in 2.6 mm.
+proc zbp_clock_buffers {} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach port {core_clk view_clk tck} {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  set buffers {}
+  array set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[info exists seen([$net getName])]} continue
+    set seen([$net getName]) 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[zbp_is_buffer $inst]} {
+        lappend buffers $inst
+      } elseif {$master ne "sg13g2_slgcp_1" &&
+                !($master eq "sg13g2_mux2_1" && [string match u_clk_ctrl/* [$inst getName]])} {
+        continue
+      }
+      set output [zbp_output $inst]
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return $buffers
+}
 set removed 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || ![zbp_is_buffer $inst]} continue
+foreach inst [zbp_clock_buffers] {
   set output [zbp_output $inst]
+  if {$output eq "" || [$output getNet] eq "NULL"} continue
   set net [$output getNet]
   set loads [lmap iterm [$net getITerms] {expr {$iterm eq $output ? [continue] : $iterm}}]
   if {[llength $loads] != 1 || [llength [$net getBTerms]]} continue
   set input [[$inst findITerm A] getNet]
-  if {$input eq "NULL" || [zbp_driver $input] eq ""} continue
+  if {$input eq "NULL"} continue
+  if {[zbp_driver $input] eq "" && ![llength [$input getBTerms]]} continue
   set load [lindex $loads 0]
   $load disconnect
   odb::dbInst_destroy $inst
@@ -44,19 +78,23 @@ foreach inst [$block getInsts] {
   $load connect $input
   incr removed
 }
-utl::info FLW 947 "$removed single-load tree buffers removed"
+utl::info FLW 947 "$removed single-load clock buffers removed"
 
 set tree_buffers {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]] && [zbp_is_buffer $inst]} {
-    lappend tree_buffers [list [zbp_tree_depth $inst] $inst]
-  }
+array unset ::zbp_tree_buffer
+set clock_buffers [zbp_clock_buffers]
+foreach inst $clock_buffers {
+  set ::zbp_tree_buffer([$inst getName]) 1
+}
+foreach inst $clock_buffers {
+  lappend tree_buffers [list [zbp_tree_depth $inst] $inst]
 }
 set core [$block getCoreArea]
 set moved 0
 foreach entry [lsort -integer -decreasing -index 0 $tree_buffers] {
   set inst [lindex $entry 1]
   set output [zbp_output $inst]
+  if {$output eq "" || [$output getNet] eq "NULL"} continue
   set net [$output getNet]
   set sum_x 0
   set sum_y 0
