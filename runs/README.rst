@@ -25,13 +25,15 @@ r4     global route failed        +0.07      0         +0.10      2         n/a 
 r5     sign-off                   +0.94      0         +0.051     0         0      768,807 (56.4%)     ``zbp_part_r5.rst``
 r6     sign-off, clean rebuild    +1.27      0         +0.068     0         0      768,990 (56.4%)     ``zbp_part_r6.rst``
 r7     sign-off, PASS             +0.558     0         +0.044     0         0      779,546 (57.2%)     ``zbp_part_r7.rst``
+r8     stopped in detailed route  n/a        n/a       n/a        0         n/a    n/a                 ``zbp_part_r9.rst``
+r9     sign-off, PASS             +1.031     0         +0.031     0         0      779,252 (57.1%)     ``zbp_part_r9.rst``
 =====  =========================  =========  ========  =========  ========  =====  ==================  ============================
 
 The cell area includes the three SRAMs (450,307 um2) and is given over the
 core. From r1 on, the runs went through the clock tree. r1 and r4 give the
 flow's own timing after the repair that follows the tree, on placement
 parasitics at the slow and fast corner together, and the area as the tree
-stage starts. r2, r3, r5, r6 and r7 give
+stage starts. r2, r3, r5, r6, r7 and r9 give
 sign-off's figures on the extracted layout: setup at the slow corner, hold
 at the worst mode and corner, and DRC from the kit's deck.
 

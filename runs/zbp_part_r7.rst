@@ -13,7 +13,7 @@ GDS and the three views were redone. Two things changed against r6:
   partition (``flow/zbp_part/abstract.tcl``). It was the gates' pins alone
   before.
 
-.. image:: zbp_part_routed.png
+.. image:: zbp_part_routed_r7.png
    :width: 300
 
 Cause
