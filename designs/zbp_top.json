@@ -78,7 +78,7 @@
       "+test=workload",
       "+test=partial",
       "+test=idle",
-      "+test=bist", "+test=bist_ring",
+      "+test=bist",
       "+test=reset_core",
       "+test=reset_view",
       "+test=reset_tap",

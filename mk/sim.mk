@@ -3,7 +3,7 @@
 SIM_OUT      := $(abspath $(BUILD))/sim
 SIM_BIN      := $(SIM_OUT)/obj/Vzbp_tb
 SIM_THREADS  ?= 2
-SIM_RUNS     ?= workload partial idle bist bist_ring reset_core reset_view reset_tap config packets stalls edges ring
+SIM_RUNS     ?= workload partial idle bist reset_core reset_view reset_tap config packets stalls edges ring
 SIM_PERIOD   ?= 11.76
 SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_RTL      := $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null)

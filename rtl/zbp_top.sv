@@ -147,6 +147,8 @@ module zbp_top (
   logic        ring_start;
   logic [3:0]  ring_done;
   logic [3:0]  ring_fail;
+  logic [3:0]  ring_busy;
+  logic        ring_march_clk;
   logic        part_start;
   logic        ring_clear;
   logic        bist_busy;
@@ -336,9 +338,17 @@ module zbp_top (
     .ring_din       (ring_din)
   );
 
+  // Clock the ring March engines from a start until they have finished
+  // Left on the core clock, their registers drew 1.2 mW without a BIST run
+  // in top run t4, with the delay chains of their late compares.
+  zbp_icg u_ring_march_gate (
+    .clk (clk_core_gated),
+    .en  (ring_start || (ring_busy != '0)),
+    .te  (scan_en),
+    .gclk(ring_march_clk)
+  );
+
   // Ring banks, each with its March engine
-  // The engines' busy is left open, because done and fail hold the result.
-  /* verilator lint_off PINCONNECTEMPTY */
   zbp_sram_2048x64 u_ring0 (
     .clk      (clk_core_gated),
     .rst_n    (core_rst_sync_n),
@@ -359,7 +369,7 @@ module zbp_top (
     .ADDR_WIDTH(11),
     .READ_STAGE(1'b1)
   ) u_ring_march0 (
-    .clk      (clk_core_gated),
+    .clk      (ring_march_clk),
     .rst_n    (core_rst_sync_n),
     .scan_en  (scan_en),
     .start    (ring_start),
@@ -369,7 +379,7 @@ module zbp_top (
     .bist_addr(ring_bist_addr[0]),
     .bist_din (ring_bist_din[0]),
     .dout     (ring_dout[0]),
-    .busy     (),
+    .busy     (ring_busy[0]),
     .done     (ring_done[0]),
     .fail     (ring_fail[0])
   );
@@ -394,7 +404,7 @@ module zbp_top (
     .ADDR_WIDTH(11),
     .READ_STAGE(1'b1)
   ) u_ring_march1 (
-    .clk      (clk_core_gated),
+    .clk      (ring_march_clk),
     .rst_n    (core_rst_sync_n),
     .scan_en  (scan_en),
     .start    (ring_start),
@@ -404,7 +414,7 @@ module zbp_top (
     .bist_addr(ring_bist_addr[1]),
     .bist_din (ring_bist_din[1]),
     .dout     (ring_dout[1]),
-    .busy     (),
+    .busy     (ring_busy[1]),
     .done     (ring_done[1]),
     .fail     (ring_fail[1])
   );
@@ -429,7 +439,7 @@ module zbp_top (
     .ADDR_WIDTH(11),
     .READ_STAGE(1'b1)
   ) u_ring_march2 (
-    .clk      (clk_core_gated),
+    .clk      (ring_march_clk),
     .rst_n    (core_rst_sync_n),
     .scan_en  (scan_en),
     .start    (ring_start),
@@ -439,7 +449,7 @@ module zbp_top (
     .bist_addr(ring_bist_addr[2]),
     .bist_din (ring_bist_din[2]),
     .dout     (ring_dout[2]),
-    .busy     (),
+    .busy     (ring_busy[2]),
     .done     (ring_done[2]),
     .fail     (ring_fail[2])
   );
@@ -464,7 +474,7 @@ module zbp_top (
     .ADDR_WIDTH(11),
     .READ_STAGE(1'b1)
   ) u_ring_march3 (
-    .clk      (clk_core_gated),
+    .clk      (ring_march_clk),
     .rst_n    (core_rst_sync_n),
     .scan_en  (scan_en),
     .start    (ring_start),
@@ -474,12 +484,10 @@ module zbp_top (
     .bist_addr(ring_bist_addr[3]),
     .bist_din (ring_bist_din[3]),
     .dout     (ring_dout[3]),
-    .busy     (),
+    .busy     (ring_busy[3]),
     .done     (ring_done[3]),
     .fail     (ring_fail[3])
   );
-
-  /* verilator lint_on PINCONNECTEMPTY */
 
   zbp_rebin #(
     .PASS_ANGLES(PASS_ANGLES)

@@ -21,7 +21,7 @@ PART_FAILS = 0xF0
 # Outcome: bench run, plusargs, what its BIST results must show
 OUTCOMES = {
     "good": ("bist", ["+no_faults"], "no fail bit in any BIST run"),
-    "ring": ("bist_ring", [], "a ring SRAM fault reported"),
+    "ring": ("bist", [], "a ring SRAM fault reported"),
     "part": ("bist", [], "a partition SRAM fault reported"),
 }
 

@@ -132,30 +132,24 @@ module zbp_tb;
       $display("BENCH FAIL no +test=NAME given");
       $finish;
     end
-    // The run bist_ring replays the cases of bist with a ring SRAM fault
-    if (test_name == "bist_ring") begin
+    // The run bist faults the ring SRAMs in its first BIST run, and the
+    // partitions' SRAMs in the two after it
+    if (test_name == "bist" || $test$plusargs("ring_fault")) begin
       ring_fault_due = 1'b1;
-    end
-    if ($test$plusargs("ring_fault")) begin
-      ring_fault_due = 1'b1;
-    end
-    if (ring_fault_due) begin
-      $display("bench: ring fault in the first BIST run");
     end
 
     // With +no_faults the run opens none of its scan windows, so every BIST
     // run must end without a fail bit
     if ($test$plusargs("no_faults")) begin
-      if (ring_fault_due) begin
-        $display("BENCH FAIL +no_faults cannot go with a ring fault");
-        $finish;
-      end else begin
-        no_faults = 1'b1;
-        $display("bench: no scan windows, every BIST run must pass");
-      end
+      ring_fault_due = 1'b0;
+      no_faults = 1'b1;
+      $display("bench: no scan windows, every BIST run must pass");
+    end
+    if (ring_fault_due) begin
+      $display("bench: ring fault in the first BIST run");
     end
 
-    case_file = {"tests/cases/", test_name == "bist_ring" ? "bist" : test_name, ".hex"};
+    case_file = {"tests/cases/", test_name, ".hex"};
     for (int i = 0; i < CASE_DEPTH; i++) begin
       case_mem[i] = '0;
     end
@@ -1101,7 +1095,7 @@ module zbp_tb;
         OP_BIST_START: begin
           tap_bist_start();
 
-          // With +ring_fault (for the run bist), open a scan window in the
+          // For the run bist or with +ring_fault, open a scan window in the
           // first BIST run after the partition engines have ended, in the
           // ring's third March element (up r1,w0). The ring words of those
           // cycles keep their ones, so only the ring engines fail, in the

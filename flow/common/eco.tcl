@@ -113,6 +113,29 @@ foreach net [dict values $nets] {
   }
 }
 utl::info FLW 968 "$added cells added and [expr {[llength $changed] - $added}] resized or moved; [dict size $nets] nets to route again"
+
+# Route again every net whose wire ends in an extended point
+# The router's own pin access to the SRAM and partition pins leaves such
+# points, and the router stops on them when it works near them again
+# (DRT-1010, a non-orthogonal wire, on 19 such nets in the first trial of
+# this ECO).
+set decoder [odb::dbWireDecoder]
+set extended 0
+foreach net [[ord::get_db_block] getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_POINT_EXT} {
+      odb::dbWire_destroy $wire
+      incr extended
+      break
+    }
+  }
+}
+utl::info FLW 933 "$extended nets with extended wire ends to route again"
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
 
 # Route the changed nets and repair antennas as the flow does
