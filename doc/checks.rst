@@ -516,8 +516,9 @@ workload    64 views and two passes of twelve angles over 512 rows, with the nex
 partial     passes with four, two, three and no partitions enabled
 idle        idle times with the root gate closed, each ended by a view word, an
             img_in word or both
-bist        BIST from idle, two runs with faults made in scan mode, BIST in the
-            middle of a pass, and a pass after it that must be right
+bist        BIST from idle with a fault in the ring SRAMs, two runs with faults
+            in the partitions' SRAMs, BIST in the middle of a pass, and a pass
+            after it that must be right
 reset_core  core resets in a BIST run, in a view packet and the image phase,
             between packets and in a reload
 reset_view  view resets in a view packet and between packets
@@ -582,7 +583,17 @@ second  slice 1 of every partition       0xF6
 
 The slices of a partition are numbered 0 to 2. Each partition has one faulty
 slice in a run, so its fail bit shows that the engine of that slice writes,
-reads and compares. ``make model`` stops unless
+reads and compares.
+
+The first BIST run of ``bist``, from idle, faults the ring SRAMs. The bench
+raises scan_mode for 24 tck cycles 8,000 core cycles after the start, after
+the partitions' engines have ended and in the ring's third March element
+(up r1,w0). The ring words of those cycles keep their ones, so the ring
+engines alone read a wrong word in the next element, and the run expects
+the MBIST register at 0x0E (fail and ring fail) and the STATUS fail bit until
+the next start. With ``+no_faults`` the run opens none of its windows and
+expects every BIST run to pass, which ``make bist-netlist`` uses for its run
+on good SRAMs. ``make model`` stops unless
 every row is all zeros or all -1 over words 100 to 399, and derives the
 expected register from the rows. The window depends on the time from the
 TAP's update to the first March element, and a change of that time must keep
