@@ -80,67 +80,42 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Route again every net of a new, resized or moved cell
-# The incremental global route sees the new cells, but a moved or resized
-# cell's old wires would still end at its old pins.
-set changed {}
+# Route every signal net again, on its global route
+# Routing only the changed nets, the router stopped on the extended wire
+# ends of its own pin access to the SRAM and partition pins (DRT-1010, a
+# non-orthogonal wire, on 19 nets in the first trial of this ECO), and with
+# those nets' wires removed as well it met 330,000 violations in its first
+# pass. Every signal net is routed again from its guide instead.
 foreach entry $held {
-  lassign $entry inst status master location
-  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
-    lappend changed $inst
-  }
+  lassign $entry inst status
   $inst setPlacementStatus $status
 }
 set added 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![info exists before([$inst getName])]} {
-    lappend changed $inst
     incr added
   }
 }
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 968 "$added cells added and [expr {[llength $changed] - $added}] resized or moved; [dict size $nets] nets to route again"
-
-# Route again every net whose wire ends in an extended point
-# The router's own pin access to the SRAM and partition pins leaves such
-# points, and the router stops on them when it works near them again
-# (DRT-1010, a non-orthogonal wire, on 19 such nets in the first trial of
-# this ECO).
-set decoder [odb::dbWireDecoder]
-set extended 0
+set rerouted 0
 foreach net [[ord::get_db_block] getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-  $decoder begin $wire
-  while {1} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} break
-    if {$op == $odb::dbWireDecoder_POINT_EXT} {
-      odb::dbWire_destroy $wire
-      incr extended
-      break
-    }
-  }
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
-utl::info FLW 933 "$extended nets with extended wire ends to route again"
+utl::info FLW 968 "$added cells added; $rerouted signal nets to route again"
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
 
-# Route the changed nets and repair antennas as the flow does
+# Route and repair antennas with the flow's arguments
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set arguments [list -output_drc [file join $::env(REPORTS_DIR) 5_route_drc_eco.rpt] -verbose 1]
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$arguments
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   repair_antennas
