@@ -66,6 +66,10 @@ set ::zbp_rounds 1
 zbp_balance_level
 
 # Repair setup and hold on the extracted wires
+# A level may first add constraints that only this repair reads.
+if {[info procs zbp_eco_constraints] ne ""} {
+  zbp_eco_constraints
+}
 repair_timing_helper
 
 # Legalize the new and the resized cells
