@@ -184,39 +184,55 @@ Results
 -------
 
 The figures below come from ``make checks`` on the routed databases of
-partition run r7 and top run t4 (``runs/zbp_part_r7.rst``,
-``runs/zbp_top_t4.rst``), with the wires extracted from the routing.
+partition run r9 and top run t6 (``runs/zbp_part_r9.rst``,
+``runs/zbp_top_t6.rst``), with the wires extracted from the routing. The
+whole run took about 15 minutes beside sign-off.
 
-=============  ==========================================================  ==========  ========  ========
-Check          Figure                                                      Limit       Result    Time
-=============  ==========================================================  ==========  ========  ========
-xprop          0 of 3,381 samples unknown                                  0           PASS      30 s
-clock_gating   zbp_part 98.6% (2,089 of 2,118), zbp_top 98.6% (7,182 of    90%         PASS      20 s
-               7,285), all 99.3%
-sram_enable    42 of 42 proof cases on 16 SRAMs; in ``workload`` and       no excess   PASS      4 min
+=============  ==========================================================  ==========  ========
+Check          Figure                                                      Limit       Result
+=============  ==========================================================  ==========  ========
+xprop          0 of 3,381 samples unknown                                  0           PASS
+clock_gating   zbp_part 98.6% (2,089 of 2,118), zbp_top 98.6% (7,450 of    90%         PASS
+               7,553), all 99.4%
+sram_enable    42 of 42 proof cases on 16 SRAMs; in ``workload`` and       no excess   PASS
                ``partial`` every SRAM enabled exactly as often as it
                reads or writes
-power_idle     8.8% of full-load cell power (estimate)                     15%         PASS      8 min
-power_partial  60.7% of full-load cell and SRAM power (estimate)           60%         FAIL      (power)
-=============  ==========================================================  ==========  ========  ========
+power_idle     9.3% of full-load cell power (estimate)                     15%         PASS
+power_partial  60.0% of full-load cell and SRAM power, 89.23 of 148.73     60%         PASS
+               mW (estimate)
+=============  ==========================================================  ==========  ========
 
 The power figures are estimates: typical corner, and SRAM power from the
-SRAMs' typical-only Liberty. At partial load the top's own cells take
-26.3 mW of their 27.2 mW at full load. Most of that is the top's clock tree,
-which keeps running for the two active partitions and holds 3,019 buf_2 in
-the delay chains that balance its register groups, besides the hold
-buffers (``runs/zbp_top_t4.rst``). An idle partition still takes 1.37 mW.
+SRAMs' typical-only Liberty. Partial load passes with no room to spare. In
+it the top's own cells take 22.97 mW of their 23.74 mW at full load, because
+the image streams and the top's clock tree run as at full load; the four
+ring March engines, which drew 1.2 mW in run t4 with no BIST run, now draw
+1 uW behind their own gate, and the delay chains have 713 buf_2 in place of
+3,019. An idle partition still takes 1.43 mW.
 
-Power by level, in mW at the typical corner:
+Power by kind and level, in mW at the typical corner, as ``make power``
+prints it (``build/checks/power/breakdown.rst``):
 
-========  ===============  ==============  =====================  ====================  =============  =============
-Run       zbp_top cells    zbp_top SRAMs   each zbp_part, cells   each zbp_part, SRAMs  All cells      All SRAMs
-========  ===============  ==============  =====================  ====================  =============  =============
-full      27.151           0.019           13.458 to 13.960       17.578                81.855         70.329
-idle      1.774            0.011           1.352 to 1.354         0.004                 7.186          0.027
-partial   26.261           0.009           14.039, 14.353,        17.497, 17.497,       57.388         35.008
-                                           1.368, 1.368           0.003, 0.003
-========  ===============  ==============  =====================  ====================  =============  =============
+==========================  ============  ========  ============
+Line                        Full          Idle      Partial
+==========================  ============  ========  ============
+zbp_top clock tree          10.923        1.313     10.520
+zbp_top registers           9.946         0.226     9.626
+zbp_top logic               2.848         0.015     2.814
+zbp_top SRAMs               0.019         0.011     0.009
+zbp_part x 4 clock tree     25.202        5.233     15.205
+zbp_part x 4 registers      20.319        0.449     10.796
+zbp_part x 4 logic          9.166         0.024     5.261
+zbp_part x 4 SRAMs          70.311        0.016     34.999
+u_part0, u_part1            31.06, 31.03  1.43      31.54, 31.84
+u_part2, u_part3            31.54, 31.38  1.43      1.44
+All                         148.734       7.287     89.231
+==========================  ============  ========  ============
+
+The largest of the top's units are ``u_img_in`` (7.20 mW at full load),
+``u_img_add`` (2.47 mW) and ``u_img_out`` (2.43 mW). The clock tree counts
+every cell whose outputs lie on a clock network traced from the clock ports,
+so the tree's buffers appear under no unit.
 
 The ring SRAMs take almost nothing in these windows, because the ring is read
 only in the reload, which no window contains. The full-load window lasts
@@ -480,6 +496,34 @@ alone and on the whole hierarchy. On the partition alone the cut SPEF left
 1.425 ns. On the whole hierarchy the late leaf raised it from 1.529 to
 1.621 ns, which shows the fault but is no test of the limit while the
 hierarchy fails it anyway.
+
+The figures above are from an early run. On partition run r9 and top run
+t6, with the folders of their own sign-off runs, ``make check-clock-tree``
+passes and ``make flat-timing`` fails on three kinds of path. Both found
+four partitions and every name of the constraints.
+
+========  ==================  ============  ============  ========
+Corner    core_clk insertion  Mean          Skew          Result
+========  ==================  ============  ============  ========
+slow      4.511 to 4.899 ns   4.702 ns      0.388 ns      PASS
+typ       2.830 to 3.084 ns   2.951 ns      0.254 ns      PASS
+fast      1.887 to 2.071 ns   1.959 ns      0.183 ns      PASS
+========  ==================  ============  ============  ========
+
+=========  ==============  ==============  ============  ============
+Mode       Setup, slow     Setup, fast     Hold, slow    Hold, fast
+=========  ==============  ==============  ============  ============
+func       -0.054 ns       +4.120 ns       +0.170 ns     +0.004 ns
+shift      +3.254 ns       +4.055 ns       -0.237 ns     -0.123 ns
+bist       -0.054 ns       +4.120 ns       +0.170 ns     +0.004 ns
+=========  ==============  ==============  ============  ============
+
+The setup miss is three ring SRAM outputs of ``u_ring2`` into the
+rebinner's capture registers, 0.6 ps in sign-off, which reads the flow's
+slightly faster copy of the library. In the shift mode hold misses from
+``u_cfg/bist_state`` into the TAP's status synchronizer at the slow corner
+and on the scan inputs into the chain heads at the fast corner, as in
+sign-off (``runs/zbp_top_t6.rst``).
 
 What is not checked
 ~~~~~~~~~~~~~~~~~~~

@@ -5,7 +5,8 @@ The plan was reviewed against the requirements alone, before design work, in
 three independent passes: ordinary operation; limits, errors and mode
 changes; and budgets. Each pass worked concrete cases by reading and
 arithmetic, and nothing was simulated then. A second review of the plan
-later added the cases S1 to S6. Each row gives the failing case, its
+later added the cases S1 to S6, and a review of the clock structure the
+cases R12, R13 and C1 to C7. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. The coverage column says what has been run, and a row whose test has not
 run yet says so.
@@ -171,10 +172,14 @@ Second review
      - constraints/zbp_top/shift.sdc and sign-off slack in the shift mode:
        the partition meets hold in every mode (run r7). The top's TAP groups,
        which overshot by about 3 ns in run t2, now join the core registers
-       at their scan-test arrival. Run t4 still misses shift hold by 1.56 ns
+       at their scan-test arrival. Run t4 missed shift hold by 1.56 ns
        on 92 endpoints from the view FIFO into the core domain's
-       synchronizers, because under tck the view tree is about 2 ns shorter
-       than the core tree (``runs/zbp_top_t4.rst``). Open.
+       synchronizers, because under tck the view tree was about 2 ns shorter
+       than the core tree. From run t5 on the view sinks are balanced to the
+       core tree under tck, and those paths pass in run t6. Run t6 still
+       misses shift hold on nine paths from ``u_cfg`` into the TAP's status
+       synchronizer (0.142 ns) and on the scan inputs (0.054 ns), open
+       (``runs/zbp_top_t6.rst``).
    * - S5
      - A configuration for a later pass overwrites the shadow set that a
        pending pass still needs.
@@ -189,3 +194,103 @@ Second review
      - After a reset the sender completes any cut packet and sends one NULL
        packet, which ends the discarding and is otherwise ignored.
      - Bench runs ``reset_core`` and ``reset_view`` pass.
+
+Clock structure review
+----------------------
+
+Reading runs r7 and t4 against the plan found two budget faults in the clock
+plan itself (R12, R13). The plan's clock section was then rewritten with a
+skew budget and a new balance, and reviewed once more as the plan was, by a
+reviewer with only the requirements and the plan, working concrete cases by
+reading and arithmetic (C1 to C7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - The plan budgeted 1.4 ns of insertion inside a partition but no share
+       of the 0.7 ns flat skew. The partition's tree had 0.48 ns of skew,
+       leaving 0.22 ns for the top, which balanced with 2,876 chain buffers
+       and spread to 1.74 ns once extracted.
+     - high
+     - The skew is shared as 0.30 ns inside a partition, 0.30 ns between the
+       top's groups and 0.10 ns of margin. The partition balances its gated
+       groups, both levels balance again on the global routes, and the top
+       shares chains above its clock gates.
+     - The clock_tree script at the slow, typical and fast corners and the
+       partition's clock_skew_ns in sign-off Partition run r9: 0.187 ns in sign-off, 0.198, 0.132 and 0.095 ns extracted at slow, typical and fast. Run t6 flat: 0.388, 0.254 and 0.183 ns, passing (``runs/zbp_top_t6.rst``)..
+   * - R13
+     - The ring SRAM read (9.52 ns of 11.76 ns at the slow corner) into the
+       March compares was met by clocking the compares 0.9 ns late, which
+       alone exceeds the 0.7 ns skew limit.
+     - medium
+     - The ring March engines register the SRAM word with no logic ahead of
+       the flops and compare it one cycle later (``READ_STAGE``). The
+       compares are balanced with the other sinks.
+     - Sign-off slack in bist mode at the slow corner, the clock_tree
+       script, and the bench run ``bist``, which catches a
+       ring and a partition SRAM fault through the TAP In run t6 the compares meet setup, and the one bist-mode miss at the slow corner is 0.6 ps from a ring SRAM output into the rebinner, open. ``bist`` passes on the RTL and, through ``make bist-netlist``, on the routed netlists..
+   * - C1
+     - The plan said that view sinks are balanced with the difference of the
+       muxes' arrivals under tck, but not which arrivals. Read as arrivals
+       from the mux outputs, a view sink would sit P_c - P_v from a core
+       sink under tck, P_c and P_v being the port-to-mux delays.
+     - high
+     - The plan now gives the mapping a_v - V0 + V1 - C1 + C0, with the
+       ports' arrivals at the muxes' functional inputs, which makes the tck
+       arrivals equal, and the same for the TAP's registers.
+     - Sign-off hold and port skew in the shift mode, and the clock_tree
+       script in the shift mode Run t6: the view FIFO paths and the tck port skew pass; tck reaches all sinks within 0.388 ns at the slow corner. Shift hold still misses on nine paths into the TAP status synchronizer and on the scan inputs, open..
+   * - C2
+     - The balance adds delay only and its target is the latest sink, so a
+       group that comes late (run t1 had the south ring SRAMs 0.8 ns late)
+       raises every other group with it past 5.1 ns.
+     - high
+     - The balance reports its latest sink against the plan's 4.7 ns at each
+       step. A late group is not pulled back in: the fix is to rebuild the
+       tree there, which no run has needed so far.
+     - The flat insertion in the clock_tree script Run t6: latest sink 4.37 ns on placement parasitics and 4.85 ns on extracted wires in the ECO; flat insertion 4.899 ns at the slow corner, passing..
+   * - C3
+     - Chains above clock gates run while the gates are closed, and a chain
+       above a disabled partition's branch gate runs in the slow-belt mode.
+     - medium
+     - The branch gates count as roots, so each partition's chain sits
+       between its gate and its pin. Chains above unit gates stay, because
+       sharing them cut the top's chains from 2,626 to 636 buffers at the
+       tree stage.
+     - The idle and partial-load power check Runs r9 and t6: idle 9.3% and partial load 60.0%, passing..
+   * - C4
+     - The balance reads the slow corner only, so a chain of buf_2 against a
+       trunk of buf_16 and long wires can spread at the fast and typical
+       corners.
+     - medium
+     - The skew is measured at all three corners on the extracted run, and
+       the typical-corner claim rests on that measurement.
+     - The clock_tree script at slow, typical and fast Run t6: 0.388, 0.254 and 0.183 ns, passing..
+   * - C5
+     - With 5% OCV on unshared chains, a pair that diverges at the root adds
+       about 0.42 ns if the skew were measured on derated arrivals.
+     - medium
+     - The plan states the measure: the mean of early and late arrival,
+       without the derates, which sign-off's setup and hold carry.
+     - The clock_tree script's definition in ``scripts/flat_timing.tcl``.
+   * - C6
+     - One chain buffer adds 0.10 to 0.12 ns, so the 0.05 ns split of the
+       image port pass cannot be met, and the pass can move other registers
+       on a shared leaf.
+     - low
+     - The plan states the step and the effect. The pass stays, because the
+       port registers otherwise span several groups.
+     - Sign-off port skew on core_clk Run t6: sign-off clocks pass, port skews within their limits..
+   * - C7
+     - The insertion at the image port registers, which the DRAM controller
+       must match, is not published per corner.
+     - low
+     - ``doc/integration.rst`` gives it at each corner from the final run.
+     - ``doc/integration.rst``, Clocks.

@@ -428,6 +428,27 @@ mean of its early and late arrival, which removes the constraints'
 symmetric 5% derates, at the slow, typical and fast corners. The derates
 count in sign-off's setup and hold, not in the skew.
 
+Results
+^^^^^^^
+
+Partition run r9 balances its sinks to within 1.587 to 1.785 ns at the slow
+corner once extracted (0.198 ns of skew, 0.132 ns at typical and 0.095 ns at
+fast), and sign-off gives it a clock_skew_ns of 0.187 ns. Its mean latency
+is 1.58 ns, over the 1.4 ns share, because the balance adds delay only.
+
+Measured flat on the extracted run t6 by ``make check-clock-tree``, core_clk
+reaches its 15,371 register and SRAM clock pins in 4.511 to 4.899 ns at the
+slow corner (0.388 ns of skew), 2.830 to 3.084 ns at typical (0.254 ns) and
+1.887 to 2.071 ns at fast (0.183 ns), against 5.1 and 0.7 ns. The top's own
+sinks lie within 4.511 to 4.848 ns and each partition's within 0.19 ns of
+its own. In scan test, tck reaches all 16,059 sinks in 4.603 to 4.991 ns at
+the slow corner, so the view registers, which t4 clocked 2 ns ahead of the
+core registers, now lie within the core tree's spread. Run t6's tree took
+550 chain buffers at the tree stage, 100 on the global routes and 63 in the
+ECO (713 in all), against 3,019 in t4, and its latest sink came at 4.37 ns
+on placement parasitics, against 4.81 ns before the trunk was rebuilt (the
+first tree stage of run t5).
+
 IR drop
 ~~~~~~~
 

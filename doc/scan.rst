@@ -26,20 +26,19 @@ longest chain has shift stages.
 Chain    Flops, by clock tree in shift order          Flops   Shift cycles  Lockups
 =======  ===========================================  ======  ============  =======
 0 to 7   partition core tree                          1,059   1,059         0
-8        view 589, core 1,135, TAP 97                 1,821   1,821         2
-9        core                                         1,821   1,821         0
-10       core                                         1,821   1,821         0
-11       core 1,820, then the TAP's tdo flop          1,821   1,820         0
+8        view 589, core 1,202, TAP 97                 1,888   1,888         2
+9        core                                         1,888   1,888         0
+10       core                                         1,888   1,888         0
+11       core 1,888, then the TAP's tdo flop          1,889   1,888         0
 =======  ===========================================  ======  ============  =======
 
-A full load therefore takes 1,821 cycles, or 91.05 us at 20 MHz. The
+A full load therefore takes 1,888 cycles, or 94.4 us at 20 MHz. The
 partitions' chains are shorter because their ports are fixed at two a
-partition, and 15,756 flops on twelve equal chains would take 1,313.
+partition, and 16,025 flops on twelve equal chains would take 1,336.
 
-The figures come from placing both levels with the hook of commit d2be680, on
-the floorplans that the flow had built at that time: ``zbp_part`` through timing
-repair after detailed placement, and ``zbp_top`` on the abstract of that
-partition through repair_design.
+The figures come from partition run r9 and top run t6, whose stitching
+reported them, and ``make check-scan-chains`` shifted every chain on the
+routed netlists of both runs and passed.
 
 Stitching
 ---------

@@ -19,7 +19,7 @@ run t3 (``zbp_top_t3.rst``) and four more:
 - The delay chains' nets are routed without the clock's non-default rule
   (``before_grt.tcl``), as described under Flow.
 
-.. image:: zbp_top_routed.png
+.. image:: zbp_top_routed_t4.png
    :width: 600
 
 Flow

@@ -1,14 +1,13 @@
-Memory BIST on the routed netlists of runs t4 and r7
+Memory BIST on the routed netlists of runs t6 and r9
 ====================================================
 
 The requirements ask for memory BIST through the SRAMs' BIST ports and the
 IEEE 1149.1 TAP, shown by simulation on the final netlist. ``make
 bist-netlist`` builds the testbench ``tb/zbp_tb.sv`` on the top's routed
 netlist with the partition's routed netlist in all four ``u_part``
-instances, and runs it three times. This record covers copies of the final
-netlists (``6_final.v``) of top run t4 and partition run r7, which you give
-to the target as ``BIST_TOP_NETLIST`` and ``BIST_PART_NETLIST``. By default
-the target reads both from ``build/``.
+instances, and runs it three times. This record covers the final netlists (``6_final.v``)
+of top run t6 and partition run r9, which the target reads from ``build/``
+by default (``BIST_TOP_NETLIST`` and ``BIST_PART_NETLIST``).
 
 The simulation is Verilator with zero delay. The standard cells are modelled
 from the functions in the kit's typical Liberty, except the clock gate
@@ -35,48 +34,47 @@ netlist or a failed build.
 =========  ===========================  ===============  ============  ==========================  ======  =======
 Outcome    What it shows                Bench run        MBIST         STATUS                      Result  Time
 =========  ===========================  ===============  ============  ==========================  ======  =======
-good       BIST done, no fail bit       ``bist`` with    02 02 02 02   f480 f480 f480 f580 f400    pass    4.7 s
+good       BIST done, no fail bit       ``bist`` with    02 02 02 02   f480 f480 f480 f580 f400    pass    4.9 s
                                         +no_faults
-ring       fault in the ring SRAMs in   ``bist_ring``    0e f6 f6 02   fc80 fc80 fc80 f580 f400    pass    4.7 s
+ring       fault in the ring SRAMs in   ``bist``         0e f6 f6 02   fc80 fc80 fc80 f580 f400    pass    5.0 s
            the first BIST run
-part       faults in partition SRAMs    ``bist``         02 f6 f6 02   f480 fc80 fc80 f580 f400    pass    4.8 s
+part       faults in partition SRAMs    ``bist``         0e f6 f6 02   fc80 fc80 fc80 f580 f400    pass    4.9 s
            in the second and third
            BIST runs
 =========  ===========================  ===============  ============  ==========================  ======  =======
 
 The MBIST register reads 02 for done, 0e for done with fail and ring fail,
 and f6 for done with fail and the fail bits of all four partitions. STATUS
-bit 11 (0800) is the BIST fail level. The three runs ran side by side on one
-thread each. The build took 93 s on 4 threads, and the whole target 100 s.
+bit 11 (0800) is the BIST fail level. The bench run ``bist`` holds both
+faults, the ring's in its first BIST run and the partitions' in its second
+and third, so the target runs it twice and judges each outcome on its own
+runs. The build took 114 s on 4 threads, with sign-off running beside it.
 
 ::
 
   bist_netlist: 4 partitions with 3 SRAMs each, 4 ring SRAMs, 16 SRAMs in all
-  bist_netlist: good pass     4.7 s  Vbist +test=bist +period_ns=11.76 +no_faults
+  bist_netlist: good pass     4.9 s  Vbist +test=bist +period_ns=11.76 +no_faults
   bist_netlist: good MBIST 02 02 02 02, STATUS f480 f480 f480 f580 f400
-  bist_netlist: ring pass     4.7 s  Vbist +test=bist_ring +period_ns=11.76
+  bist_netlist: ring pass     5.0 s  Vbist +test=bist +period_ns=11.76
   bist_netlist: ring MBIST 0e f6 f6 02, STATUS fc80 fc80 fc80 f580 f400
-  bist_netlist: part pass     4.8 s  Vbist +test=bist +period_ns=11.76
-  bist_netlist: part MBIST 02 f6 f6 02, STATUS f480 fc80 fc80 f580 f400
+  bist_netlist: part pass     4.9 s  Vbist +test=bist +period_ns=11.76
+  bist_netlist: part MBIST 0e f6 f6 02, STATUS fc80 fc80 fc80 f580 f400
   bist_netlist: PASS
 
-The bench run ``bist`` has four BIST runs: one from idle, two with a scan
-window that faults the third and then the second slice SRAM of every
-partition, and one in the middle of a pass. The first and last end without
-a fault, but no bench run had BIST on good SRAMs alone, because ``bist``
-also holds the faults and the other runs with a clean BIST (``reset_core``
-and ``reset_tap``) cut it or reset the TAP. The bench therefore takes
+No bench run had BIST on good SRAMs alone, because ``bist`` holds the
+faults and the other runs with a clean BIST (``reset_core`` and
+``reset_tap``) cut it or reset the TAP. The bench therefore takes
 ``+no_faults``, which opens none of the run's scan windows and clears the
-fail bits from the MBIST and STATUS values it expects. Without the plusarg
-the bench is unchanged, and all 13 RTL runs of ``make test`` still pass.
+fail bits from the MBIST and STATUS values it expects.
 
 Seen to fail
 ------------
 
 ``make bist-netlist-faults`` builds the bench on two broken netlists,
 written by ``scripts/bist_fault.py``, and passes only when the named
-outcome fails with the named readout. It took 195 s, most of it the two
-builds.
+outcome fails with the named readout. It was run on the netlists of runs
+t4 and r7, with the bench of that time, and took 195 s; it has not been
+run on t6 and r9.
 
 =============  ============================================  ========  ============================================
 Netlist        Fault                                         Outcome   What the run printed
@@ -92,19 +90,15 @@ The target also failed with a partition netlist that does not exist (no
 build), a top netlist cut short (Verilator stopped with an error), a
 simulator that exited with 1, and ``BIST_TIMEOUT=2``.
 
-Run ``reset_core`` (a core reset in a BIST run, then a whole run, result 02)
-and run ``reset_tap`` (a TAP reset in a BIST run, result 02) also passed
-once on the same build, in 2.4 s and 1.7 s. They are not part of the target.
+On the netlists of runs t4 and r7, run ``reset_core`` (a core reset in a
+BIST run, then a whole run, result 02) and run ``reset_tap`` (a TAP reset in
+a BIST run, result 02) also passed once. They are not part of the target.
 
 What is not checked
 -------------------
 
-* Run t4 was built before the ring March engines registered the SRAM read
-  (READ_STAGE), so its ring engines compare the SRAM output in the read
-  cycle, on a clock balanced 0.9 ns late. The bench's expectations do not depend on this, but this record holds for t4
-  only, and the target must run again on the next top run.
-* The runs have no delays. The setup miss of t4's sign-off on a ring March
-  compare (-0.040 ns) cannot show here.
+* The runs have no delays. The one setup miss of t6's sign-off, 0.6 ps from
+  a ring SRAM output into the rebinner, cannot show here.
 * The simulation has two states. Registers and SRAM words that were never
   written hold a fixed 0 or 1, so an unknown value is not propagated. ``make check-xprop`` covers unknowns
   after reset, but not during BIST.
@@ -113,7 +107,7 @@ What is not checked
   simulations, so a missing or narrow connection shows only through a
   failing run.
 * The faults are March writes lost in scan mode, not defects in the SRAM
-  models, which cannot inject one. In ``bist_ring`` all four ring SRAMs lose
+  models, which cannot inject one. In the first BIST run of ``bist`` all four ring SRAMs lose
   the writes of the same 24 tck cycles, and the MBIST register has one ring
   fail bit, so the run does not tell which ring SRAM failed. In ``bist`` one
   SRAM in each of the four partitions is faulted at once, so no run has a
