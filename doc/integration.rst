@@ -12,11 +12,10 @@ registers is specified in the Zelkova-BP interface, and the structure and
 budgets behind it in the Zelkova-BP plan (``doc/interface.rst`` and
 ``doc/plan.rst``).
 
-The design is not signed off. Positions and figures below come from the
-routed database of top run t4 and partition run r7 (``runs/zbp_top_t4.rst``,
-``runs/zbp_part_r7.rst``), and each table names its run. Run t4 was built
-before the ring March engines took their extra read stage (Zelkova-BP plan,
-RTL freeze), so its figures are not those of the final run.
+The design is not signed off. Figures below come from top run t6 and
+partition run r9 (``runs/zbp_top_t6.rst``, ``runs/zbp_part_r9.rst``), the
+runs of release 1.0, except the pin positions, which were read from run t4,
+and each table names its run.
 
 Outline
 -------
@@ -462,7 +461,7 @@ the TAP:
 5. Read fail, ring fail and the partition fail bits. They hold until the next
    start or a core reset.
 
-In the netlist simulation of runs t4 and r7 (``runs/bist_netlist_draft.rst``)
+In the netlist simulation of runs t6 and r9 (``runs/bist_netlist_t6.rst``)
 a run on good SRAMs reads 0x02 (done). A fault in a ring SRAM reads 0x0E
 (done, fail and ring fail), and faults in every partition read 0xF6.
 
@@ -677,13 +676,10 @@ Not judged, by sign-off or by the project:
 Open points
 -----------
 
-- The design is not signed off. Run t4 misses the flat clock skew at every
-  corner and the flat insertion at the slow corner, the core_clk port skew at
-  the slow corner by 24 ps, the tck port skew in shift, setup on one ring
-  March compare, hold in func and shift, one slew limit and the partial-load
-  power (``signoff/pending``).
-- The clock figures of the final run are not yet in this page (see Final
-  run).
+- The design is not signed off. Run t6 misses setup by 0.6 ps on one ring
+  SRAM output into the rebinner, and shift-mode hold on nine paths into the
+  TAP's status synchronizer and on the scan inputs into two chain heads
+  (``signoff/pending``).
 - Pin positions can move within their regions in a later run. The final
   run's LEF is the reference.
 - The top's own LEF and Liberty views, which you use for the chip, are
