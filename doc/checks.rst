@@ -695,6 +695,12 @@ zbp_top    0       ``u_part1`` BIST done is stuck at 1. The ring engines test 2,
 zbp_top    18      The branch gate of ``u_part3`` never closes. That costs power only,
                    because the partial sums of a partition that is not enabled are
                    masked at the adder.
+zbp_top    26      The enable of the ring March engines' clock gate is stuck at 1, so
+                   the engines are clocked outside BIST as before that gate existed.
+                   That costs power only: the engines stay idle and their outputs
+                   hold, so no bench run can tell it, while the partial-load power
+                   check would (1.2 mW in run t4). It survived the mutants run of
+                   top run t6.
 zbp_top    93      The BIST write enable of one slice engine in ``u_part2`` is also high
                    outside the March elements. The SRAM ignores its BIST port while
                    A_BIST_EN is 0, and the one added access writes zeros to word 0 in the

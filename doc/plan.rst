@@ -466,3 +466,37 @@ and two are gated, and the ring reads take 4.5% of a pass. With P_top no
 larger than P_part, standard-cell plus SRAM power is about 56% of full load
 against the 60% limit. The measured figures replace these estimates once the
 routed netlist has been simulated.
+
+Power
+-----
+
+The figures below are estimates from ``make power`` on the routed netlists
+of partition run r9 and top run t6, with the wires extracted from the
+routing, at the typical corner, and with SRAM power from the SRAMs'
+typical-only Liberty. The activity comes from the bench's ``workload``
+(full load), ``idle`` and ``partial`` runs without cell delays. The figures
+are in mW.
+
+==========================  ============  ========  ============
+Line                        Full          Idle      Partial
+==========================  ============  ========  ============
+zbp_top clock tree          10.923        1.313     10.520
+zbp_top registers           9.946         0.226     9.626
+zbp_top logic               2.848         0.015     2.814
+zbp_top SRAMs               0.019         0.011     0.009
+zbp_part x 4 clock tree     25.202        5.233     15.205
+zbp_part x 4 registers      20.319        0.449     10.796
+zbp_part x 4 logic          9.166         0.024     5.261
+zbp_part x 4 SRAMs          70.311        0.016     34.999
+All                         148.734       7.287     89.231
+==========================  ============  ========  ============
+
+Idle standard-cell power is 9.3% of full load against 15%, and partial-load
+power 60.0% against 60%. The estimate of the plan (P_top no larger than
+P_part) holds with little room: the top draws 23.7 mW and each active
+partition 31.5 to 31.8 mW, and a gated partition still draws 1.4 mW, mostly
+in its clock root. At 1.25 times full load, sign-off's static drop is 0.077%
+in the partition (run r9) and 0.14% on VDD and 0.15% on VSS in the top (run
+t6), whose analysis counts the partitions only through their views, which
+carry no power. The maps are ``runs/zbp_part_ir_r9.png`` and
+``runs/zbp_top_ir_t6.png``, drawn by ``make ir-maps`` (``scripts/ir_map.py``).
