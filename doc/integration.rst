@@ -257,11 +257,14 @@ outside these shares.
 ========  ======  =====  =========================  =========
 Level     Limit   Run    VDD                        VSS
 ========  ======  =====  =========================  =========
-zbp_part  0.5%    r7     0.059%                     not in the run record
-zbp_top   1.1%    t4     0.82%                      1.02%
+zbp_part  0.5%    r9     0.077%                     not in the run record
+zbp_top   1.1%    t6     0.14%                      0.15%
 ========  ======  =====  =========================  =========
 
-The maps are ``runs/zbp_part_ir_r7.png`` and ``runs/zbp_top_ir_t4.png``.
+The maps are ``runs/zbp_part_ir_r9.png`` and ``runs/zbp_top_ir_t6.png``.
+The top's analysis counts the partitions only through their timing views,
+which carry no power, so the partitions' current through the top's straps
+is left out of its figure.
 
 Clocks
 ------
@@ -304,7 +307,7 @@ corner.
 Run t4
 ~~~~~~
 
-**These figures are from run t4 and are not final.** The port register
+These figures are from run t4 and are kept for comparison. The port register
 figures come from the clocks check of run t4's sign-off, which counts 1,139
 core_clk registers at the image ports and 42 view_clk registers at the view
 link. The flat figures come from ``make check-clock-tree`` on the sign-off
@@ -332,22 +335,31 @@ compares, which run t4 clocked 0.9 ns late on purpose, and the configuration
 table registers. The partition alone gives 1.39 ns of insertion and 0.44 ns of
 skew in run r7.
 
-Final run
-~~~~~~~~~
+Run t6
+~~~~~~
 
-The figures of the final run are in its record. Fill in this table from it.
+These figures come from ``make check-clock-tree`` on the sign-off folders of
+runs t6 and r9, with the wires extracted by sign-off. Each insertion is the
+mean of the early and late arrival, in ns in the functional mode. The image
+rows take every register of ``u_img_in`` and ``u_img_out`` (2,762), which
+hold the image port registers, and the view rows every register of
+``u_view_rx`` and ``u_view_fifo`` (581). Sign-off's clocks check passes the
+port skew of both clocks in run t6.
 
-==============================================  ========================  ========================  ========================
-Figure                                          Slow                      Typical                   Fast
-==============================================  ========================  ========================  ========================
-core_clk at the image port registers, mean      see runs/zbp_top_t5.rst   see runs/zbp_top_t5.rst   see runs/zbp_top_t5.rst
-Largest distance from that mean (limit 0.5)     see runs/zbp_top_t5.rst   see runs/zbp_top_t5.rst   see runs/zbp_top_t5.rst
-view_clk at the view port registers, mean       see runs/zbp_top_t5.rst   see runs/zbp_top_t5.rst   see runs/zbp_top_t5.rst
-Largest distance from that mean (limit 0.5)     see runs/zbp_top_t5.rst   see runs/zbp_top_t5.rst   see runs/zbp_top_t5.rst
-core_clk flat insertion (limit 5.1)             see runs/zbp_top_t5.rst   see runs/zbp_top_t5.rst   see runs/zbp_top_t5.rst
-core_clk flat insertion, mean                   see runs/zbp_top_t5.rst   see runs/zbp_top_t5.rst   see runs/zbp_top_t5.rst
-core_clk flat skew (limit 0.7)                  see runs/zbp_top_t5.rst   see runs/zbp_top_t5.rst   see runs/zbp_top_t5.rst
-==============================================  ========================  ========================  ========================
+==============================================  ================  ================  ================
+Figure                                          Slow, 1.08 V,     Typical, 1.20 V,  Fast, 1.32 V,
+                                                125 C             25 C              -40 C
+==============================================  ================  ================  ================
+core_clk at the image registers, mean           4.638             2.922             1.947
+core_clk at the image registers, range          4.535 to 4.731    2.858 to 2.994    1.907 to 2.004
+view_clk at the view registers, mean            4.175             2.589             1.707
+core_clk flat insertion (limit 5.1)             4.511 to 4.899    2.830 to 3.084    1.887 to 2.071
+core_clk flat insertion, mean                   4.702             2.951             1.959
+core_clk flat skew (limit 0.7)                  0.388             0.254             0.183
+==============================================  ================  ================  ================
+
+Balance the DRAM controller's own image registers to the mean of the first
+row at each corner.
 
 Resets
 ------
