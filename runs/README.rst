@@ -84,8 +84,9 @@ t2     sign-off                   -0.738           -5.18     -3.436 (shift)    0
 t3     global route (1)           -0.517           -2.9      -0.008            0         n/a    ``zbp_top_t3.rst``
 t4     sign-off                   -0.040           -0.04     -1.564 (shift)    0         0 (0)  ``zbp_top_t4.rst``
 t5     sign-off                   met              0         -0.034 (shift)    0         0 (0)  ``zbp_top_t5.rst``
-t6     sign-off                   -0.0006          -0.0006   -0.142 (shift)    0         0 (T6DRC)  ``zbp_top_t6.rst``
+t6     sign-off (2)               -0.0006          -0.0006   -0.142 (shift)    0         0      ``zbp_top_t6.rst``
 =====  =========================  ===============  ========  ================  ========  =====  ============================
 
 The DRC column gives the router's violations and, in parentheses, the kit
-deck's markers in sign-off.
+deck's markers in sign-off. (2) t6's sign-off had not finished its DRC and
+LVS when the table was written.

@@ -9,7 +9,7 @@ pass into a running 512 x 512 image that streams in and out beside the DRAM
 controller. The design is one top level, `zbp_top`, and the partition
 `zbp_part`, placed four times: 85,440 cells at first synthesis and 16 SRAMs.
 
-![zbp_top routed, run t4: the ring SRAMs at the west, the four partitions along the north edge and the top's own cells in the south band](runs/zbp_top_routed.png)
+![zbp_top routed, run t6: the ring SRAMs at the west, the four partitions along the north edge and the top's own cells in the south band](runs/zbp_top_routed.png)
 
 The specification is `doc/interface.rst` (ports, packets, registers and
 arithmetic) and `doc/plan.rst` (structure, pipelines, floorplan and budgets).
@@ -19,22 +19,26 @@ checks in `doc/checks.rst`.
 
 ## Status
 
-**Not signed off.** The RTL is frozen (see `doc/plan.rst`, RTL freeze).
-The partition signs off: run r7 ends SIGNOFF PASS with 28 checks passing,
-once long wires are buffered and capacitance is repaired with more margin
-after global routing (`runs/zbp_part_r7.rst`). The top has been rebuilt
-with a new clock balancing stage and routed in run t4
-(`runs/zbp_top_t4.rst`). Its sign-off ends SIGNOFF FAIL with 26 checks passing.
-Capacitance, clock slew, DRC, LVS and routing pass, the static drop is
-within its limit (ir failed only on run t2's pending row, since removed),
-and the misses
-are setup 40 ps short on one ring March compare, a few hold paths, one SRAM
-input 25 ps over its slew limit, and shift hold and tck port skew, because
-the view clock's tree is about 2 ns shorter than the core clock's under tck.
-The flat checks miss the specification's clock limits (4.81 to 6.55 ns
-insertion and 1.74 ns skew against 5.1 and 0.7 ns) and partial-load power
-misses by 0.7 points. Every miss stands in
-`signoff/pending` with its figure and cause.
+**Not signed off.** The partition signs off: run r9 ends SIGNOFF PASS with
+29 checks passing (`runs/zbp_part_r9.rst`). The top, run t6
+(`runs/zbp_top_t6.rst`), passes every sign-off check that had ended when
+this page was written but slack, which stands in `signoff/pending`. Its DRC
+and LVS were still running then; both passed on run t5, whose layout the
+same ECO routed. What misses is timing on a few paths: setup 0.6 ps short
+on one ring SRAM output into the rebinner, and
+hold in the shift mode on nine paths into the TAP's status synchronizer
+(up to 0.142 ns) and on the scan inputs into the heads of two chains (up to
+0.054 ns). Flat across the levels, the clock now meets the specification
+(4.511 to 4.899 ns of insertion and 0.388 ns of skew at the slow corner),
+and every own check passes on runs r9 and t6 except flat timing, which
+misses on the same paths. Every miss stands in `signoff/pending` with its
+figure and cause.
+
+Both runs were made by `make` in a build folder that held earlier stages,
+and each stage's inputs equal those of commit b271f7a, as the stage
+checksums show. One `make signoff` from a clean checkout with an empty
+`build/` has not been run on that commit. Commit e1c385d, after it, has the
+top's ECO time the scan inputs for hold, which no run has used yet.
 
 Figures below come from the runs named in each row. Power figures are
 estimates at the typical corner, with SRAM power from the SRAMs'
@@ -44,19 +48,19 @@ typical-only Liberty.
 
 | Requirement | Target | Measured | Source |
 |---|---|---|---|
-| 1. Core clock, slow corner, 0.35 ns uncertainty, 5% OCV | 11.76 ns | zbp_part setup +0.558 ns, hold +0.044 ns; zbp_top setup -0.040 ns (one ring March compare), func hold -0.137 ns (5 endpoints), shift hold -1.56 ns (view FIFO into core synchronizers) | sign-off, runs r7 and t4 |
-| 2. Modes func, shift, bist; full scan; BIST on the netlist | all three timed; every flop on a chain | all three modes timed by sign-off at both levels; every chain shifts 0s and 1s on the routed netlists; gatesim (with BIST) passes at both levels | `signoff`, `make check-scan-chains` |
-| 3. Pin edges | view west, image east, test south | as planned; floorplan checks pass on the routed databases | `make check-floorplan-part-final`, `check-floorplan-top-final` |
-| 4. Outlines | zbp_part 1:2 at 52%, zbp_top 2:1, channels at most 40 um | 841.92 x 1,683.84 um (1,417,658.57 um2); 5,236.80 x 2,618.40 um (13,712,037.12 um2), 39.84 um channels | `doc/plan.rst` |
-| 5. Static IR drop at 1.25 x full load | 2% (0.5% partition, 1.1% top) | zbp_part 0.059%; zbp_top VDD 0.82%, VSS 1.02% | sign-off ir, runs r7 and t4 |
-| 6. Idle standard-cell power | at most 15% of full load | 8.8% (estimate) | `make check-power`, run t4 |
-| 7. Partial-load power | at most 60% of full load | 60.7% (estimate), missed | `make check-power`, run t4 |
-| 8. Clock gating; SRAM enables | 90% of flops gated; no enable without access | zbp_part 98.6%, zbp_top 98.6%, all 99.3%; 42 of 42 enable proofs and no excess enable | `make check-clock-gating`, `make check-sram-enable`, run t4 |
-| 9. Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 4.81 to 6.55 ns, skew 1.74 ns at the slow corner, missed | `make check-clock-tree`, run t4 |
+| 1. Core clock, slow corner, 0.35 ns uncertainty, 5% OCV | 11.76 ns | zbp_part setup +1.031 ns, hold +0.031 ns; zbp_top setup -0.0006 ns (one ring SRAM output into the rebinner), shift hold -0.142 ns (9 endpoints into the TAP status synchronizer) and -0.054 ns (scan inputs) | sign-off, runs r9 and t6 |
+| 2. Modes func, shift, bist; full scan; BIST on the netlist | all three timed; every flop on a chain; BIST shown on the netlist | all three modes timed by sign-off at both levels; all 12 chains shift on the routed netlists; `make bist-netlist` passes on good SRAMs, a ring SRAM fault and partition SRAM faults | `signoff`, `make check-scan-chains`, `make bist-netlist`, runs r9 and t6 |
+| 3. Pin edges | view west, image east, test south | as planned; floorplan checks pass on the routed databases | floorplan checks, runs r9 and t6 |
+| 4. Outlines | zbp_part 1:2 at 52%, zbp_top 2:1, channels at most 40 um | 841.92 x 1,683.84 um (1,417,658.57 um2); 5,236.80 x 2,618.40 um (13,712,037.12 um2), 39.84 um channels | `doc/plan.rst`, locked goals |
+| 5. Static IR drop at 1.25 x full load | 2% (0.5% partition, 1.1% top) | zbp_part 0.077%; zbp_top VDD 0.14%, VSS 0.15% (the partitions count only through their views, which carry no power) | sign-off ir, runs r9 and t6 |
+| 6. Idle standard-cell power | at most 15% of full load | 9.3% (estimate) | `make check-power`, runs r9 and t6 |
+| 7. Partial-load power | at most 60% of full load | 60.0% (89.23 of 148.73 mW, estimate) | `make check-power`, runs r9 and t6 |
+| 8. Clock gating; SRAM enables | 90% of flops gated; no enable without access | zbp_part 98.6%, zbp_top 98.6%, all 99.4%; every enable proof holds | `make checks`, runs r9 and t6 |
+| 9. Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 4.511 to 4.899 ns; skew 0.388 ns (slow), 0.254 ns (typical), 0.183 ns (fast) | `make check-clock-tree`, runs r9 and t6 |
 | 10. Coordinate to partial sum | at most 11 cycles, equal in all partitions | 10 cycles, held by an RTL assertion | rtl/zbp_top.sv, every bench run |
 | Reload per 12 angles | at most 6,200 cycles | 6,154 | bench run `workload` |
 | Image row | 256 cycles | 256.00 | bench run `workload` |
-| Coverage | 90% of lines and branches | zbp_part 100% and 100%, zbp_top 99.9% and 99.8% | sign-off coverage, runs r7 and t4 |
+| Coverage | 90% of lines and branches | passes at both levels; one line left uncovered at the top (`rtl/zbp_tap.sv`, CAPTURE_IR) | sign-off coverage, runs r9 and t6 |
 
 ## Use
 
@@ -74,10 +78,24 @@ and timing and clock insertion flat across the hierarchy.
 | `make model` | regenerates `tests/cases` from the reference model |
 | `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the partition's flow through placement, early constraint checks at both levels, the partition's floorplan check and scan shift |
 | `make place` | both levels through placement |
-| `make abstract-part`, `make final-top` | the partition to GDS with its views, then the top to GDS |
+| `make abstract-part`, `make final-top` | the partition to GDS with its views, then the top to GDS, through an ECO on its routed database |
+| `make views` | the hand-off views of both levels in `build/views` (`doc/integration.rst`, Views) |
+| `make bist-netlist` | memory BIST through the TAP on the final routed netlists |
 | `make checks` | the project's own design checks on the latest netlists |
 | `make flat-timing`, `make check-clock-tree` | flat timing and clock insertion across the hierarchy, from both sign-off folders |
 | `make signoff` | rebuilds both levels from a clean checkout to GDS, runs `signoff` at both levels and every own check; takes about three hours |
 
 `.ci/run` installs what is missing and calls `make ci`. `build/` holds every
 result and may be a link to a cache folder.
+
+## Releases
+
+| Release | Commit of its figures | zbp_part | zbp_top | Open items |
+|---|---|---|---|---|
+| 1.0 | b271f7a (runs r9 and t6) | SIGNOFF PASS, 29 checks | not signed off: slack open, DRC and LVS unfinished when recorded | setup -0.0006 ns on 1 endpoint; shift hold -0.142 ns on 9 and -0.054 ns on 14; flat timing setup -0.054 ns and shift hold -0.237 ns; no clean-checkout `make signoff` |
+
+Release 1.0 is **not signed off**: the top misses the timing named above,
+the flat timing check misses on the same paths, and no clean-checkout
+`make signoff` has been run on its commit. `signoff run --release` was not
+run, because the top does not sign off. Its views are built by
+`make views` from runs r9 and t6.
