@@ -260,6 +260,11 @@ after the clock (Liberty, fastest load), and the 512x64 6.4 ns. Against the
 (0.45 ns) and the capture register's setup (about 0.1 ns), the ring read
 leaves about 1.8 ns for the wire from the macro pins to the capture registers,
 so these registers are placed at the pins and nothing else sits in that cycle.
+The placer alone drew them toward the rebinner's sample logic, up to 800 um
+from their SRAM (run t6), so ``flow/zbp_top/capture_place.tcl`` sets each
+one in front of its own A_DOUT pin, in the ring channel beyond the macro
+halo, and holds it there through global placement; detailed placement then
+legalizes it (from run t8).
 The partition's read leaves about 4.4 ns, used for the capture only as well.
 The macros want 0.85 ns of hold on their address and 1.05 ns on their data at
 the slow corner, which the flow's hold repair meets with delay cells.
@@ -417,11 +422,26 @@ One chain buffer adds 0.10 to 0.12 ns at the slow corner, so a group ends
 up to one buffer short of the target, and the port pass can move the other
 registers of a shared leaf by as much.
 
-The balance adds delay only. Its target is the latest sink, which it
+The balance adds delay only, except for the ring SRAMs' lead below. Its target is the latest sink, which it
 reports against the plan's 4.7 ns at the slow corner, and a group later
 than that is not pulled back in. A chain above a unit's clock gate runs
 whenever the root gate is open. The partitions' chains sit below their
 branch gates, so that a disabled partition's chain stops with it.
+
+The ring SRAMs are the one planned exception to balancing every sink to
+the latest: their read takes 9.5 ns of the period, so the top's ECO clocks
+them 0.3 ns ahead of the latest core register, inside the 0.7 ns window
+(``flow/zbp_top/eco.tcl``). It takes chain buffers back where a ring SRAM
+is later than that, and its balance counts the ring SRAMs' arrivals 0.3 ns
+later, so that it does not pad them up again. Their inputs, which have
+several nanoseconds of setup slack, lose the lead and gain it in hold.
+
+In scan test tck clocks the TAP, the view side and the core alike, so the
+crossings that ``zbp_sync`` resolves in operation become register to
+register paths with no logic, clocked from trees up to the window apart.
+The top's ECO puts one delay cell (sg13g2_dlygate4sd3_1) ahead of every
+synchronizer's first stage, which holds those paths for any skew inside the
+window; in operation the crossing keeps its one-period bound.
 
 The flat check (``make check-clock-tree``) takes each sink's latency as the
 mean of its early and late arrival, which removes the constraints'

@@ -26,5 +26,5 @@ export POST_PDN_TCL = $(ZBP_TOP)/taps.tcl
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ZBP_TOP)/strap_blockages.tcl
-export POST_GLOBAL_PLACE_TCL = $(ZBP_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(ZBP_TOP)/after_gp.tcl
 export POST_DETAIL_PLACE_TCL = $(ZBP_TOP)/after_place.tcl

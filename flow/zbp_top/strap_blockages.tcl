@@ -21,3 +21,4 @@ foreach net_name {VDD VSS} {
   }
 }
 utl::info FLW 966 "$count placement blockages under the TopMetal1 stripes"
+source $::env(ZBP_TOP)/capture_place.tcl
