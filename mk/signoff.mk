@@ -34,12 +34,16 @@ check-floorplan-top-final: final-top
 
 # Everything, from a clean checkout: both levels to GDS, sign-off at both
 # levels, the hand-off views, then the own checks; the status is the worst
+# The partition's sign-off runs beside the top's flow, which needs only the
+# partition's views; the top's sign-off starts once both have ended, since its
+# LVS reads the partition's sign-off report. The views and the own checks
+# then run side by side.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-part || status=1; \
+	$(MAKE) --no-print-directory abstract-part || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-part final-top || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j2 views signoff-checks || status=1; \
 	exit $$status
 
 # IR drop maps of both levels from their sign-off folders, for the run records
