@@ -85,8 +85,12 @@ t3     global route (1)           -0.517           -2.9      -0.008            0
 t4     sign-off                   -0.040           -0.04     -1.564 (shift)    0         0 (0)  ``zbp_top_t4.rst``
 t5     sign-off                   met              0         -0.034 (shift)    0         0 (0)  ``zbp_top_t5.rst``
 t6     sign-off (2)               -0.0006          -0.0006   -0.142 (shift)    0         0      ``zbp_top_t6.rst``
+t7     timing only (3)            +0.097           0         +0.031 (shift)    0         0      ``zbp_top_t7.rst``
 =====  =========================  ===============  ========  ================  ========  =====  ============================
 
 The DRC column gives the router's violations and, in parentheses, the kit
-deck's markers in sign-off. (2) t6's sign-off had not finished its DRC and
-LVS when the table was written.
+deck's markers in sign-off. (2) t6's sign-off ended in no verdict: its LVS
+found no report of the partition, whose sign-off was rewriting its folder
+beside it, and it was stopped in DRC. (3) t7 is t6's routed database with
+the ECO run again, judged by sign-off's timing, electrical and clock checks
+only.

@@ -38,14 +38,23 @@ Sign-off
 ``signoff run signoff/zbp_top.toml -j 9 --record``, beside the partition's
 second sign-off on the same RTL (``signoff run signoff/zbp_part.toml -j 4
 --record``, SIGNOFF PASS with 29 passed, since its first one was outdated
-by the change to ``rtl/zbp_top.sv``)The run had not ended when this record was written: 25 checks had passed,
-slack was open, and DRC and LVS were still running after 80 minutes, the
-kit's extra DRC decks being the last.
+by the change to ``rtl/zbp_top.sv``). When this record was first written 25
+checks had passed, slack was open, and DRC and LVS were still running.
 
-Electrical, clocks (port skews and clock slew), IR, routing, antennas,
-equivalence, rtl, crossings, gatesim, coverage and mutants pass. On run t5, whose layout
-the same ECO routed, DRC and LVS passed.
-The one open item is slack, under its pending row::
+The run did not end in a verdict. LVS ended in an error::
+
+  ERROR lvs          11 of 12 items passed, 1269 s
+          error inside/zbp_part: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+because the partition's sign-off, started beside it, empties its folder
+first and had not yet written its report when the top's LVS looked for it.
+The run was stopped after 105 minutes with the DRC decks unfinished. ``make signoff`` now starts the top's sign-off only
+once the partition's has ended. Electrical, clocks (port skews and clock
+slew), IR, routing, antennas, equivalence, rtl, crossings, gatesim,
+coverage and mutants pass. On run t5, whose layout the same ECO routed, DRC
+and LVS passed.
+
+The one open check is slack, under its pending row::
 
   fail setup/func/slow_1p08V_125C: -0.000608 ns (at least 0), u_ring2/u_macro/A_DOUT[43]
     to u_rebin/g_capture[2].word[43]$_DFF_P_/D; 1 of 16242 endpoints miss
