@@ -60,6 +60,7 @@ proc zbp_ring_lead {} {
     set latest [expr {max($latest, $arrival + $::part_insertion)}]
   }
   set goal [expr {$latest - $::zbp_ring_lead}]
+  set ::zbp_ring_cap $latest
   # Chain buffers that only ring SRAM clock pins hang below, from each pin up
   array unset ::zbp_allowed
   set pins [zbp_ring_clock_pins]
@@ -119,12 +120,15 @@ proc zbp_ring_lead {} {
   utl::info FLW 803 "$removed chain buffers taken back from the ring SRAMs' clocks"
 }
 
-# The balance counts the ring SRAMs' arrivals ZBP_RING_LEAD later
+# The balance counts the ring SRAMs' arrivals ZBP_RING_LEAD later, but never
+# past the latest core register, so that a ring SRAM clock pin does not set
+# the balance's target (a BIST clock pin 0.1 ns after its SRAM's A_CLK raised
+# the target to 5.02 ns in the first trial of run t8)
 rename zbp_clock_arrival zbp_plain_clock_arrival
 proc zbp_clock_arrival {pin clock} {
   set arrival [zbp_plain_clock_arrival $pin $clock]
   if {$arrival ne "" && $clock eq "core_clk" && [info exists ::zbp_allowed([get_full_name $pin])]} {
-    set arrival [expr {$arrival + $::zbp_ring_lead}]
+    set arrival [expr {min($arrival + $::zbp_ring_lead, $::zbp_ring_cap)}]
   }
   return $arrival
 }
