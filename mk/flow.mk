@@ -23,7 +23,7 @@ PART_GDS := $(PART_RESULTS)/6_final.gds
 PART_ABSTRACT := $(abspath $(BUILD))/zbp_part/abstract
 
 PART_SRAM_LIBS := $(PART_WORK)/lib
-PART_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+PART_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) FLOW_VARIANT=$(PART_VARIANT) \
   NUM_CORES=$(FLOW_THREADS) ZBP_SRAM_LIBS=$(PART_SRAM_LIBS) $(PART_PARAMS)
 

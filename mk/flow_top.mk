@@ -12,7 +12,7 @@ PART_VIEWS := $(abspath $(BUILD))/zbp_part/abstract
 
 # The flow's timing metrics never end at the top, where scan_mode selects the
 # clock ahead of the constraints' reference pins, so they are left out.
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) PART_VIEWS=$(PART_VIEWS) NUM_CORES=$(TOP_THREADS) \
   SKIP_REPORT_METRICS=1 ZBP_SRAM_LIBS=$(TOP_SRAM_LIBS)
 

@@ -37,7 +37,10 @@ check-floorplan-top-final: final-top
 # The partition's sign-off runs beside the top's flow, which needs only the
 # partition's views; the top's sign-off starts once both have ended, since its
 # LVS reads the partition's sign-off report. The views and the own checks
-# then run side by side.
+# then run side by side. The flow's own make runs one target at a time
+# (-j1 in PART_ORFS and TOP_ORFS), since a stage names several of its steps as
+# goals of one call: run beside the partition's sign-off, the top's floorplan
+# step started before its synthesis database was written.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory abstract-part || status=1; \

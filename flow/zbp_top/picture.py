@@ -24,6 +24,8 @@ parser.add_argument("odb")
 parser.add_argument("png")
 parser.add_argument("--lefs", nargs="+", required=True)
 parser.add_argument("--width", type=int, default=1200)
+parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                    help="draw only this window, in um, at its own aspect")
 args = parser.parse_args()
 
 with tempfile.TemporaryDirectory() as scratch:
@@ -59,10 +61,15 @@ for name, fill, frame, pattern in STYLES:
     node.dither_pattern = pattern
     view.insert_layer(view.end_layers(), node)
 
-# Save it 2:1, as the die
+# Save it 2:1, as the die, or a window at its own aspect
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.zoom_fit()
-view.save_image(args.png, args.width, args.width // 2)
+if args.window:
+    x0, y0, x1, y1 = args.window
+    view.zoom_box(db.DBox(x0, y0, x1, y1))
+    view.save_image(args.png, args.width, int(args.width * (y1 - y0) / (x1 - x0)))
+else:
+    view.zoom_fit()
+    view.save_image(args.png, args.width, args.width // 2)
 print(f"picture: wrote {args.png}")
