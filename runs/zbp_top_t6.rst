@@ -10,7 +10,7 @@ RTL change: the four ring March engines are clocked through their own gate,
 open from a start until they finish, as the partition's engines are. Run
 t4's power breakdown had them drawing 1.2 mW with no BIST run.
 
-.. image:: zbp_top_routed.png
+.. image:: zbp_top_routed_t6.png
    :width: 600
 
 Flow

@@ -6,7 +6,7 @@ stage's inputs equal to commit b271f7a) and ran only the ECO stage and the
 final steps again, by hand through the flow's ``run`` target with the
 stage's own commands (``flow/zbp_top/eco.tcl``, then fill, finish and GDS,
 8 threads), since the placement change of the same day would have restarted
-``make`` from the floorplan. The layout is run t6's (``zbp_top_routed.png``
+``make`` from the floorplan. The layout is run t6's (``zbp_top_routed_t6.png``
 of that run) apart from the ECO's cells. It decided the ECO of commit
 d7bb704.
 

@@ -9,7 +9,7 @@ pass into a running 512 x 512 image that streams in and out beside the DRAM
 controller. The design is one top level, `zbp_top`, and the partition
 `zbp_part`, placed four times: 85,440 cells at first synthesis and 16 SRAMs.
 
-![zbp_top routed, run t6: the ring SRAMs at the west, the four partitions along the north edge and the top's own cells in the south band](runs/zbp_top_routed.png)
+![zbp_top routed, run t6: the ring SRAMs at the west, the four partitions along the north edge and the top's own cells in the south band](runs/zbp_top_routed_t6.png)
 
 The specification is `doc/interface.rst` (ports, packets, registers and
 arithmetic) and `doc/plan.rst` (structure, pipelines, floorplan and budgets).
