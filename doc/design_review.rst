@@ -177,9 +177,12 @@ Second review
        synchronizers, because under tck the view tree was about 2 ns shorter
        than the core tree. From run t5 on the view sinks are balanced to the
        core tree under tck, and those paths pass in run t6. Run t6 still
-       misses shift hold on nine paths from ``u_cfg`` into the TAP's status
-       synchronizer (0.142 ns) and on the scan inputs (0.054 ns), open
-       (``runs/zbp_top_t6.rst``).
+       missed shift hold on nine paths from ``u_cfg`` into the TAP's status
+       synchronizer (0.142 ns) and on the scan inputs (0.054 ns)
+       (``runs/zbp_top_t6.rst``). The top's ECO now puts a delay cell ahead
+       of every synchronizer's first stage and times the scan inputs for
+       hold on each clock; shift hold passes in run t9 at both levels and
+       flat (``runs/zbp_top_t9.rst``).
    * - S5
      - A configuration for a later pass overwrites the shadow set that a
        pending pass still needs.
@@ -224,7 +227,10 @@ reading and arithmetic (C1 to C7).
        groups, both levels balance again on the global routes, and the top
        shares chains above its clock gates.
      - The clock_tree script at the slow, typical and fast corners and the
-       partition's clock_skew_ns in sign-off Partition run r9: 0.187 ns in sign-off, 0.198, 0.132 and 0.095 ns extracted at slow, typical and fast. Run t6 flat: 0.388, 0.254 and 0.183 ns, passing (``runs/zbp_top_t6.rst``)..
+       partition's clock_skew_ns in sign-off. Partition runs r9 and r10:
+       0.187 ns in sign-off; 0.198, 0.132 and 0.095 ns extracted at slow,
+       typical and fast. Run t9 flat: 0.422, 0.327 and 0.243 ns, passing
+       (``runs/zbp_top_t9.rst``).
    * - R13
      - The ring SRAM read (9.52 ns of 11.76 ns at the slow corner) into the
        March compares was met by clocking the compares 0.9 ns late, which
@@ -234,8 +240,12 @@ reading and arithmetic (C1 to C7).
        the flops and compare it one cycle later (``READ_STAGE``). The
        compares are balanced with the other sinks.
      - Sign-off slack in bist mode at the slow corner, the clock_tree
-       script, and the bench run ``bist``, which catches a
-       ring and a partition SRAM fault through the TAP In run t6 the compares meet setup, and the one bist-mode miss at the slow corner is 0.6 ps from a ring SRAM output into the rebinner, open. ``bist`` passes on the RTL and, through ``make bist-netlist``, on the routed netlists..
+       script, and the bench run ``bist``, which catches a ring and a
+       partition SRAM fault through the TAP. In run t9 bist mode meets
+       setup with +1.118 ns at the slow corner, the ring SRAMs' reads into
+       the rebinner included, and the clock tree passes. ``bist`` passes on
+       the RTL in every sign-off and, through ``make bist-netlist``, on run
+       t9's routed netlists.
    * - C1
      - The plan said that view sinks are balanced with the difference of the
        muxes' arrivals under tck, but not which arrivals. Read as arrivals
@@ -246,7 +256,11 @@ reading and arithmetic (C1 to C7).
        ports' arrivals at the muxes' functional inputs, which makes the tck
        arrivals equal, and the same for the TAP's registers.
      - Sign-off hold and port skew in the shift mode, and the clock_tree
-       script in the shift mode Run t6: the view FIFO paths and the tck port skew pass; tck reaches all sinks within 0.388 ns at the slow corner. Shift hold still misses on nine paths into the TAP status synchronizer and on the scan inputs, open..
+       script in the shift mode. Run t9: shift hold and the tck port skew
+       pass in sign-off and in flat timing; tck reaches all 16,059 sinks
+       within 0.517 ns at the slow corner. The misses of run t6 into the
+       TAP's synchronizers and on the scan inputs were fixed by the ECO's
+       synchronizer delay cells and input margins (``runs/zbp_top_t7.rst``).
    * - C2
      - The balance adds delay only and its target is the latest sink, so a
        group that comes late (run t1 had the south ring SRAMs 0.8 ns late)
@@ -255,7 +269,9 @@ reading and arithmetic (C1 to C7).
      - The balance reports its latest sink against the plan's 4.7 ns at each
        step. A late group is not pulled back in: the fix is to rebuild the
        tree there, which no run has needed so far.
-     - The flat insertion in the clock_tree script Run t6: latest sink 4.37 ns on placement parasitics and 4.85 ns on extracted wires in the ECO; flat insertion 4.899 ns at the slow corner, passing..
+     - The flat insertion in the clock_tree script. Run t9: latest sink
+       4.52 ns on placement parasitics and 4.87 ns on extracted wires in the
+       ECO; flat insertion 4.904 ns at the slow corner, passing.
    * - C3
      - Chains above clock gates run while the gates are closed, and a chain
        above a disabled partition's branch gate runs in the slow-belt mode.
@@ -264,7 +280,8 @@ reading and arithmetic (C1 to C7).
        between its gate and its pin. Chains above unit gates stay, because
        sharing them cut the top's chains from 2,626 to 636 buffers at the
        tree stage.
-     - The idle and partial-load power check Runs r9 and t6: idle 9.3% and partial load 60.0%, passing..
+     - The idle and partial-load power check. Runs r10 and t9: idle 9.3%
+       and partial load 59.9%, passing.
    * - C4
      - The balance reads the slow corner only, so a chain of buf_2 against a
        trunk of buf_16 and long wires can spread at the fast and typical
@@ -272,7 +289,8 @@ reading and arithmetic (C1 to C7).
      - medium
      - The skew is measured at all three corners on the extracted run, and
        the typical-corner claim rests on that measurement.
-     - The clock_tree script at slow, typical and fast Run t6: 0.388, 0.254 and 0.183 ns, passing..
+     - The clock_tree script at slow, typical and fast. Run t9: 0.422,
+       0.327 and 0.243 ns, passing.
    * - C5
      - With 5% OCV on unshared chains, a pair that diverges at the root adds
        about 0.42 ns if the skew were measured on derated arrivals.
@@ -287,7 +305,8 @@ reading and arithmetic (C1 to C7).
      - low
      - The plan states the step and the effect. The pass stays, because the
        port registers otherwise span several groups.
-     - Sign-off port skew on core_clk Run t6: sign-off clocks pass, port skews within their limits..
+     - Sign-off port skew on core_clk. Run t9: sign-off's clocks check
+       passes, port skews within their limits.
    * - C7
      - The insertion at the image port registers, which the DRAM controller
        must match, is not published per corner.

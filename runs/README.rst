@@ -27,15 +27,18 @@ r6     sign-off, clean rebuild    +1.27      0         +0.068     0         0   
 r7     sign-off, PASS             +0.558     0         +0.044     0         0      779,546 (57.2%)     ``zbp_part_r7.rst``
 r8     stopped in detailed route  n/a        n/a       n/a        0         n/a    n/a                 ``zbp_part_r9.rst``
 r9     sign-off, PASS             +1.031     0         +0.031     0         0      779,252 (57.1%)     ``zbp_part_r9.rst``
+r10    sign-off, PASS, clean (1)  +1.031     0         +0.031     0         0      779,252 (57.1%)     ``zbp_part_r10.rst``
 =====  =========================  =========  ========  =========  ========  =====  ==================  ============================
 
 The cell area includes the three SRAMs (450,307 um2) and is given over the
 core. From r1 on, the runs went through the clock tree. r1 and r4 give the
 flow's own timing after the repair that follows the tree, on placement
 parasitics at the slow and fast corner together, and the area as the tree
-stage starts. r2, r3, r5, r6, r7 and r9 give
+stage starts. r2, r3, r5, r6, r7, r9 and r10 give
 sign-off's figures on the extracted layout: setup at the slow corner, hold
-at the worst mode and corner, and DRC from the kit's deck.
+at the worst mode and corner, and DRC from the kit's deck. (1) r10 is the
+partition's part of one ``make signoff`` from a clean checkout of commit
+fad71b8, and reproduced r9's figures.
 
 zbp_top
 -------
@@ -86,11 +89,15 @@ t4     sign-off                   -0.040           -0.04     -1.564 (shift)    0
 t5     sign-off                   met              0         -0.034 (shift)    0         0 (0)  ``zbp_top_t5.rst``
 t6     sign-off (2)               -0.0006          -0.0006   -0.142 (shift)    0         0      ``zbp_top_t6.rst``
 t7     timing only (3)            +0.097           0         +0.031 (shift)    0         0      ``zbp_top_t7.rst``
+t8     timing only (3)            +1.118           0         +0.065            0         0      ``zbp_top_t8.rst``
+t9     sign-off, PASS, clean (4)  +1.118           0         +0.065            0         0 (0)  ``zbp_top_t9.rst``
 =====  =========================  ===============  ========  ================  ========  =====  ============================
 
 The DRC column gives the router's violations and, in parentheses, the kit
 deck's markers in sign-off. (2) t6's sign-off ended in no verdict: its LVS
 found no report of the partition, whose sign-off was rewriting its folder
 beside it, and it was stopped in DRC. (3) t7 is t6's routed database with
-the ECO run again, judged by sign-off's timing, electrical and clock checks
-only.
+the ECO run again, and t8 a new top run from the floorplan, both judged by
+sign-off's timing, electrical and clock checks only. (4) t9 is the top's
+part of one ``make signoff`` from a clean checkout of commit fad71b8; its
+final DEF equals t8's byte for byte.

@@ -27,17 +27,17 @@ zbp_top,bench_partial_start_ns,219966
 zbp_top,bench_pass_angles,12
 zbp_top,bench_reload_cycles,6154
 zbp_top,bench_row_cycles,256
-zbp_top,cell_area_um2,944539
+zbp_top,cell_area_um2,906180
 zbp_top,core_area_um2,1.27654e+07
 zbp_top,die_area_um2,1.3712e+07
-zbp_top,excepted_endpoints,6702
+zbp_top,excepted_endpoints,6724
 zbp_top,exceptions,25
-zbp_top,hold_slack_ns,-1.56434
+zbp_top,hold_slack_ns,0.065065
 zbp_top,max_delays_ns,93.52
 zbp_top,period_ns,11.76
-zbp_top,power_mw,126.084
+zbp_top,power_mw,122.334
 zbp_top,reload_cycles_per_12_angles,6154
-zbp_top,setup_slack_ns,-0.040147
-zbp_top,synth_cells,26675
-zbp_top,timed_endpoints,63307
-zbp_top,wire_length_um,3.42809e+06
+zbp_top,setup_slack_ns,1.11813
+zbp_top,synth_cells,26970
+zbp_top,timed_endpoints,65238
+zbp_top,wire_length_um,3.21123e+06

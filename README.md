@@ -9,7 +9,7 @@ pass into a running 512 x 512 image that streams in and out beside the DRAM
 controller. The design is one top level, `zbp_top`, and the partition
 `zbp_part`, placed four times: 85,440 cells at first synthesis and 16 SRAMs.
 
-![zbp_top routed, run t6: the ring SRAMs at the west, the four partitions along the north edge and the top's own cells in the south band](runs/zbp_top_routed_t6.png)
+![zbp_top routed, run t9: the ring SRAMs at the west, the four partitions along the north edge and the top's own cells in the south band](runs/zbp_top_routed.png)
 
 The specification is `doc/interface.rst` (ports, packets, registers and
 arithmetic) and `doc/plan.rst` (structure, pipelines, floorplan and budgets).
@@ -19,26 +19,24 @@ checks in `doc/checks.rst`.
 
 ## Status
 
-**Not signed off.** The partition signs off: run r9 ends SIGNOFF PASS with
-29 checks passing (`runs/zbp_part_r9.rst`). The top, run t6
-(`runs/zbp_top_t6.rst`), passes every sign-off check that had ended when
-this page was written but slack, which stands in `signoff/pending`. Its DRC
-and LVS were still running then; both passed on run t5, whose layout the
-same ECO routed. What misses is timing on a few paths: setup 0.6 ps short
-on one ring SRAM output into the rebinner, and
-hold in the shift mode on nine paths into the TAP's status synchronizer
-(up to 0.142 ns) and on the scan inputs into the heads of two chains (up to
-0.054 ns). Flat across the levels, the clock now meets the specification
-(4.511 to 4.899 ns of insertion and 0.388 ns of skew at the slow corner),
-and every own check passes on runs r9 and t6 except flat timing, which
-misses on the same paths. Every miss stands in `signoff/pending` with its
-figure and cause.
+**Signed off at both levels.** One `make signoff` from a clean checkout of
+commit fad71b8, with `build/` a link to an empty folder, rebuilt both levels
+to GDS and ended SIGNOFF PASS at the partition (run r10, 28 checks passing,
+`runs/zbp_part_r10.rst`) and at the top (run t9, 29 checks passing,
+`runs/zbp_top_t9.rst`), and every own check passed on its results: flat
+timing in func, shift and bist at the slow and fast corners, the flat clock
+tree (4.481 to 4.904 ns of insertion and 0.422 ns of skew at the slow
+corner), idle and partial-load power, clock gating, SRAM enables, unknown
+outputs, scan shift through all twelve chains and the floorplan targets.
+`signoff/pending` is now empty: its one row at fad71b8, for flat timing, which
+sign-off does not judge, was removed once run t9 passed it.
 
-Both runs were made by `make` in a build folder that held earlier stages,
-and each stage's inputs equal those of commit b271f7a, as the stage
-checksums show. One `make signoff` from a clean checkout with an empty
-`build/` has not been run on that commit. Commit e1c385d, after it, has the
-top's ECO time the scan inputs for hold, which no run has used yet.
+Sign-off's lock check had nothing to compare in the clone's folder, which
+has no locked limits beside it; `signoff lock` in the project's checkout,
+on the same limits files, passes. `signoff run --release` passed on the
+partition of that run; it was not run on the top. The partial-load power
+(59.9% against 60%) and the top's IR drop on VSS (1.01% against its share
+of 1.1%) are the targets with the least margin.
 
 Figures below come from the runs named in each row. Power figures are
 estimates at the typical corner, with SRAM power from the SRAMs'
@@ -48,19 +46,19 @@ typical-only Liberty.
 
 | Requirement | Target | Measured | Source |
 |---|---|---|---|
-| 1. Core clock, slow corner, 0.35 ns uncertainty, 5% OCV | 11.76 ns | zbp_part setup +1.031 ns, hold +0.031 ns; zbp_top setup -0.0006 ns (one ring SRAM output into the rebinner), shift hold -0.142 ns (9 endpoints into the TAP status synchronizer) and -0.054 ns (scan inputs) | sign-off, runs r9 and t6 |
-| 2. Modes func, shift, bist; full scan; BIST on the netlist | all three timed; every flop on a chain; BIST shown on the netlist | all three modes timed by sign-off at both levels; all 12 chains shift on the routed netlists; `make bist-netlist` passes on good SRAMs, a ring SRAM fault and partition SRAM faults | `signoff`, `make check-scan-chains`, `make bist-netlist`, runs r9 and t6 |
-| 3. Pin edges | view west, image east, test south | as planned; floorplan checks pass on the routed databases | floorplan checks, runs r9 and t6 |
+| 1. Core clock, slow corner, 0.35 ns uncertainty, 5% OCV | 11.76 ns | zbp_part setup +1.031 ns, hold +0.031 ns; zbp_top setup +1.118 ns, hold +0.065 ns, in func, shift and bist at every corner; flat setup +0.970 ns, hold +0.004 ns | sign-off and `make flat-timing`, runs r10 and t9 |
+| 2. Modes func, shift, bist; full scan; BIST on the netlist | all three timed; every flop on a chain; BIST shown on the netlist | all three modes timed by sign-off at both levels; all 12 chains shift on the routed netlists; `make bist-netlist` passes on good SRAMs, a ring SRAM fault and partition SRAM faults | `signoff`, `make check-scan-chains`, `make bist-netlist`, runs r10 and t9 |
+| 3. Pin edges | view west, image east, test south | as planned; floorplan checks pass on the routed databases | floorplan checks, runs r10 and t9 |
 | 4. Outlines | zbp_part 1:2 at 52%, zbp_top 2:1, channels at most 40 um | 841.92 x 1,683.84 um (1,417,658.57 um2); 5,236.80 x 2,618.40 um (13,712,037.12 um2), 39.84 um channels | `doc/plan.rst`, locked goals |
-| 5. Static IR drop at 1.25 x full load | 2% (0.5% partition, 1.1% top) | zbp_part 0.077%; zbp_top VDD 0.14%, VSS 0.15% (the partitions count only through their views, which carry no power) | sign-off ir, runs r9 and t6 |
-| 6. Idle standard-cell power | at most 15% of full load | 9.3% (estimate) | `make check-power`, runs r9 and t6 |
-| 7. Partial-load power | at most 60% of full load | 60.0% (89.23 of 148.73 mW, estimate) | `make check-power`, runs r9 and t6 |
-| 8. Clock gating; SRAM enables | 90% of flops gated; no enable without access | zbp_part 98.6%, zbp_top 98.6%, all 99.4%; every enable proof holds | `make checks`, runs r9 and t6 |
-| 9. Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 4.511 to 4.899 ns; skew 0.388 ns (slow), 0.254 ns (typical), 0.183 ns (fast) | `make check-clock-tree`, runs r9 and t6 |
+| 5. Static IR drop at 1.25 x full load | 2% (0.5% partition, 1.1% top) | zbp_part 0.077%; zbp_top VSS 1.014%, VDD 0.608%, with each partition's 25.16 mW counted | sign-off ir, runs r10 and t9 |
+| 6. Idle standard-cell power | at most 15% of full load | 9.3% (estimate) | `make check-power`, runs r10 and t9 |
+| 7. Partial-load power | at most 60% of full load | 59.9% (88.84 of 148.35 mW, estimate) | `make check-power`, runs r10 and t9 |
+| 8. Clock gating; SRAM enables | 90% of flops gated; no enable without access | zbp_part 98.6%, zbp_top 98.6%, all 99.4%; every enable proof holds | `make checks`, runs r10 and t9 |
+| 9. Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 4.481 to 4.904 ns; skew 0.422 ns (slow), 0.327 ns (typical), 0.243 ns (fast) | `make check-clock-tree`, runs r10 and t9 |
 | 10. Coordinate to partial sum | at most 11 cycles, equal in all partitions | 10 cycles, held by an RTL assertion | rtl/zbp_top.sv, every bench run |
 | Reload per 12 angles | at most 6,200 cycles | 6,154 | bench run `workload` |
 | Image row | 256 cycles | 256.00 | bench run `workload` |
-| Coverage | 90% of lines and branches | passes at both levels; one line left uncovered at the top (`rtl/zbp_tap.sv`, CAPTURE_IR) | sign-off coverage, runs r9 and t6 |
+| Coverage | 90% of lines and branches | passes at both levels; one line left uncovered at the top (`rtl/zbp_tap.sv`, CAPTURE_IR) | sign-off coverage, runs r10 and t9 |
 
 ## Use
 
@@ -83,7 +81,7 @@ and timing and clock insertion flat across the hierarchy.
 | `make bist-netlist` | memory BIST through the TAP on the final routed netlists |
 | `make checks` | the project's own design checks on the latest netlists |
 | `make flat-timing`, `make check-clock-tree` | flat timing and clock insertion across the hierarchy, from both sign-off folders |
-| `make signoff` | rebuilds both levels from a clean checkout to GDS, runs `signoff` at both levels and every own check; takes about three hours |
+| `make signoff` | rebuilds both levels from a clean checkout to GDS, runs `signoff` at both levels, writes the views and runs every own check; 3 hours 16 minutes for runs r10 and t9 |
 
 `.ci/run` installs what is missing and calls `make ci`. `build/` holds every
 result and may be a link to a cache folder.
@@ -93,9 +91,9 @@ result and may be a link to a cache folder.
 | Release | Commit of its figures | zbp_part | zbp_top | Open items |
 |---|---|---|---|---|
 | 1.0 | b271f7a (runs r9 and t6) | SIGNOFF PASS, 29 checks | not signed off: slack open, DRC and LVS unfinished when recorded | setup -0.0006 ns on 1 endpoint; shift hold -0.142 ns on 9 and -0.054 ns on 14; flat timing setup -0.054 ns and shift hold -0.237 ns; no clean-checkout `make signoff` |
+| 1.1 | fad71b8 (runs r10 and t9, one `make signoff` from a clean checkout) | SIGNOFF PASS, 28 checks (lock not applicable in the clone; `signoff lock` passes in the checkout) | SIGNOFF PASS, 29 checks (the same) | none in `signoff/pending` |
 
-Release 1.0 is **not signed off**: the top misses the timing named above,
-the flat timing check misses on the same paths, and no clean-checkout
-`make signoff` has been run on its commit. `signoff run --release` was not
-run, because the top does not sign off. Its views are built by
-`make views` from runs r9 and t6.
+Release 1.1 is signed off at both levels from one `make signoff` on commit
+fad71b8, and every own check passed on its results. `signoff run --release`
+passed on its partition. Its views are built by `make views` from runs r10
+and t9. Release 1.0 is not signed off.
