@@ -184,9 +184,10 @@ Results
 -------
 
 The figures below come from ``make checks`` on the routed databases of
-partition run r9 and top run t6 (``runs/zbp_part_r9.rst``,
-``runs/zbp_top_t6.rst``), with the wires extracted from the routing. The
-whole run took about 15 minutes beside sign-off.
+partition run r10 and top run t9 (``runs/zbp_part_r10.rst``,
+``runs/zbp_top_t9.rst``), run by ``make signoff`` from a clean checkout,
+with the wires extracted from the routing. The whole run took about 20
+minutes beside the views.
 
 =============  ==========================================================  ==========  ========
 Check          Figure                                                      Limit       Result
@@ -198,16 +199,16 @@ sram_enable    42 of 42 proof cases on 16 SRAMs; in ``workload`` and       no ex
                ``partial`` every SRAM enabled exactly as often as it
                reads or writes
 power_idle     9.3% of full-load cell power (estimate)                     15%         PASS
-power_partial  60.0% of full-load cell and SRAM power, 89.23 of 148.73     60%         PASS
+power_partial  59.9% of full-load cell and SRAM power, 88.84 of 148.35     60%         PASS
                mW (estimate)
 =============  ==========================================================  ==========  ========
 
 The power figures are estimates: typical corner, and SRAM power from the
-SRAMs' typical-only Liberty. Partial load passes with no room to spare. In
-it the top's own cells take 22.97 mW of their 23.74 mW at full load, because
+SRAMs' typical-only Liberty. Partial load passes with little room. In it
+the top's own cells take 22.57 mW of their 23.33 mW at full load, because
 the image streams and the top's clock tree run as at full load; the four
 ring March engines, which drew 1.2 mW in run t4 with no BIST run, now draw
-1 uW behind their own gate, and the delay chains have 713 buf_2 in place of
+1 uW behind their own gate, and the delay chains have 637 buf_2 in place of
 3,019. An idle partition still takes 1.43 mW.
 
 Power by kind and level, in mW at the typical corner, as ``make power``
@@ -216,9 +217,9 @@ prints it (``build/checks/power/breakdown.rst``):
 ==========================  ============  ========  ============
 Line                        Full          Idle      Partial
 ==========================  ============  ========  ============
-zbp_top clock tree          10.923        1.313     10.520
-zbp_top registers           9.946         0.226     9.626
-zbp_top logic               2.848         0.015     2.814
+zbp_top clock tree          10.628        1.270     10.221
+zbp_top registers           9.936         0.226     9.608
+zbp_top logic               2.768         0.015     2.740
 zbp_top SRAMs               0.019         0.011     0.009
 zbp_part x 4 clock tree     25.202        5.233     15.205
 zbp_part x 4 registers      20.319        0.449     10.796
@@ -226,11 +227,11 @@ zbp_part x 4 logic          9.166         0.024     5.261
 zbp_part x 4 SRAMs          70.311        0.016     34.999
 u_part0, u_part1            31.06, 31.03  1.43      31.54, 31.84
 u_part2, u_part3            31.54, 31.38  1.43      1.44
-All                         148.734       7.287     89.231
+All                         148.349       7.244     88.839
 ==========================  ============  ========  ============
 
-The largest of the top's units are ``u_img_in`` (7.20 mW at full load),
-``u_img_add`` (2.47 mW) and ``u_img_out`` (2.43 mW). The clock tree counts
+The largest of the top's units are ``u_img_in`` (7.04 mW at full load),
+``u_img_add`` (2.45 mW) and ``u_img_out`` (2.37 mW). The clock tree counts
 every cell whose outputs lie on a clock network traced from the clock ports,
 so the tree's buffers appear under no unit.
 
@@ -497,33 +498,34 @@ alone and on the whole hierarchy. On the partition alone the cut SPEF left
 1.621 ns, which shows the fault but is no test of the limit while the
 hierarchy fails it anyway.
 
-The figures above are from an early run. On partition run r9 and top run
-t6, with the folders of their own sign-off runs, ``make check-clock-tree``
-passes and ``make flat-timing`` fails on three kinds of path. Both found
-four partitions and every name of the constraints.
+The figures above are from an early run. On partition run r10 and top run
+t9, with the folders of their own sign-off runs, ``make check-clock-tree``
+and ``make flat-timing`` pass. Both found four partitions and every name of
+the constraints.
 
 ========  ==================  ============  ============  ========
 Corner    core_clk insertion  Mean          Skew          Result
 ========  ==================  ============  ============  ========
-slow      4.511 to 4.899 ns   4.702 ns      0.388 ns      PASS
-typ       2.830 to 3.084 ns   2.951 ns      0.254 ns      PASS
-fast      1.887 to 2.071 ns   1.959 ns      0.183 ns      PASS
+slow      4.481 to 4.904 ns   4.711 ns      0.422 ns      PASS
+typ       2.797 to 3.123 ns   2.951 ns      0.327 ns      PASS
+fast      1.860 to 2.103 ns   1.959 ns      0.243 ns      PASS
 ========  ==================  ============  ============  ========
 
 =========  ==============  ==============  ============  ============
 Mode       Setup, slow     Setup, fast     Hold, slow    Hold, fast
 =========  ==============  ==============  ============  ============
-func       -0.054 ns       +4.120 ns       +0.170 ns     +0.004 ns
-shift      +3.254 ns       +4.055 ns       -0.237 ns     -0.123 ns
-bist       -0.054 ns       +4.120 ns       +0.170 ns     +0.004 ns
+func       +0.970 ns       +4.155 ns       +0.120 ns     +0.004 ns
+shift      +3.144 ns       +4.035 ns       +0.217 ns     +0.025 ns
+bist       +0.970 ns       +4.155 ns       +0.120 ns     +0.004 ns
 =========  ==============  ==============  ============  ============
 
-The setup miss is three ring SRAM outputs of ``u_ring2`` into the
-rebinner's capture registers, 0.6 ps in sign-off, which reads the flow's
-slightly faster copy of the library. In the shift mode hold misses from
-``u_cfg/bist_state`` into the TAP's status synchronizer at the slow corner
-and on the scan inputs into the chain heads at the fast corner, as in
-sign-off (``runs/zbp_top_t6.rst``).
+The closest path is the fast-corner hold of +0.004 ns inside ``u_part3``,
+from a March engine's address register into its SRAM, which the
+partition's own sign-off reads at +0.031 ns. Run t6 missed setup by 0.054 ns
+on the ring SRAMs' reads into the rebinner's capture registers and shift
+hold by up to 0.237 ns into the TAP's synchronizers and on the scan inputs;
+the capture placement and the top's ECO of runs t7 and t8 removed those
+misses (``runs/zbp_top_t7.rst``, ``runs/zbp_top_t8.rst``).
 
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
@@ -699,8 +701,8 @@ zbp_top    26      The enable of the ring March engines' clock gate is stuck at 
                    the engines are clocked outside BIST as before that gate existed.
                    That costs power only: the engines stay idle and their outputs
                    hold, so no bench run can tell it, while the partial-load power
-                   check would (1.2 mW in run t4). It survived the mutants run of
-                   top run t6.
+                   check would (1.2 mW in run t4). It survived the mutants runs of
+                   top runs t6 and t9.
 zbp_top    93      The BIST write enable of one slice engine in ``u_part2`` is also high
                    outside the March elements. The SRAM ignores its BIST port while
                    A_BIST_EN is 0, and the one added access writes zeros to word 0 in the

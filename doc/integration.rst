@@ -12,10 +12,11 @@ registers is specified in the Zelkova-BP interface, and the structure and
 budgets behind it in the Zelkova-BP plan (``doc/interface.rst`` and
 ``doc/plan.rst``).
 
-The design is not signed off. Figures below come from top run t6 and
-partition run r9 (``runs/zbp_top_t6.rst``, ``runs/zbp_part_r9.rst``), the
-runs of release 1.0, except the pin positions, which were read from run t4,
-and each table names its run.
+The design is signed off at both levels in release 1.1. Figures below come
+from top run t9 and partition run r10 (``runs/zbp_top_t9.rst``,
+``runs/zbp_part_r10.rst``), one ``make signoff`` from a clean checkout of
+commit fad71b8, except the pin positions, which were read from run t4, and
+each table names its run.
 
 Outline
 -------
@@ -257,14 +258,15 @@ outside these shares.
 ========  ======  =====  =========================  =========
 Level     Limit   Run    VDD                        VSS
 ========  ======  =====  =========================  =========
-zbp_part  0.5%    r9     0.077%                     not in the run record
-zbp_top   1.1%    t6     0.14%                      0.15%
+zbp_part  0.5%    r10    0.077%                     not in the run record
+zbp_top   1.1%    t9     0.608%                     1.014%
 ========  ======  =====  =========================  =========
 
-The maps are ``runs/zbp_part_ir_r9.png`` and ``runs/zbp_top_ir_t6.png``.
-The top's analysis counts the partitions only through their timing views,
-which carry no power, so the partitions' current through the top's straps
-is left out of its figure.
+The maps are ``runs/zbp_part_ir_r10.png`` and ``runs/zbp_top_ir_t9.png``.
+The top's analysis counts each partition with the 25.16 mW of its own
+sign-off run, so the partitions' current through the top's straps is in its
+figure; the worst point lies over u_part3, the partition farthest from the
+supply points.
 
 Clocks
 ------
@@ -335,27 +337,27 @@ compares, which run t4 clocked 0.9 ns late on purpose, and the configuration
 table registers. The partition alone gives 1.39 ns of insertion and 0.44 ns of
 skew in run r7.
 
-Run t6
+Run t9
 ~~~~~~
 
 These figures come from ``make check-clock-tree`` on the sign-off folders of
-runs t6 and r9, with the wires extracted by sign-off. Each insertion is the
+runs t9 and r10, with the wires extracted by sign-off. Each insertion is the
 mean of the early and late arrival, in ns in the functional mode. The image
 rows take every register of ``u_img_in`` and ``u_img_out`` (2,762), which
 hold the image port registers, and the view rows every register of
 ``u_view_rx`` and ``u_view_fifo`` (581). Sign-off's clocks check passes the
-port skew of both clocks in run t6.
+port skew of both clocks in run t9 (0.321 ns at most).
 
 ==============================================  ================  ================  ================
 Figure                                          Slow, 1.08 V,     Typical, 1.20 V,  Fast, 1.32 V,
                                                 125 C             25 C              -40 C
 ==============================================  ================  ================  ================
-core_clk at the image registers, mean           4.638             2.922             1.947
-core_clk at the image registers, range          4.535 to 4.731    2.858 to 2.994    1.907 to 2.004
-view_clk at the view registers, mean            4.175             2.589             1.707
-core_clk flat insertion (limit 5.1)             4.511 to 4.899    2.830 to 3.084    1.887 to 2.071
-core_clk flat insertion, mean                   4.702             2.951             1.959
-core_clk flat skew (limit 0.7)                  0.388             0.254             0.183
+core_clk at the image registers, mean           4.616             2.901             1.932
+core_clk at the image registers, range          4.513 to 4.701    2.837 to 2.949    1.887 to 1.962
+view_clk at the view registers, mean            4.280             2.663             1.759
+core_clk flat insertion (limit 5.1)             4.481 to 4.904    2.797 to 3.123    1.860 to 2.103
+core_clk flat insertion, mean                   4.711             2.951             1.959
+core_clk flat skew (limit 0.7)                  0.422             0.327             0.243
 ==============================================  ================  ================  ================
 
 Balance the DRAM controller's own image registers to the mean of the first
@@ -473,7 +475,8 @@ the TAP:
 5. Read fail, ring fail and the partition fail bits. They hold until the next
    start or a core reset.
 
-In the netlist simulation of runs t6 and r9 (``runs/bist_netlist_t6.rst``)
+In the netlist simulation of runs t9 and r10 (``runs/zbp_top_t9.rst``; first
+shown on runs t6 and r9, ``runs/bist_netlist_t6.rst``)
 a run on good SRAMs reads 0x02 (done). A fault in a ring SRAM reads 0x0E
 (done, fail and ring fail), and faults in every partition read 0xF6.
 
@@ -688,10 +691,9 @@ Not judged, by sign-off or by the project:
 Open points
 -----------
 
-- The design is not signed off. Run t6 misses setup by 0.6 ps on one ring
-  SRAM output into the rebinner, and shift-mode hold on nine paths into the
-  TAP's status synchronizer and on the scan inputs into two chain heads
-  (``signoff/pending``).
+- Two targets have little margin in run t9: partial-load power (59.9%
+  against 60%) and the top's IR drop on VSS (1.014% against its share of
+  1.1%, with the partitions' current counted).
 - Pin positions can move within their regions in a later run. The final
   run's LEF is the reference.
 - The top's own LEF and Liberty views, which you use for the chip, are

@@ -451,23 +451,23 @@ count in sign-off's setup and hold, not in the skew.
 Results
 ^^^^^^^
 
-Partition run r9 balances its sinks to within 1.587 to 1.785 ns at the slow
+Partition run r9, reproduced by run r10, balances its sinks to within 1.587 to 1.785 ns at the slow
 corner once extracted (0.198 ns of skew, 0.132 ns at typical and 0.095 ns at
 fast), and sign-off gives it a clock_skew_ns of 0.187 ns. Its mean latency
 is 1.58 ns, over the 1.4 ns share, because the balance adds delay only.
 
-Measured flat on the extracted run t6 by ``make check-clock-tree``, core_clk
-reaches its 15,371 register and SRAM clock pins in 4.511 to 4.899 ns at the
-slow corner (0.388 ns of skew), 2.830 to 3.084 ns at typical (0.254 ns) and
-1.887 to 2.071 ns at fast (0.183 ns), against 5.1 and 0.7 ns. The top's own
-sinks lie within 4.511 to 4.848 ns and each partition's within 0.19 ns of
-its own. In scan test, tck reaches all 16,059 sinks in 4.603 to 4.991 ns at
-the slow corner, so the view registers, which t4 clocked 2 ns ahead of the
-core registers, now lie within the core tree's spread. Run t6's tree took
-550 chain buffers at the tree stage, 100 on the global routes and 63 in the
-ECO (713 in all), against 3,019 in t4, and its latest sink came at 4.37 ns
-on placement parasitics, against 4.81 ns before the trunk was rebuilt (the
-first tree stage of run t5).
+Measured flat on the extracted run t9 by ``make check-clock-tree``, core_clk
+reaches its 15,371 register and SRAM clock pins in 4.481 to 4.904 ns at the
+slow corner (0.422 ns of skew), 2.797 to 3.123 ns at typical (0.327 ns) and
+1.860 to 2.103 ns at fast (0.243 ns), against 5.1 and 0.7 ns. The ring
+SRAMs, clocked ahead by design, are among the earliest sinks. In scan test,
+tck reaches all 16,059 sinks in 4.599 to 5.116 ns at the slow corner, so the
+view registers, which t4 clocked 2 ns ahead of the core registers, lie
+within the core tree's spread. Run t9's tree took 540 chain buffers at the
+tree stage, 59 on the global routes and 38 in the ECO (637 in all), against
+3,019 in t4, and 1,661, 310 and 331 hold buffers at those stages (2,302 in
+all); its latest sink came at 4.52 ns on placement parasitics and 4.87 ns
+on extracted wires.
 
 IR drop
 ~~~~~~~
@@ -491,32 +491,34 @@ Power
 -----
 
 The figures below are estimates from ``make power`` on the routed netlists
-of partition run r9 and top run t6, with the wires extracted from the
-routing, at the typical corner, and with SRAM power from the SRAMs'
-typical-only Liberty. The activity comes from the bench's ``workload``
-(full load), ``idle`` and ``partial`` runs without cell delays. The figures
-are in mW.
+of partition run r10 and top run t9 (one ``make signoff`` from a clean
+checkout), with the wires extracted from the routing, at the typical
+corner, and with SRAM power from the SRAMs' typical-only Liberty. The
+activity comes from the bench's ``workload`` (full load), ``idle`` and
+``partial`` runs without cell delays. The figures are in mW.
 
 ==========================  ============  ========  ============
 Line                        Full          Idle      Partial
 ==========================  ============  ========  ============
-zbp_top clock tree          10.923        1.313     10.520
-zbp_top registers           9.946         0.226     9.626
-zbp_top logic               2.848         0.015     2.814
+zbp_top clock tree          10.628        1.270     10.221
+zbp_top registers           9.936         0.226     9.608
+zbp_top logic               2.768         0.015     2.740
 zbp_top SRAMs               0.019         0.011     0.009
 zbp_part x 4 clock tree     25.202        5.233     15.205
 zbp_part x 4 registers      20.319        0.449     10.796
 zbp_part x 4 logic          9.166         0.024     5.261
 zbp_part x 4 SRAMs          70.311        0.016     34.999
-All                         148.734       7.287     89.231
+All                         148.349       7.244     88.839
 ==========================  ============  ========  ============
 
 Idle standard-cell power is 9.3% of full load against 15%, and partial-load
-power 60.0% against 60%. The estimate of the plan (P_top no larger than
-P_part) holds with little room: the top draws 23.7 mW and each active
-partition 31.5 to 31.8 mW, and a gated partition still draws 1.4 mW, mostly
+power 59.9% against 60%. The estimate of the plan (P_top no larger than
+P_part) holds with little room: the top draws 23.4 mW and each active
+partition 31.0 to 31.8 mW, and a gated partition still draws 1.4 mW, mostly
 in its clock root. At 1.25 times full load, sign-off's static drop is 0.077%
-in the partition (run r9) and 0.14% on VDD and 0.15% on VSS in the top (run
-t6), whose analysis counts the partitions only through their views, which
-carry no power. The maps are ``runs/zbp_part_ir_r9.png`` and
-``runs/zbp_top_ir_t6.png``, drawn by ``make ir-maps`` (``scripts/ir_map.py``).
+in the partition (run r10) and 1.014% on VSS and 0.608% on VDD in the top
+(run t9), against shares of 0.5% and 1.1%; the top's analysis counts each
+partition with the 25.16 mW of its own sign-off run, and its worst point
+lies over u_part3, the partition farthest from the supply points. The maps
+are ``runs/zbp_part_ir_r10.png`` and ``runs/zbp_top_ir_t9.png``, drawn by
+``make ir-maps`` (``scripts/ir_map.py``).

@@ -36,9 +36,10 @@ A full load therefore takes 1,888 cycles, or 94.4 us at 20 MHz. The
 partitions' chains are shorter because their ports are fixed at two a
 partition, and 16,025 flops on twelve equal chains would take 1,336.
 
-The figures come from partition run r9 and top run t6, whose stitching
+The figures come from partition run r10 and top run t9, whose stitching
 reported them, and ``make check-scan-chains`` shifted every chain on the
-routed netlists of both runs and passed.
+routed netlists of both runs and passed (the same lengths as runs r9 and
+t6).
 
 Stitching
 ---------
