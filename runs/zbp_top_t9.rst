@@ -121,4 +121,5 @@ SRAMs faulted, and with one SRAM in every partition faulted::
 
 ``signoff run --release`` passed on the partition of this build (29
 passed, record compared). On the top it was started after ``make signoff``
-ended.
+ended, and when this record was written 23 checks had passed and none had
+failed, with LVS, rtl, mutants and DRC still running; it has no verdict.

@@ -34,7 +34,8 @@ sign-off does not judge, was removed once run t9 passed it.
 Sign-off's lock check had nothing to compare in the clone's folder, which
 has no locked limits beside it; `signoff lock` in the project's checkout,
 on the same limits files, passes. `signoff run --release` passed on the
-partition of that run; it was not run on the top. The partial-load power
+partition of that run; on the top it had no verdict yet when this page was
+written (23 checks passed, none failed, LVS, rtl, mutants and DRC running). The partial-load power
 (59.9% against 60%) and the top's IR drop on VSS (1.01% against its share
 of 1.1%) are the targets with the least margin.
 
@@ -95,5 +96,5 @@ result and may be a link to a cache folder.
 
 Release 1.1 is signed off at both levels from one `make signoff` on commit
 fad71b8, and every own check passed on its results. `signoff run --release`
-passed on its partition. Its views are built by `make views` from runs r10
+passed on its partition; on its top it had not ended when this was written. Its views are built by `make views` from runs r10
 and t9. Release 1.0 is not signed off.
