@@ -171,6 +171,29 @@ scope, and once into the top, whose partitions have no power view there. The
 check stops unless the file gives the activity of at least 95% of the pins.
 SRAM power is the sum over the SRAM instances, and cell power is the rest.
 
+Each level is read in two OpenROAD sessions. The first defines the clocks at
+the level's ports, sorts the cells into clock tree, registers, logic and
+SRAM by the clock network that STA traces, holds those kinds against
+``report_power``'s groups, and lists the probe nets: each clock port's net,
+the nets of the first two stages of its tree, every clock gate's output and
+the partitions' clock pins at the top. The second session defines no clock,
+and gives the figures. With a clock defined, OpenSTA gives every pin of that
+clock's network the clock's own rate, whatever the simulation shows, so a
+partition whose clock pin is held still by its branch gate at the top was
+counted with its tree toggling at 85 MHz. Up to release 1.1 the figures
+came from such a session, which put 1.43 mW into each gated partition and
+5.2 mW into the idle run (runs/zbp_top_t10.rst gives the figures of run t9
+by both methods). A clock deleted within a session is no cure, because its
+network stays behind with the deleted clock's period, and the tck tree then
+read about 10^18 W.
+
+For every probe net and run, ``scripts/power_run.py`` sets the activity that
+the second session applies beside the toggle count that the simulation wrote
+into the SAIF file for the same net, and ``make check-power`` fails if any
+of them differs by more than 1%. It also fails if in the idle run any probe
+inside a partition, or any clock gate's output at the top other than the
+TAP's (which sit on tck), toggles at all.
+
 ``make check-power`` then applies the requirements: idle cell power at most
 15% of full-load cell power, and partial-load cell and SRAM power at most 60%
 of full-load cell and SRAM power. Until the routed netlist exists, the figures
@@ -178,7 +201,11 @@ are estimates and the output says so.
 
 The ratio check was seen to fail on ``tests/faults/power_idle_clock.json``,
 figures as if the root gate stayed open in idle, with idle cell power at 20%
-of full load.
+of full load. The probe check was seen to fail on
+``tests/faults/power_probe_clock.json``, figures inside both limits whose
+power session gave a gated partition's clock port the clock's rate
+(1.7 x 10^8 transitions a second, from a defined clock) where the simulation
+counted no toggle. ``make check-faults`` runs both.
 
 Results
 -------

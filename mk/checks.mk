@@ -163,6 +163,7 @@ CHECKS_FAULT_CONE = python3 scripts/check_sram_enable.py --part $(CHECKS_FAULTS)
 CHECKS_FAULT_COUNT = python3 scripts/check_sram_enable.py --sim $(CHECKS_FAULT_COUNT_SIM) --run workload \
   --work $(CHECKS_FAULTS)/sram_count
 CHECKS_FAULT_POWER = python3 scripts/power_check.py tests/faults/power_idle_clock.json
+CHECKS_FAULT_PROBE = python3 scripts/power_check.py tests/faults/power_probe_clock.json
 
 check-faults: $(CHECKS_FAULTS)/zbp_top_floating.v $(CHECKS_FAULTS)/zbp_part_bypass.v \
   $(CHECKS_FAULTS)/zbp_part_men_high.v $(CHECKS_FAULT_COUNT_SIM)
@@ -171,4 +172,5 @@ check-faults: $(CHECKS_FAULTS)/zbp_top_floating.v $(CHECKS_FAULTS)/zbp_part_bypa
 	$(call checks_expect_fail,sram_enable_cone,$(CHECKS_FAULT_CONE),A_MEN is not the OR)
 	$(call checks_expect_fail,sram_enable_count,$(CHECKS_FAULT_COUNT),cycles without an access)
 	$(call checks_expect_fail,power,$(CHECKS_FAULT_POWER),idle cell power is over)
+	$(call checks_expect_fail,power_probe,$(CHECKS_FAULT_PROBE),applies activity that the simulation does not show)
 	@echo "checks: every check failed its bad input"

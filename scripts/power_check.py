@@ -14,6 +14,37 @@ NAME = "check_power"
 IDLE_LIMIT = 15.0
 PARTIAL_LIMIT = 60.0
 
+# Applied and simulated toggle rates agree within this share and floor
+PROBE_TOLERANCE = 0.01
+PROBE_FLOOR_PER_S = 1e3
+
+# The TAP's gates sit on tck, which the core root gate does not stop
+IDLE_FREE_GATES = ("clock gate u_tap_",)
+
+
+def probe_failures(figures):
+    """Probe nets whose applied activity differs from the simulation, and clocks that run in idle."""
+    probes = figures.get("probes")
+    if not probes or not probes.get("zbp_top") or not probes.get("zbp_part"):
+        return ["these figures hold no clock probes, so the applied activity cannot be held against the "
+                "simulation"], []
+    wrong = []
+    running = []
+    for level in ("zbp_top", "zbp_part"):
+        for probe in probes[level]:
+            applied = float(probe["applied_per_s"])
+            simulated = float(probe["saif_per_s"])
+            if abs(applied - simulated) > PROBE_TOLERANCE * simulated + PROBE_FLOOR_PER_S:
+                wrong.append(f"{probe['run']} {probe['scope'].rsplit('/', 1)[-1]} {probe['net']} "
+                             f"({probe['label']}): applied {applied:.4g}/s from {probe['origin']}, "
+                             f"simulated {simulated:.4g}/s")
+            stopped = level == "zbp_part" or (probe["label"].startswith("clock gate ")
+                                               and not probe["label"].startswith(IDLE_FREE_GATES))
+            if probe["run"] == "idle" and stopped and int(probe["saif_toggles"]) != 0:
+                running.append(f"{probe['scope'].rsplit('/', 1)[-1]} {probe['net']} ({probe['label']}): "
+                               f"{probe['saif_toggles']} toggles")
+    return wrong, running
+
 
 def main():
     parser = argparse.ArgumentParser(description="Idle and partial-load power against full load")
@@ -62,6 +93,21 @@ def main():
         print(f"{NAME}: figure power_partial {partial_share:.1f}% of full-load cell and SRAM power, "
               f"limit {PARTIAL_LIMIT:.0f}%")
         passed = True
+        wrong, running = probe_failures(figures)
+        count = sum(len(figures.get("probes", {}).get(level, [])) for level in ("zbp_top", "zbp_part"))
+        print(f"{NAME}: {count} probe nets of the clock network, {len(wrong)} with applied activity "
+              f"that the simulation does not show")
+        for line in wrong[:10]:
+            print(f"{NAME}: applied activity differs: {line}")
+        if wrong:
+            print(f"{NAME}: the power session applies activity that the simulation does not show")
+            passed = False
+        print(f"{NAME}: {len(running)} gated clock nets toggle in idle")
+        for line in running[:10]:
+            print(f"{NAME}: clock runs in idle: {line}")
+        if running:
+            print(f"{NAME}: a clock below the root gate or a branch gate toggles in idle")
+            passed = False
         if idle_share > IDLE_LIMIT:
             print(f"{NAME}: idle cell power is over {IDLE_LIMIT:.0f}% of full load")
             passed = False

@@ -34,6 +34,12 @@ METHOD = ("The clock tree holds every cell whose outputs all lie on the clock ne
           "A cell belongs to the unit whose instance name begins its own name. Buffers that the flow inserted "
           "at a level's top (clkbuf, clock_delay, hold, wire) and the level's own glue logic are unassigned.")
 
+PROBES = ("Probe nets are each clock port's net, the nets of the first two stages of its tree, every clock gate's "
+          "output and the clock pins of hardened blocks. For each, the activity that the power session applies "
+          "(transitions per second, and its origin) stands beside the toggle count that the simulation wrote "
+          "for the same net in the same window. The session defines no clock while it reads the activity, "
+          "since a defined clock gives its whole network the clock's rate whatever the simulation shows.")
+
 # Each run's bench case and how its window is found
 RUNS = {
     "full": ("workload", None),
@@ -121,8 +127,11 @@ def unit_name(plain):
     return re.sub(r"^(g_[a-z_]+?)_(\d+)_", r"\1[\2].", plain)
 
 
-def breakdown(path, label, units, figures):
-    """Power of each kind and unit by run and scope, held against the level's total and report_power's groups."""
+def breakdown(path, label, units, figures, groups_from):
+    """Power of each kind and unit by run and scope, held against the level's total and report_power's groups.
+
+    groups_from names the groups to hold the kinds against: all of them in the session with the clocks
+    defined, and only the macros in the session without, where report_power has no clock network."""
     kinds = {}
     groups = {}
     cells = {}
@@ -152,6 +161,8 @@ def breakdown(path, label, units, figures):
 
         # report_power prints three digits
         for group, kind in GROUPS.items():
+            if group not in groups_from:
+                continue
             theirs = groups[key].get(group)
             if theirs is None or abs(theirs - sums[kind]) > 6e-3 * max(theirs, sums[kind]) + 1e-4:
                 raise common.CheckError(f"{kind} of {label} {' '.join(key)} is {sums[kind]:.4f} mW, "
@@ -175,26 +186,98 @@ def breakdown(path, label, units, figures):
     return result, cells[next(iter(cells))]
 
 
-def report(database, runs, scopes, units, work, label):
-    out = os.path.join(work, f"{label}.power")
+def saif_toggles(path, wanted):
+    """Toggle counts and duration from a SAIF file: {(scope, net): TC} for the wanted scopes and nets."""
+    found = {}
+    stack = []
+    duration = None
+    with open(common.need_file(path, "SAIF")) as handle:
+        for line in handle:
+            text = line.strip()
+            if text.startswith("(INSTANCE "):
+                stack.append(text.split()[1])
+            elif text == "(NET":
+                stack.append(None)
+            elif text == ")":
+                if stack:
+                    stack.pop()
+            elif text.startswith("(DURATION "):
+                duration = int(text.split()[1].rstrip(")"))
+            elif stack and stack[-1] is None and text.startswith("("):
+                match = re.match(r"\((\S+) .*\(TC (\d+)\)\)$", text)
+                if not match:
+                    continue
+                scope = "/".join(name for name in stack if name is not None)
+                net = match.group(1).replace("\\", "")
+                if (scope, net) in wanted:
+                    found[(scope, net)] = int(match.group(2))
+    if duration is None:
+        raise common.CheckError(f"{path} has no DURATION")
+    return found, duration
+
+
+def probes(path, runs):
+    """The activity that the power session applied on each probe net, beside the simulation's toggle count."""
+    rows = []
+    with open(common.need_file(path, "probe list")) as handle:
+        for line in handle:
+            match = re.match(r"(\S+) (\S+) (\S+) (\S+) (\S+) (\S+) \{(.*)\}$", line.strip())
+            if not match:
+                raise common.CheckError(f"{path}: unparsed line: {line.strip()}")
+            run, scope, net, density, duty, origin, label = match.groups()
+            rows.append({"run": run, "scope": scope, "net": net, "label": label, "origin": origin,
+                         "applied_per_s": float(density), "duty": float(duty)})
+    if not rows:
+        raise common.CheckError(f"{path} lists no probe nets")
+    for run in sorted({row["run"] for row in rows}):
+        wanted = {(row["scope"], row["net"]) for row in rows if row["run"] == run}
+        counts, duration = saif_toggles(runs[run]["saif"], wanted)
+        for row in rows:
+            if row["run"] != run:
+                continue
+            key = (row["scope"], row["net"])
+            if key not in counts:
+                raise common.CheckError(f"{runs[run]['saif']} has no net {row['net']} in {row['scope']}")
+            row["saif_toggles"] = counts[key]
+            row["saif_per_s"] = counts[key] / (duration * 1e-12)
+    return rows
+
+
+def session(database, runs, scopes, units, work, label, pass_name):
+    """One openroad session of power_report.tcl, and the figures it wrote."""
+    out = os.path.join(work, f"{label}.{pass_name}.power")
     listing = " ".join(f"{run} {data['saif']} {{{' '.join(scopes)}}}" for run, data in runs.items())
-    env = dict(os.environ, POWER_DB=database, POWER_RUNS=listing, POWER_OUT=out, POWER_UNITS="|".join(units))
-    start = time.time()
+    env = dict(os.environ, POWER_DB=database, POWER_RUNS=listing, POWER_OUT=out, POWER_UNITS="|".join(units),
+               POWER_PASS=pass_name, POWER_LISTS=os.path.join(work, label))
     output = common.run(["openroad", "-no_init", "-no_splash", "-exit", os.path.join(HERE, "power_report.tcl")],
-                        log=os.path.join(work, f"{label}_report.log"), env=env)
-    wires = re.search(r"power_report: \S+ from \S+, (.*)", output)
+                        log=os.path.join(work, f"{label}_{pass_name}.log"), env=env)
     figures = {}
     with open(common.need_file(out, "power report")) as handle:
         for line in handle:
             run, scope, total, sram, annotated, pins = line.split()
             figures[(run, scope)] = (float(total) * 1e3, float(sram) * 1e3, int(annotated), int(pins))
     if len(figures) != len(runs) * len(scopes):
-        raise common.CheckError(f"the power report of {label} is incomplete, {out}")
-    parts, cells = breakdown(out + ".breakdown", label, units, figures)
+        raise common.CheckError(f"the power report of {label} ({pass_name} session) is incomplete, {out}")
+    return out, output, figures
+
+
+def report(database, runs, scopes, units, work, label):
+    start = time.time()
+
+    # With the clocks defined: the kinds, held against report_power's groups on the first run
+    first = dict([next(iter(runs.items()))])
+    out, output, figures = session(database, first, scopes, units, work, label, "classify")
+    breakdown(out + ".breakdown", label, units, figures, GROUPS)
+    wires = re.search(r"power_report: \S+ from \S+, (.*), classify session", output)
     for line in re.findall(r"power_report: (clock tree cells by master: .*|\d+ cells named like .*)", output):
         print(f"{NAME}: {label}: {line}")
+
+    # Without clocks: the figures
+    out, output, figures = session(database, runs, scopes, units, work, label, "power")
+    parts, cells = breakdown(out + ".breakdown", label, units, figures, ("Macro",))
+    probed = probes(out + ".probes", runs)
     print(f"{NAME}: {label} reported in {time.time() - start:.0f} s, {wires.group(1) if wires else 'wires unknown'}")
-    return figures, wires.group(1) if wires else "unknown", parts, cells
+    return figures, wires.group(1) if wires else "unknown", parts, cells, probed
 
 
 def main():
@@ -204,6 +287,8 @@ def main():
     parser.add_argument("--top", required=True, help="prepared database of zbp_top")
     parser.add_argument("--work", required=True)
     parser.add_argument("--runs", default="full,idle,partial")
+    parser.add_argument("--reuse", help="power.json of an earlier run on the same netlists: take its runs' "
+                        "activity files and windows in place of simulating again")
     args = parser.parse_args()
 
     def body():
@@ -221,23 +306,36 @@ def main():
             print(f"{NAME}: {level} read from {sources[level]}")
         names = args.runs.split(",")
 
-        # Activity of each run, side by side
-        with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
-            futures = {run: pool.submit(activity, binary, run, args.work) for run in names}
-            runs = {run: futures[run].result() for run in names}
+        # Activity of each run, side by side, or that of an earlier run
+        if args.reuse:
+            with open(common.need_file(args.reuse, "earlier power figures")) as handle:
+                earlier = json.load(handle)
+            if earlier.get("sources") != sources:
+                raise common.CheckError(f"{args.reuse} was made on other netlists: {earlier.get('sources')}")
+            runs = {}
+            for run in names:
+                data = earlier["runs"][run]
+                common.need_file(data["saif"], f"activity of run {run}")
+                runs[run] = {key: data[key] for key in ("case", "saif", "window_ns", "window")}
+                print(f"{NAME}: {run}: activity taken from {data['saif']} ({args.reuse})")
+        else:
+            with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
+                futures = {run: pool.submit(activity, binary, run, args.work) for run in names}
+                runs = {run: futures[run].result() for run in names}
 
         # Power of each level from that activity
         with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
             part = pool.submit(report, args.part, runs, [f"{SCOPE}/{name}" for name in PARTITIONS],
                                PART_UNITS, args.work, "zbp_part")
             top = pool.submit(report, args.top, runs, [SCOPE], TOP_UNITS, args.work, "zbp_top")
-            part_figures, part_wires, part_parts, part_cells = part.result()
-            top_figures, top_wires, top_parts, top_cells = top.result()
+            part_figures, part_wires, part_parts, part_cells, part_probes = part.result()
+            top_figures, top_wires, top_parts, top_cells, top_probes = top.result()
 
         result = {"estimate": True, "sources": sources,
                   "wires": {"zbp_part": part_wires, "zbp_top": top_wires},
                   "corner": "typical (1.20 V, 25 C); SRAM power from its typical Liberty only", "runs": {},
-                  "breakdown": {"method": METHOD, "cells": {"zbp_top": top_cells, "zbp_part": part_cells}}}
+                  "breakdown": {"method": METHOD, "cells": {"zbp_top": top_cells, "zbp_part": part_cells}},
+                  "probes": {"method": PROBES, "zbp_top": top_probes, "zbp_part": part_probes}}
         low = []
         print(f"{NAME}: {'run':<8} {'level':<10} {'cells mW':>9} {'SRAM mW':>9} {'pins annotated':>15}")
         for run in names:

@@ -89,6 +89,36 @@ def tables(figures):
     return [("Power by kind", "Kind", kinds), ("Power by level", "Level", levels), ("Power by unit", "Unit", units)]
 
 
+def probe_rows(figures):
+    """Toggles in each run's window on the main clock nets: the simulation's count, and the count that the
+    power session's activity gives over the same window."""
+    probes = figures.get("probes", {})
+    rows = []
+    for level in ("zbp_top", "zbp_part"):
+        found = {}
+        for probe in probes.get(level, []):
+            label = probe["label"]
+            main = (label.endswith(" port") or label.endswith(" stage 1") or label.startswith("clock pin")
+                    or label.startswith("clock gate u_clk_ctrl_"))
+            if not main:
+                continue
+            scope = probe["scope"].rsplit("/", 1)[-1] if level == "zbp_part" else level
+            window = figures["runs"][probe["run"]]["window_ns"]
+            seconds = (window[1] - window[0]) * 1e-9
+            line = found.setdefault((scope, probe["net"]), {"label": label})
+            line[probe["run"]] = (probe["saif_toggles"], round(probe["applied_per_s"] * seconds))
+        for (scope, net), line in found.items():
+            cells = [scope, net]
+            for run in RUNS:
+                simulated, applied = line.get(run, (None, None))
+                cells += ["-" if simulated is None else str(simulated), "-" if applied is None else str(applied)]
+            rows.append(cells)
+    return rows
+
+
+PROBE_HEADER = ("Level", "Net") + tuple(f"{run} {kind}" for run in RUNS for kind in ("sim", "applied"))
+
+
 def text(figures):
     """Plain tables for a terminal."""
     lines = []
@@ -100,6 +130,14 @@ def text(figures):
                 lines.append(cells[0])
             else:
                 lines.append(f"  {cells[0]:<28}" + "".join(f"{cell:>11}" for cell in cells[1:]))
+        lines.append("")
+    if figures.get("probes"):
+        lines.append("Toggles on the main clock nets in each window: simulated, and applied by the power session")
+        lines.append("".join(f"{cell:<12}" if index == 0 else (f"{cell:<44}" if index == 1 else f"{cell:>15}")
+                             for index, cell in enumerate(PROBE_HEADER)))
+        for cells in probe_rows(figures):
+            lines.append("".join(f"{cell:<12}" if index == 0 else (f"{cell:<44}" if index == 1 else f"{cell:>15}")
+                                 for index, cell in enumerate(cells)))
         lines.append("")
     return lines
 
@@ -159,6 +197,19 @@ def rst(figures, source):
         lines.append("==========  =======  ========")
     for title, column, rows in tables(figures):
         lines += ["", title, "-" * len(title), ""] + rst_table(column, rows)
+    if figures.get("probes"):
+        title = "Clock activity"
+        rows = [list(PROBE_HEADER)] + probe_rows(figures)
+        widths = [max(len(cells[index]) for cells in rows) for index in range(len(rows[0]))]
+        rule = "  ".join("=" * width for width in widths)
+        lines += ["", title, "-" * len(title), "", figures["probes"].get("method", ""), "",
+                  "Each pair of columns gives the toggles in the run's window that the simulation counted, and "
+                  "those that the activity applied by the power session gives over the same window.", "", rule,
+                  "  ".join(cell.ljust(width) for cell, width in zip(rows[0], widths)).rstrip(), rule]
+        for cells in rows[1:]:
+            lines.append("  ".join([cells[0].ljust(widths[0]), cells[1].ljust(widths[1])] +
+                                   [cell.rjust(width) for cell, width in zip(cells[2:], widths[2:])]).rstrip())
+        lines.append(rule)
     return "\n".join(lines) + "\n"
 
 
