@@ -19,8 +19,8 @@ module zbp_img_in (
 
   localparam int DEPTH = 16;
 
-  // Stage 1 takes the word in the cycle after its launch, so stage 10 meets
-  // the partial sums at the adder
+  // A word launched in cycle t is read in cycle t + 10, when the partial
+  // sums meet it at the adder
   localparam int STAGES = 10;
 
   logic [63:0] store_data [DEPTH];
@@ -33,9 +33,9 @@ module zbp_img_in (
   logic        push;
   logic        pop;
   logic [4:0]  next_count;
-  logic [63:0] delay_data [1:STAGES];
-  logic        delay_valid [1:STAGES];
-  logic [STAGES:1] delay_gclk;
+  logic [3:0]  delay_ptr;
+  logic [63:0] delay_data [STAGES];
+  logic [STAGES-1:0] delay_gclk;
 
   // Take a word whenever there is room
   assign img_in_tready = ready && clock_on;
@@ -93,47 +93,37 @@ module zbp_img_in (
   end
 
   // Delay each consumed word to the adder
-  for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
-
-    logic stage_load;
-
-    if (stage == 1) begin : g_head
-      assign stage_load = pop;
-    end else begin : g_next
-      assign stage_load = delay_valid[stage-1];
+  // The delay is a ring of STAGES entries, not a shifting line: a word is
+  // written into the entry at delay_ptr, which advances every cycle, and is
+  // read from it STAGES cycles later, when delay_ptr has come round again.
+  // Only the written entry is clocked in a cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_ptr <= '0;
+    end else begin
+      delay_ptr <= (delay_ptr == 4'(STAGES - 1)) ? 4'd0 : delay_ptr + 4'd1;
     end
+  end
+
+  for (genvar entry = 0; entry < STAGES; entry++) begin : g_delay
 
     zbp_icg u_gate (
       .clk (clk),
-      .en  (stage_load),
+      .en  (pop && delay_ptr == 4'(entry)),
       .te  (scan_en),
-      .gclk(delay_gclk[stage])
+      .gclk(delay_gclk[entry])
     );
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        delay_valid[stage] <= 1'b0;
-      end else begin
-        delay_valid[stage] <= stage_load;
-      end
-    end
 
     logic [63:0] data;
 
-    if (stage == 1) begin : g_head_data
-      always_ff @(posedge delay_gclk[stage]) begin
-        data <= store_data[read_ptr];
-      end
-    end else begin : g_next_data
-      always_ff @(posedge delay_gclk[stage]) begin
-        data <= delay_data[stage-1];
-      end
+    always_ff @(posedge delay_gclk[entry]) begin
+      data <= store_data[read_ptr];
     end
 
-    assign delay_data[stage] = data;
+    assign delay_data[entry] = data;
 
   end
 
-  assign word = delay_data[STAGES];
+  assign word = delay_data[delay_ptr];
 
 endmodule
