@@ -48,5 +48,8 @@ add_pdn_connect -grid ring_ram -layers {Metal4 Metal5}
 add_pdn_connect -grid ring_ram -layers {Metal5 TopMetal1}
 
 # Partitions: TopMetal2 joins their TopMetal1 pins
-define_pdn_grid -name partition -macro -cells zbp_part
+# Keep the partitions' halo on their north and south sides only, because on every side
+# it left no room for the VSS strap in the channels and cut the VSS ring beside u_part3.
+set halo $::env(ZBP_MACRO_HALO)
+define_pdn_grid -name partition -macro -cells zbp_part -halo [list 0 $halo 0 $halo]
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
