@@ -86,12 +86,13 @@ source $::env(ZBP_FLOW_SDC)
 # Their inputs ask for up to 1.05 ns of hold, which placement and global
 # routing estimates miss by up to 0.13 ns once the wires are extracted. The
 # repair sees a larger hold uncertainty at their clock pins, which sign-off's
-# constraints do not have.
+# constraints do not have. Take the clock pins from the SRAMs themselves,
+# since all_registers gives only A_CLK, which launches A_DOUT, and the BIST
+# inputs that A_BIST_CLK captures kept 0.05 ns (run r10).
 set sram_clock_pins {}
-foreach pin [sta::all_registers -clock_pins] {
-  if {[get_property [$pin instance] ref_name] in $::env(ZBP_SRAM_MASTERS)} {
-    lappend sram_clock_pins $pin
-  }
+foreach master $::env(ZBP_SRAM_MASTERS) {
+  set srams [get_cells -quiet -hierarchical -filter "ref_name == $master"]
+  lappend sram_clock_pins {*}[get_pins -quiet -of_objects $srams -filter "is_clock"]
 }
 set_clock_uncertainty -hold $::env(ZBP_SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
 utl::info FLW 975 "hold uncertainty of $::env(ZBP_SRAM_HOLD_UNCERTAINTY) ns at [llength $sram_clock_pins] SRAM clock pins"

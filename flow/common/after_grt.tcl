@@ -13,6 +13,15 @@ repair_design -max_wire_length $::env(ZBP_MAX_WIRE_LENGTH) \
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_long_wires.rpt]
 
+# Repair hold again on the buffered wires
+# The buffers above speed up paths that the hold repair had just padded, and
+# no later step repairs hold. They took 0.16 ns from an SRAM data input.
+estimate_parasitics -global_routing
+repair_timing_helper -hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_hold_repair.rpt]
+
 # Add diodes where a net breaks the ratio by a margin
 # The margin of 30% covers the detours that detailed routing adds to the
 # guides, which would otherwise break the rule again after this repair.
