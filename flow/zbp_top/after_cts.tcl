@@ -5,6 +5,34 @@ source $::env(ZBP_TOP)/clock_sinks.tcl
 set block [ord::get_db_block]
 set units [$block getDefUnits]
 
+# Merge the tree builder's clones of root muxes and clock gates
+# The tree builder clones a mux or gate whose sinks lie far apart
+# (clone_N_NAME on clonenet_N_NET). The tree walk below and the scan-test
+# balance read each root mux by its own name, and in run t10's first trial
+# a clone of the view mux left its registers 5 ns late. The clone's tree
+# goes back onto the original's output, whose long wire is buffered below.
+set merged 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_\d+_(.*)$} [$inst getName] -> name]} continue
+  if {[[$inst getMaster] getName] ni {sg13g2_mux2_1 sg13g2_slgcp_1}} continue
+  set original [$block findInst $name]
+  if {$original eq "NULL"} {
+    utl::error FLW 987 "clock cell clone [$inst getName] has no original $name"
+  }
+  set from [[zbp_output $inst] getNet]
+  set to [[zbp_output $original] getNet]
+  foreach iterm [$from getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $to
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $from
+  incr merged
+}
+utl::info FLW 988 "$merged clones of root muxes and clock gates merged into their originals"
+
 # Put every tree buffer at the centre of its loads, leaves first
 # The tree builder left 1,760 of 2,585 buffers more than 150 um from the
 # centre of their loads, with leaf wires of up to 900 um, which gave 644 ps
