@@ -5,11 +5,12 @@ The plan was reviewed against the requirements alone, before design work, in
 three independent passes: ordinary operation; limits, errors and mode
 changes; and budgets. Each pass worked concrete cases by reading and
 arithmetic, and nothing was simulated then. A second review of the plan
-later added the cases S1 to S6, and a review of the clock structure the
-cases R12, R13 and C1 to C7. Each row gives the failing case, its
-severity, the fix now in the specification, and the test or run that covers
-it. The coverage column says what has been run, and a row whose test has not
-run yet says so.
+later added the cases S1 to S6, a review of the clock structure the
+cases R12, R13 and C1 to C7, and a reading of release 1.1's power figures
+the cases P1 to P3. Each row gives the failing case, its severity, the fix
+now in the specification, and the test or run that covers it. The coverage
+column says what has been run, and a row whose test has not run yet says
+so.
 
 First review
 ------------
@@ -48,12 +49,17 @@ First review
      - high
      - Always-on registers are balanced with the gated ones; the enable leaves
        late and the gate sees its clock early.
-     - Sign-off's gating and crossing checks pass on the routed top, and
-       the always-on registers are balanced with the gated groups at the
-       tree stage (``runs/zbp_top_t4.rst``). The clock_tree script fails run
-       t4: 1.74 ns of flat skew at the slow corner, from extracted wires that
-       spread the balance and the March compares clocked late on purpose,
-       not from the gate enables. Open.
+     - Sign-off's slack check, whose setup and hold include the clock
+       gating checks, and its crossings check pass on the routed top in
+       every mode and corner in run t9. The always-on registers are
+       balanced with the gated groups at the tree stage. The clock_tree
+       script, which failed run t4 on extracted wires and late March
+       compares rather than on the gate enables, passes from run t6 on. Its
+       flat skew at the slow, typical and fast corners is 0.388, 0.254 and
+       0.183 ns in t6, 0.501, 0.331 and 0.223 ns in t7 with the ring SRAMs
+       clocked ahead, and 0.422, 0.327 and 0.243 ns in t8 and t9, where
+       insertion spans 4.481 to 4.904 ns at the slow corner
+       (``runs/zbp_top_t9.rst``).
    * - R4
      - Scan turns reset synchronizer stages into scan flops; a shifted 0
        resets a domain in the middle of the shift.
@@ -313,3 +319,60 @@ reading and arithmetic (C1 to C7).
      - low
      - ``doc/integration.rst`` gives it at each corner from the final run.
      - ``doc/integration.rst``, Clocks.
+
+Power review
+------------
+
+Reading the power figures of release 1.1 (runs r10 and t9) against the
+plan's power ratios found two faults in the power analysis and the image
+path (P1, P2) and too little room in the partial-load figure (P3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Idle standard-cell power is 9.3% of full load, where the plan
+       expects about 2%. Clock trees take 6.50 of the 7.24 mW, 5.23 mW of it
+       inside the four partitions, although the root gate is closed in idle
+       and every branch gate closes while part_active, cfg_wake and
+       bist_wake are low. A gated partition takes 1.44 mW in partial load.
+     - high
+     - The power analysis defined a clock on each level's clock ports, and
+       OpenSTA gives every pin of a defined clock's network that clock's
+       rate, whatever the simulation shows. A partition's tree was therefore
+       counted at 85 MHz while its clock pin at the top stood still. The
+       activity is now read in a session with no clock, and the applied
+       activity of the probe nets (clock ports, first tree stages, every
+       clock gate's output, the partitions' clock pins) is listed beside
+       the simulation's toggle counts (``scripts/power_report.tcl``,
+       ``scripts/power_run.py``, checked by ``scripts/power_check.py``).
+     - The power check on the bench's ``idle`` and ``partial`` runs, with
+       its probe table, in release 1.2 (runs r11 and t10). Not run yet.
+   * - P2
+     - In partial load the top's own cells take 22.57 mW, against 23.33 mW
+       at full load. ``u_img_in`` alone takes about 7.0 mW, because every
+       stage of its ten-stage pixel-pair delay line loads a 64-bit word in
+       every cycle of the image phase. In idle the top's tree outside the
+       units takes 0.86 mW, since the four branch gates hang on the ungated
+       root clock.
+     - medium
+     - The delay is a ring of ten entries, each written once and read
+       once, so that one entry is clocked a cycle (``rtl/zbp_img_in.sv``).
+     - The power breakdown by unit and kind at full, idle and partial
+       load, and the clock_tree script at every corner, in release 1.2
+       (runs r11 and t10). Not run yet.
+   * - P3
+     - Partial-load power of 59.9% against the 60% limit, on a zero-delay
+       estimate at the typical corner, leaves no room for the difference
+       between the estimate and silicon.
+     - medium
+     - Partial-load power is to reach at most 57% through P1 and P2,
+       without raising full-load power.
+     - The power check, and ``make signoff`` in release 1.2 (runs r11 and
+       t10). Not run yet.

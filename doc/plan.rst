@@ -303,15 +303,54 @@ zbp_part   Synthesized cells 214,596 um2, less 8,410 um2 of ABC        841.92 x 
            (W - 2 mx)(2 W - 2 my) = area / 0.52 gives the die. The
            three R90 strips (191.34 um each) leave a 62.4 um logic
            column beside each pin edge.
-zbp_top    The north row holds the ring (2 x 784.48 um with a 20 um    5,236.80 x 2,618.40 um
-           gap), 40 um to u_part0, and four 841.92 um partitions with   die (2:1)
-           three channels of 39.84 um, whole Metal4 pitches so that
-           every partition's pins lie on the top's tracks: 5,116 um,
-           rounded to whole sites.
-           A 60 um margin on each side holds the core ring and pin
-           wiring, and 2:1 gives the height. The south band below the
-           partitions is the 813.60 um that the outline leaves.
+zbp_top    The width adds the ring's two SRAM columns (2 x 784.48 um   5,236.80 x 2,618.40 um
+           with a 20 um gap), 40 um to u_part0, and four 841.92 um     die (2:1)
+           partitions with three 40 um channels, 5,116.64 um in all,
+           which whole sites round to a 5,116.80 um core. A 60 um
+           margin on each side holds the core ring and pin wiring,
+           and 2:1 gives the height. The plan first drew the ring in
+           the partitions' row. As built it stands at the south-west
+           corner, wholly west of u_part0, so the same widths add up
+           across the die, and its 1,553.40 um fit the core's
+           2,494.80 um height.
 =========  ==========================================================  =======================
+
+Run t9's final database places the blocks as below. The channels between
+the partitions are cut to 39.84 um, whole Metal4 pitches, so that every
+partition's pins lie on the top's tracks, and u_part0 takes the rest,
+40.64 um from the ring. The lower ring SRAMs are mirrored (MX), so every
+SRAM's pin edge faces the ring channel.
+
+==================  ==================================  ===================  ==============================
+Area                Lower left (um)                     Size (um)            Holds
+==================  ==================================  ===================  ==============================
+u_part0 to u_part3  x 1,689.60 + 881.76 n (n = 0 to 3)  841.92 x 1,683.84    the partitions (R0), pins on
+                    and y 871.44                                             their south edges
+u_ring0, u_ring1    (60.00, 987.18), (864.48, 987.18)   784.48 x 626.70      ring SRAMs (R0)
+u_ring2, u_ring3    (60.00, 60.48), (864.48, 60.48)     784.48 x 626.70      ring SRAMs (MX)
+Ring channel        (60.00, 687.18)                     1,588.96 x 300.00    the view and ring logic
+South band          (1,648.96, 60.48)                   3,527.84 x 810.96    the rest of the top's logic
+North of the ring   (60.00, 1,613.88)                   1,629.60 x 941.40    the power grid only
+==================  ==================================  ===================  ==============================
+
+The arrangement follows the data flow. The view stream enters on the west
+edge, level with the ring channel, and the channel holds the view receiver
+and FIFO, the ring controller, the four ring March engines and the
+rebinner's 256 capture registers, each in front of its SRAM's A_DOUT pin.
+The rest of the rebinner stands at the west end of the south band, beside
+the ring, from where the row and coordinate broadcasts go north into the
+partitions' pins. The configuration, the sequencer and the TAP sit next to
+it, ``zbp_img_add`` runs along the partitions' south edges, where the partial
+sums return, and ``zbp_img_in`` and ``zbp_img_out`` take the east end,
+beside the image streams and core_clk on the east edge. The test pins lie
+in the middle of the south edge.
+
+The area north of the ring is left over, because the row's width and the
+2:1 outline set the core's height, which the partitions and the band below
+them fill and the ring does not. Its rows are removed (``flow/zbp_top/rows.tcl``), because a cell there
+would reach the ring channel only across the upper SRAMs, 627 um away, and
+no unit needs to sit there. In run t9 it carries the power grid and no
+signal wire beyond the macros' halos.
 
 RTL freeze
 ~~~~~~~~~~
