@@ -373,6 +373,13 @@ one cycle later (``READ_STAGE`` of ``zbp_march``), because the ring SRAMs'
 read takes 9.52 ns of the 11.76 ns period at the slow corner and missed setup
 into the compare by 0.040 ns even with the compares clocked 0.9 ns late, which
 the skew limit of 0.7 ns does not allow.
+For release 1.2, ``zbp_img_in`` delays each image word to the adder in a ring
+of ten entries, each written once and read once, in place of a ten-stage
+shifting line, because the power breakdown of run t9 gave the line's stage
+registers and their gated trees 6.5 mW at full and at partial load, with
+every stage loading a 64-bit word in every cycle of the image phase
+(design review P2). The word still meets the partial sums exactly 10 cycles
+after its launch, and every bench run passes.
 
 The outlines are fixed as the requirements give them and enter the limits
 with these die areas:

@@ -183,12 +183,28 @@ foreach inst [$block getInsts] {
 utl::info FLW 946 "$strengthened clock cells followed by a strong buffer"
 
 # Clock the root gates straight from their muxes
-# Both stand beside their muxes, and the tree builder would otherwise clock
-# them from a leaf of the always-on tree, 1 to 3 ns late.
+# The tree builder would otherwise clock them from a leaf of the always-on
+# tree, 1 to 3 ns late. It also moves a gate toward its sinks, up to 1.25 mm
+# from its mux (run t10's first trial), where the mux alone drove the wire
+# with 2 ns of slew, so each gate and its strong buffer go back beside the mux.
 foreach {mux gate} {u_clk_ctrl/u_core_mux/u_cell u_clk_ctrl/u_core_gate/u_cell
                     u_clk_ctrl/u_view_mux/u_cell u_clk_ctrl/u_view_gate/u_cell} {
   set root [[zbp_output [$block findInst $mux]] getNet]
-  set clock_pin [[$block findInst $gate] findITerm CLK]
+  lassign [[$block findInst $mux] getLocation] x y
+  set gate_inst [$block findInst $gate]
+  set offset [expr {int(8 * $units)}]
+  if {2 * $x > [$core xMin] + [$core xMax]} {
+    set offset [expr {-$offset}]
+  }
+  $gate_inst setLocation [expr {$x + $offset}] $y
+  $gate_inst setPlacementStatus PLACED
+  foreach iterm [[[zbp_output $gate_inst] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [zbp_is_buffer [$iterm getInst]]} {
+      [$iterm getInst] setLocation [expr {$x + 2 * $offset}] $y
+      [$iterm getInst] setPlacementStatus PLACED
+    }
+  }
+  set clock_pin [$gate_inst findITerm CLK]
   set leaf [$clock_pin getNet]
   $clock_pin disconnect
   $clock_pin connect $root

@@ -66,8 +66,10 @@ export ZBP_PART_SLOW_VIEW = $(PART_VIEWS)/zbp_part_slow.lib
 # SRAMs' inputs, as in the partition (flow/zbp_part/backend.mk).
 export HOLD_SLACK_MARGIN = 0.1
 
-# Setup is repaired to 0.1 ns, which the extracted wires then take up.
-export SETUP_SLACK_MARGIN = 0.1
+# Setup is repaired to 0.5 ns, the slack that sign-off is to keep. With
+# 0.1 ns the rebinner's arithmetic came out at +0.07 ns once extracted
+# (run t10's first trial).
+export SETUP_SLACK_MARGIN = 0.5
 export ZBP_SRAM_MASTERS = RM_IHPSG13_1P_2048x64_c2_bm_bist
 export ZBP_SRAM_HOLD_UNCERTAINTY = 0.15
 
