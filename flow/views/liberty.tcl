@@ -48,7 +48,11 @@ rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-report_clock_min_period
+
+# Report the worst slacks only
+# report_clock_min_period stops OpenSTA with an assertion in its clock
+# reconvergence search through the scan lockup latches on the top of run
+# t10 (slow and fast corners), and the view does not need it.
 report_worst_slack -max
 report_worst_slack -min
 
