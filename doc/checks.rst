@@ -211,61 +211,70 @@ Results
 -------
 
 The figures below come from ``make checks`` on the routed databases of
-partition run r10 and top run t9 (``runs/zbp_part_r10.rst``,
-``runs/zbp_top_t9.rst``), run by ``make signoff`` from a clean checkout,
-with the wires extracted from the routing. The whole run took about 20
-minutes beside the views.
+partition run r11 and top run t10 (``runs/zbp_part_r11.rst``,
+``runs/zbp_top_t10.rst``), run by ``make signoff`` from a clean checkout of
+commit 8a4ce19, with the wires extracted from the routing. The project's
+own checks took about 22 minutes beside the views.
 
 =============  ==========================================================  ==========  ========
 Check          Figure                                                      Limit       Result
 =============  ==========================================================  ==========  ========
 xprop          0 of 3,381 samples unknown                                  0           PASS
-clock_gating   zbp_part 98.6% (2,089 of 2,118), zbp_top 98.6% (7,450 of    90%         PASS
-               7,553), all 99.4%
+clock_gating   zbp_part 98.6% (2,089 of 2,118), zbp_top 98.6% (7,445 of    90%         PASS
+               7,548), all 99.4% (15,917 of 16,020)
 sram_enable    42 of 42 proof cases on 16 SRAMs; in ``workload`` and       no excess   PASS
                ``partial`` every SRAM enabled exactly as often as it
                reads or writes
-power_idle     9.3% of full-load cell power (estimate)                     15%         PASS
-power_partial  59.9% of full-load cell and SRAM power, 88.84 of 148.35     60%         PASS
+power_idle     2.3% of full-load cell power, 1.676 of 73.617 mW            15%         PASS
+               (estimate)
+power_partial  56.8% of full-load cell and SRAM power, 81.83 of 143.95     60%         PASS
                mW (estimate)
+probe nets     1,146 probe nets, none with an applied activity that the    none        PASS
+               simulation does not show; no gated clock net toggles in
+               idle
 =============  ==========================================================  ==========  ========
 
 The power figures are estimates: typical corner, and SRAM power from the
-SRAMs' typical-only Liberty. Partial load passes with little room. In it
-the top's own cells take 22.57 mW of their 23.33 mW at full load, because
-the image streams and the top's clock tree run as at full load; the four
-ring March engines, which drew 1.2 mW in run t4 with no BIST run, now draw
-1 uW behind their own gate, and the delay chains have 637 buf_2 in place of
-3,019. An idle partition still takes 1.43 mW.
+SRAMs' typical-only Liberty. Run t9 read 9.3% in idle and 59.9% in partial
+load by the method of release 1.1, and 2.0% and 58.0% by the present one
+(``runs/zbp_top_t10.rst``). In partial load the top's own cells take
+18.49 mW of their 19.25 mW at full load, because the image streams and the
+top's clock tree run as at full load. ``u_img_in`` now delays the image
+words in a ring of ten entries and takes 5.15 mW at full load, against
+about 7.0 mW in run t9. The four ring March engines draw 1 uW behind their
+own gate, against 1.2 mW in run t4 with no BIST run, and the top's delay
+chains have 822 buf_2 (637 in run t9). A partition whose branch gate is closed
+takes 0.015 mW in idle and 0.059 mW in partial load.
 
 Power by kind and level, in mW at the typical corner, as ``make power``
-prints it (``build/checks/power/breakdown.rst``):
+prints it (``build/checks/power/breakdown.rst``), in run t10:
 
-==========================  ============  ========  ============
-Line                        Full          Idle      Partial
-==========================  ============  ========  ============
-zbp_top clock tree          10.628        1.270     10.221
-zbp_top registers           9.936         0.226     9.608
-zbp_top logic               2.768         0.015     2.740
-zbp_top SRAMs               0.019         0.011     0.009
-zbp_part x 4 clock tree     25.202        5.233     15.205
-zbp_part x 4 registers      20.319        0.449     10.796
-zbp_part x 4 logic          9.166         0.024     5.261
-zbp_part x 4 SRAMs          70.311        0.016     34.999
-u_part0, u_part1            31.06, 31.03  1.43      31.54, 31.84
-u_part2, u_part3            31.54, 31.38  1.43      1.44
-All                         148.349       7.244     88.839
-==========================  ============  ========  ============
+==========================  ============  ============  ============
+Line                        Full          Idle          Partial
+==========================  ============  ============  ============
+zbp_top clock tree          8.451         1.391         8.051
+zbp_top registers           7.559         0.223         7.248
+zbp_top logic               3.239         0.016         3.189
+zbp_top SRAMs               0.019         0.011         0.009
+zbp_part x 4 clock tree     25.015        0.004         12.554
+zbp_part x 4 registers      20.187        0.017         10.519
+zbp_part x 4 logic          9.168         0.024         5.260
+zbp_part x 4 SRAMs          70.311        0.016         34.999
+u_part0, u_part1            30.98, 30.95  0.015, 0.015  31.46, 31.76
+u_part2, u_part3            31.46, 31.30  0.015, 0.016  0.059, 0.059
+All                         143.948       1.703         81.828
+==========================  ============  ============  ============
 
-The largest of the top's units are ``u_img_in`` (7.04 mW at full load),
-``u_img_add`` (2.45 mW) and ``u_img_out`` (2.37 mW). The clock tree counts
+The largest of the top's units are ``u_img_in`` (5.15 mW at full load),
+``u_img_add`` (2.51 mW) and ``u_img_out`` (2.40 mW). The clock tree counts
 every cell whose outputs lie on a clock network traced from the clock ports,
-so the tree's buffers appear under no unit.
+so the tree's buffers appear under no unit. In idle the top's clock tree
+takes 1.39 mW, of which 0.88 mW are buffers outside the units.
 
 The ring SRAMs take almost nothing in these windows, because the ring is read
 only in the reload, which no window contains. The full-load window lasts
-1,541 us and its simulation on the routed netlists takes about 5 minutes. ``make check-faults``
-takes about 6 minutes.
+1,541 us, and its simulation on the routed netlists took 229 s in run t10.
+``make check-faults`` takes about 6 minutes.
 
 What is not checked
 -------------------
@@ -525,40 +534,59 @@ alone and on the whole hierarchy. On the partition alone the cut SPEF left
 1.621 ns, which shows the fault but is no test of the limit while the
 hierarchy fails it anyway.
 
-The figures above are from an early run. On partition run r10 and top run
-t9, with the folders of their own sign-off runs, ``make check-clock-tree``
-and ``make flat-timing`` pass. Both found four partitions and every name of
-the constraints.
+The figures above are from an early run. On partition run r11 and top run
+t10, with the folders of their own sign-off runs, ``make check-clock-tree``
+passes and ``make flat-timing`` fails. Both found four partitions and every
+name of the constraints.
 
 ========  ==================  ============  ============  ========
 Corner    core_clk insertion  Mean          Skew          Result
 ========  ==================  ============  ============  ========
-slow      4.481 to 4.904 ns   4.711 ns      0.422 ns      PASS
-typ       2.797 to 3.123 ns   2.951 ns      0.327 ns      PASS
-fast      1.860 to 2.103 ns   1.959 ns      0.243 ns      PASS
+slow      4.252 to 4.835 ns   4.397 ns      0.583 ns      PASS
+typ       2.698 to 3.011 ns   2.796 ns      0.314 ns      PASS
+fast      1.792 to 2.006 ns   1.890 ns      0.213 ns      PASS
 ========  ==================  ============  ============  ========
+
+At the slow corner the latest sink is the BIST clock pin of ``u_ring3``
+(4.835 ns), and every other sink arrives by 4.630 ns. In run t9 the skew was
+0.422 ns.
 
 =========  ==============  ==============  ============  ============
 Mode       Setup, slow     Setup, fast     Hold, slow    Hold, fast
 =========  ==============  ==============  ============  ============
-func       +0.970 ns       +4.155 ns       +0.120 ns     +0.004 ns
-shift      +3.144 ns       +4.035 ns       +0.217 ns     +0.025 ns
-bist       +0.970 ns       +4.155 ns       +0.120 ns     +0.004 ns
+func       +0.352 ns       +4.135 ns       +0.101 ns     +0.020 ns
+shift      +3.243 ns       +4.011 ns       +0.098 ns     -0.057 ns
+bist       +0.352 ns       +4.135 ns       +0.101 ns     +0.020 ns
 =========  ==============  ==============  ============  ============
 
-The closest path is the fast-corner hold of +0.004 ns inside ``u_part3``,
-from a March engine's address register into its SRAM, which the
-partition's own sign-off reads at +0.031 ns. Run t6 missed setup by 0.054 ns
-on the ring SRAMs' reads into the rebinner's capture registers and shift
-hold by up to 0.237 ns into the TAP's synchronizers and on the scan inputs;
-the capture placement and the top's ECO of runs t7 and t8 removed those
-misses (``runs/zbp_top_t7.rst``, ``runs/zbp_top_t8.rst``).
+The shift mode fails at the fast corner, where four endpoints miss hold
+(total -0.118 ns). All four are SCE pins of geometry table registers in
+``u_cfg``, reached from scan_en, and the worst is
+``u_cfg/g_table[28].chan_word[28]`` at -0.057 ns. Sign-off's shift mode
+times the same path at +0.050 ns. Of the 0.107 ns between the two, 0.064 ns
+comes from the input delay's reference, the mean clock arrival, which is
+1.886 ns in the flat run and 1.950 ns in sign-off (see below), and 0.040 ns
+from the capture clock, which arrives later with the kit's Liberty.
+
+The worst functional setup path, +0.352 ns, runs from the ring SRAM
+``u_ring3`` into the ring March compare register
+``u_ring_march3/compare_word[33]``, which sign-off reads at +0.400 ns. The
+functional hold of +0.020 ns at the fast corner lies inside ``u_part1``,
+from ``g_slice[0].u_angle/base_s6[28]`` to ``write_addr[7]``, a path that
+the partition's own sign-off reads at +0.053 ns. In run t9 the flat figures
+were setup +0.970 ns and hold +0.004 ns in func, and hold +0.025 ns in shift,
+and every mode passed. Run t6 missed setup by 0.054 ns on the ring SRAMs'
+reads into the rebinner's capture registers and shift hold by up to 0.237 ns
+into the TAP's synchronizers and on the scan inputs. The capture placement
+and the top's ECO of runs t7 and t8 removed those misses
+(``runs/zbp_top_t7.rst``, ``runs/zbp_top_t8.rst``).
 
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
-* The top's sign-off run that wrote the folders read here had not ended
-  when the checks ran, so its verdict is not known here.
+* In the run at commit fe8c976, the top's sign-off run that wrote the
+  folders read here had not ended when the checks ran, so its verdict is
+  not known there.
 * The constraints' port budgets count from the mean clock arrival over every
   register that the timer sees. In the flat run that includes the
   partitions' registers and the SRAMs, while sign-off of the top counts only
@@ -729,7 +757,7 @@ zbp_top    26      The enable of the ring March engines' clock gate is stuck at 
                    That costs power only: the engines stay idle and their outputs
                    hold, so no bench run can tell it, while the partial-load power
                    check would (1.2 mW in run t4). It survived the mutants runs of
-                   top runs t6 and t9.
+                   top runs t6, t9 and t10.
 zbp_top    93      The BIST write enable of one slice engine in ``u_part2`` is also high
                    outside the March elements. The SRAM ignores its BIST port while
                    A_BIST_EN is 0, and the one added access writes zeros to word 0 in the

@@ -59,7 +59,9 @@ First review
        0.183 ns in t6, 0.501, 0.331 and 0.223 ns in t7 with the ring SRAMs
        clocked ahead, and 0.422, 0.327 and 0.243 ns in t8 and t9, where
        insertion spans 4.481 to 4.904 ns at the slow corner
-       (``runs/zbp_top_t9.rst``).
+       (``runs/zbp_top_t9.rst``). In run t10, with each root gate put back
+       beside its mux, it spans 4.252 to 4.835 ns with 0.583, 0.314 and
+       0.213 ns of skew (``runs/zbp_top_t10.rst``).
    * - R4
      - Scan turns reset synchronizer stages into scan flops; a shifted 0
        resets a domain in the middle of the shift.
@@ -353,7 +355,11 @@ path (P1, P2) and too little room in the partial-load figure (P3).
        the simulation's toggle counts (``scripts/power_report.tcl``,
        ``scripts/power_run.py``, checked by ``scripts/power_check.py``).
      - The power check on the bench's ``idle`` and ``partial`` runs, with
-       its probe table, in release 1.2 (runs r11 and t10). Not run yet.
+       its probe table, in release 1.2 (runs r11 and t10): none of 1,146
+       probe nets differs from the simulation, no clock below the root gate
+       or a closed branch gate toggles in idle, and idle cell power is 2.3%
+       of full load, a gated partition 0.06 mW (``runs/zbp_top_t10.rst``).
+       The check fails on ``tests/faults/power_probe_clock.json``.
    * - P2
      - In partial load the top's own cells take 22.57 mW, against 23.33 mW
        at full load. ``u_img_in`` alone takes about 7.0 mW, because every
@@ -366,7 +372,12 @@ path (P1, P2) and too little room in the partial-load figure (P3).
        once, so that one entry is clocked a cycle (``rtl/zbp_img_in.sv``).
      - The power breakdown by unit and kind at full, idle and partial
        load, and the clock_tree script at every corner, in release 1.2
-       (runs r11 and t10). Not run yet.
+       (runs r11 and t10): ``u_img_in`` falls from 7.01 to 5.15 mW and the
+       top's tree outside the units from 9.17 to 6.77 mW at full load, by
+       the corrected method (``runs/zbp_top_t10.rst``). The branch gates
+       still hang on the ungated root clock, for the reason given there.
+       The clock_tree script passes in run t10: 4.252 to 4.835 ns at the
+       slow corner, skew 0.583, 0.314 and 0.213 ns.
    * - P3
      - Partial-load power of 59.9% against the 60% limit, on a zero-delay
        estimate at the typical corner, leaves no room for the difference
@@ -375,4 +386,5 @@ path (P1, P2) and too little room in the partial-load figure (P3).
      - Partial-load power is to reach at most 57% through P1 and P2,
        without raising full-load power.
      - The power check, and ``make signoff`` in release 1.2 (runs r11 and
-       t10). Not run yet.
+       t10): partial load 56.8% of full load, with full load at 143.95 mW
+       against run t9's 148.35 mW.

@@ -12,11 +12,14 @@ registers is specified in the Zelkova-BP interface, and the structure and
 budgets behind it in the Zelkova-BP plan (``doc/interface.rst`` and
 ``doc/plan.rst``).
 
-The design is signed off at both levels in release 1.1. Figures below come
-from top run t9 and partition run r10 (``runs/zbp_top_t9.rst``,
-``runs/zbp_part_r10.rst``), one ``make signoff`` from a clean checkout of
-commit fad71b8, except the pin positions, which were read from run t4, and
-each table names its run.
+Figures below come from release 1.2, top run t10 and partition run r11
+(``runs/zbp_top_t10.rst``, ``runs/zbp_part_r11.rst``), one ``make signoff``
+from a clean checkout of commit 8a4ce19, except where a table or sentence
+names another run. The pin positions were read from run t4, and the BIST
+netlist simulation was last run on run t9. In release 1.2 the ``signoff``
+command passes both levels (SIGNOFF PASS), but the run's own flat timing
+check fails in the shift mode and two of the top's timing models were not
+written by that run (see Open points).
 
 Outline
 -------
@@ -255,18 +258,21 @@ so the plan shares this as 0.5% inside a partition and 1.1% in the top
 ideal at the twelve taps, so any drop between the chip's pads and the taps is
 outside these shares.
 
-========  ======  =====  =========================  =========
-Level     Limit   Run    VDD                        VSS
-========  ======  =====  =========================  =========
-zbp_part  0.5%    r10    0.077%                     not in the run record
-zbp_top   1.1%    t9     0.608%                     1.014%
-========  ======  =====  =========================  =========
+========  ======  =====  ==========  ==========
+Level     Limit   Run    VDD         VSS
+========  ======  =====  ==========  ==========
+zbp_part  0.5%    r11    0.077%      0.065%
+zbp_top   1.1%    t10    0.602%      0.566%
+========  ======  =====  ==========  ==========
 
-The maps are ``runs/zbp_part_ir_r10.png`` and ``runs/zbp_top_ir_t9.png``.
+The maps are ``runs/zbp_part_ir_r11.png`` and ``runs/zbp_top_ir_t10.png``.
 The top's analysis counts each partition with the 25.16 mW of its own
 sign-off run, so the partitions' current through the top's straps is in its
-figure; the worst point lies over u_part3, the partition farthest from the
-supply points.
+figure. The worst point of both rails lies over u_part3, the partition
+farthest from the supply points. In run t9 the top's VSS drop was 1.014%,
+because the partitions' grid halo cut the VSS straps in the channels. With
+the halo on the partitions' north and south sides only, both rails now drop
+about the same.
 
 Clocks
 ------
@@ -337,28 +343,36 @@ compares, which run t4 clocked 0.9 ns late on purpose, and the configuration
 table registers. The partition alone gives 1.39 ns of insertion and 0.44 ns of
 skew in run r7.
 
-Run t9
-~~~~~~
+Run t10
+~~~~~~~
 
 These figures come from ``make check-clock-tree`` on the sign-off folders of
-runs t9 and r10, with the wires extracted by sign-off. Each insertion is the
+runs t10 and r11, with the wires extracted by sign-off. Each insertion is the
 mean of the early and late arrival, in ns in the functional mode. The image
-rows take every register of ``u_img_in`` and ``u_img_out`` (2,762), which
+rows take every register of ``u_img_in`` and ``u_img_out`` (2,757), which
 hold the image port registers, and the view rows every register of
 ``u_view_rx`` and ``u_view_fifo`` (581). Sign-off's clocks check passes the
-port skew of both clocks in run t9 (0.321 ns at most).
+port skew of every clock in run t10. At the image ports core_clk keeps
+within 0.161 ns of its mean, at the view link view_clk within 0.064 ns, and
+the largest figure is 0.215 ns, for tck in the shift mode.
 
 ==============================================  ================  ================  ================
 Figure                                          Slow, 1.08 V,     Typical, 1.20 V,  Fast, 1.32 V,
                                                 125 C             25 C              -40 C
 ==============================================  ================  ================  ================
-core_clk at the image registers, mean           4.616             2.901             1.932
-core_clk at the image registers, range          4.513 to 4.701    2.837 to 2.949    1.887 to 1.962
-view_clk at the view registers, mean            4.280             2.663             1.759
-core_clk flat insertion (limit 5.1)             4.481 to 4.904    2.797 to 3.123    1.860 to 2.103
-core_clk flat insertion, mean                   4.711             2.951             1.959
-core_clk flat skew (limit 0.7)                  0.422             0.327             0.243
+core_clk at the image registers, mean           4.390             2.804             1.908
+core_clk at the image registers, range          4.294 to 4.566    2.740 to 2.885    1.857 to 1.952
+view_clk at the view registers, mean            4.062             2.569             1.734
+core_clk flat insertion (limit 5.1)             4.252 to 4.835    2.698 to 3.011    1.792 to 2.006
+core_clk flat insertion, mean                   4.397             2.796             1.890
+core_clk flat skew (limit 0.7)                  0.583             0.314             0.213
 ==============================================  ================  ================  ================
+
+At the slow corner the latest sink is the BIST clock pin of ``u_ring3``
+(4.835 ns), and every other sink arrives by 4.630 ns. The partitions' sinks
+lie between 4.297 and 4.576 ns. In run t9 the image registers arrived at
+4.616, 2.901 and 1.932 ns on average, and the flat skew was 0.422 ns at the
+slow corner.
 
 Balance the DRAM controller's own image registers to the mean of the first
 row at each corner.
@@ -479,6 +493,8 @@ In the netlist simulation of runs t9 and r10 (``runs/zbp_top_t9.rst``; first
 shown on runs t6 and r9, ``runs/bist_netlist_t6.rst``)
 a run on good SRAMs reads 0x02 (done). A fault in a ring SRAM reads 0x0E
 (done, fail and ring fail), and faults in every partition read 0xF6.
+``make bist-netlist`` has not been repeated on the netlists of runs t10 and
+r11, so these figures are from run t9.
 
 A run opens every clock gate, halts the packet parser and the sequencer
 between transfers and waits until the partition pipelines are empty. It
@@ -503,27 +519,26 @@ read and write off while scan_mode is 1.
 The top has twelve chains, from scan_in[k] to scan_out[k]. Chains 0 to 7 run
 through the partitions, two in each, from scan_in[2p+j] through chain j of
 ``u_part<p>`` to scan_out[2p+j]. Chains 8 to 11 run through the top's own flops.
-The lengths come from the placement of commit d2be680 (Zelkova-BP scan test,
-Chains).
+The lengths come from runs t10 and r11, whose stitching reported them and
+whose routed netlists ``make check-scan-chains`` traced and shifted with
+every chain passing (Zelkova-BP scan test, Chains).
 
 =======  ===========================================  ======  ============  =======
 Chain    Flops, by clock tree in shift order          Flops   Shift cycles  Lockups
 =======  ===========================================  ======  ============  =======
 0 to 7   partition core tree                          1,059   1,059         0
-8        view 589, core 1,135, TAP 97                 1,821   1,821         2
-9        core                                         1,821   1,821         0
-10       core                                         1,821   1,821         0
-11       core 1,820, then the TAP's tdo flop          1,821   1,820         0
+8        view 589, core 1,201, TAP 97                 1,887   1,887         2
+9        core                                         1,887   1,887         0
+10       core                                         1,887   1,887         0
+11       core 1,886, then the TAP's tdo flop          1,887   1,886         0
 =======  ===========================================  ======  ============  =======
 
-A full load takes 1,821 tck cycles, or 91.05 us at 20 MHz. The tdo flop at the
+A full load takes 1,887 tck cycles, or 94.35 us at 20 MHz. The tdo flop at the
 end of chain 11 is clocked on the falling edge of tck and adds no shift cycle.
 The two lockup latches (``scan_chain<N>_lockup<M>``) are the only latches of
-the design. On the routed netlists of runs t4 and r7, ``make
-check-scan-chains`` counted 1,822 flops and 1,821 shift cycles on chain 11 and
-shifted every chain correctly, so take the lengths of the final netlist from
-that check's report. The check has no delays, and shift timing is left to the
-shift mode's static timing.
+the design. A later run can change the lengths, so take those of the final
+netlist from that check's report. The check has no delays, and shift timing
+is left to the shift mode's static timing.
 
 The design is timed in three modes, each with its own constraints. All use
 0.35 ns of setup and 0.05 ns of hold uncertainty and a 5% derate on cell and
@@ -551,8 +566,16 @@ first brings the final databases and the partition's abstract up to date
 through the flow's own stamps. It then runs the view sessions four at a time
 with one thread each (``VIEWS_JOBS`` and ``VIEWS_THREADS``), each logging to
 ``build/views/work``, and ends with a list of the files with their sizes, pins
-and nets. It fails when a view was not written or was written empty. No run
-record yet shows the views built from a routed run.
+and nets. It fails when a view was not written or was written empty.
+
+In run t9 ``make signoff`` wrote all 28 views. In run t10 it wrote 26, and
+the target failed. The sessions of the top's slow and fast timing models
+stopped on an assertion inside OpenSTA, in its clock reconvergence
+pessimism search for a latch path while it found a clock's minimum period
+(``build/views/work/zbp_top_slow.lib.log``). The typical session of the same
+netlist wrote ``zbp_top_typ.lib``. Release 1.2 therefore has no
+``zbp_top_slow.lib`` or ``zbp_top_fast.lib``, and the target's list of files
+was not printed.
 
 ==========================  ===================================================  ===============================
 File                        Contents                                             Written by
@@ -691,9 +714,27 @@ Not judged, by sign-off or by the project:
 Open points
 -----------
 
-- Two targets have little margin in run t9: partial-load power (59.9%
-  against 60%) and the top's IR drop on VSS (1.014% against its share of
-  1.1%, with the partitions' current counted).
+- Release 1.2's ``make signoff`` ended with status 2, though both levels
+  pass sign-off. ``make flat-timing`` fails the shift mode
+  at the fast corner in run t10, with hold at -0.057 ns from scan_en into
+  four geometry table registers of ``u_cfg``, where sign-off reads the same
+  path at +0.050 ns (Zelkova-BP design checks, Flat timing and clock
+  trees).
+- The top's slow and fast timing models (``zbp_top_slow.lib`` and
+  ``zbp_top_fast.lib``) were not written in run t10 (see Views), because
+  OpenSTA stopped in ``report_clock_min_period``. The script no longer
+  prints that report, and without it both models were written from run
+  t10's results by hand, outside the release run.
+- These figures of run t10 have the least margin: sign-off's setup slack of
+  +0.400 ns at the slow corner, from the ring SRAM ``u_ring3`` into its
+  March engine's compare register, the flat core_clk skew of 0.583 ns
+  against 0.7 ns at the slow corner, and the clock slew of 136 ps at a
+  lockup latch of chain 8, against sign-off's limit of 150 ps.
+- Partial-load power and the top's IR drop, which had little margin in run
+  t9, now have room: 56.8% against 60%, and 0.602% on VDD against the top's
+  share of 1.1%.
+- The memory BIST simulation on the netlists was last run on run t9, and
+  not repeated on run t10.
 - Pin positions can move within their regions in a later run. The final
   run's LEF is the reference.
 - The top's own LEF and Liberty views, which you use for the chip, are

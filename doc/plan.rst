@@ -427,7 +427,11 @@ core clock's sinks (about 2.7 mm from the east edge), from where the trunks
 to the ring at the west end and to the image FIFOs at the east end are
 equally long. A trial that held the root beside the core_clk port gave the
 partition pins 2 ns more insertion, so the root is left where the builder
-puts it. The partitions' branch gates stand beside their clock pins.
+puts it. Each root gate, with its strong buffer, then goes back beside its
+mux, since the builder can move a gate 1.25 mm toward its sinks and leave
+the mux alone to drive that wire. A clone that the builder makes of a root
+mux or gate is merged back into it, because the balance reads each root by
+its own name. The partitions' branch gates stand beside their clock pins.
 
 After the tree builder, ``flow/zbp_top/after_cts.tcl`` removes its
 single-load buffers, moves every tree buffer to the centre of its loads,
@@ -497,23 +501,24 @@ count in sign-off's setup and hold, not in the skew.
 Results
 ^^^^^^^
 
-Partition run r9, reproduced by run r10, balances its sinks to within 1.587 to 1.785 ns at the slow
-corner once extracted (0.198 ns of skew, 0.132 ns at typical and 0.095 ns at
-fast), and sign-off gives it a clock_skew_ns of 0.187 ns. Its mean latency
-is 1.58 ns, over the 1.4 ns share, because the balance adds delay only.
+Partition run r11 balances its sinks with a clock latency of 1.60 ns at the
+slow corner, and sign-off gives it a clock_skew_ns of 0.237 ns (0.187 ns in
+runs r9 and r10). Its mean latency is over the 1.4 ns share, because the
+balance adds delay only.
 
-Measured flat on the extracted run t9 by ``make check-clock-tree``, core_clk
-reaches its 15,371 register and SRAM clock pins in 4.481 to 4.904 ns at the
-slow corner (0.422 ns of skew), 2.797 to 3.123 ns at typical (0.327 ns) and
-1.860 to 2.103 ns at fast (0.243 ns), against 5.1 and 0.7 ns. The ring
-SRAMs, clocked ahead by design, are among the earliest sinks. In scan test,
-tck reaches all 16,059 sinks in 4.599 to 5.116 ns at the slow corner, so the
-view registers, which t4 clocked 2 ns ahead of the core registers, lie
-within the core tree's spread. Run t9's tree took 540 chain buffers at the
-tree stage, 59 on the global routes and 38 in the ECO (637 in all), against
-3,019 in t4, and 1,661, 310 and 331 hold buffers at those stages (2,302 in
-all); its latest sink came at 4.52 ns on placement parasitics and 4.87 ns
-on extracted wires.
+Measured flat on the extracted run t10 by ``make check-clock-tree``,
+core_clk reaches its 15,366 register and SRAM clock pins in 4.252 to
+4.835 ns at the slow corner (0.583 ns of skew), 2.698 to 3.011 ns at typical
+(0.314 ns) and 1.792 to 2.006 ns at fast (0.213 ns), against 5.1 and
+0.7 ns. The latest sink is the BIST clock pin of ring SRAM u_ring3, whose
+data clock the ECO pulled back, and the earliest the configuration table.
+In scan test, tck reaches all 16,054 sinks in 4.563 to 5.146 ns at the slow
+corner. With each root gate beside its mux, the latest sink on placement
+parasitics came at 4.27 ns against run t9's 4.52 ns, and the balance took
+575 chain buffers at
+the tree stage, 70 on the global routes and 45 in the ECO for core_clk, and
+1,812, 11 and 2 hold buffers at those stages. Run t9 had reached 4.481 to
+4.904 ns with 0.422 ns of skew.
 
 IR drop
 ~~~~~~~
@@ -537,34 +542,42 @@ Power
 -----
 
 The figures below are estimates from ``make power`` on the routed netlists
-of partition run r10 and top run t9 (one ``make signoff`` from a clean
-checkout), with the wires extracted from the routing, at the typical
+of partition run r11 and top run t10 (release 1.2, one ``make signoff`` from a
+clean checkout), with the wires extracted from the routing, at the typical
 corner, and with SRAM power from the SRAMs' typical-only Liberty. The
 activity comes from the bench's ``workload`` (full load), ``idle`` and
-``partial`` runs without cell delays. The figures are in mW.
+``partial`` runs without cell delays, and the power session defines no clock,
+so that every clock net takes the simulation's activity (``doc/checks.rst``,
+Power). The figures are in mW.
 
 ==========================  ============  ========  ============
 Line                        Full          Idle      Partial
 ==========================  ============  ========  ============
-zbp_top clock tree          10.628        1.270     10.221
-zbp_top registers           9.936         0.226     9.608
-zbp_top logic               2.768         0.015     2.740
+zbp_top clock tree          8.451         1.391     8.051
+zbp_top registers           7.559         0.223     7.248
+zbp_top logic               3.239         0.016     3.189
 zbp_top SRAMs               0.019         0.011     0.009
-zbp_part x 4 clock tree     25.202        5.233     15.205
-zbp_part x 4 registers      20.319        0.449     10.796
-zbp_part x 4 logic          9.166         0.024     5.261
+zbp_part x 4 clock tree     25.015        0.004     12.554
+zbp_part x 4 registers      20.187        0.017     10.519
+zbp_part x 4 logic          9.168         0.024     5.260
 zbp_part x 4 SRAMs          70.311        0.016     34.999
-All                         148.349       7.244     88.839
+All                         143.948       1.703     81.828
 ==========================  ============  ========  ============
 
-Idle standard-cell power is 9.3% of full load against 15%, and partial-load
-power 59.9% against 60%. The estimate of the plan (P_top no larger than
-P_part) holds with little room: the top draws 23.4 mW and each active
-partition 31.0 to 31.8 mW, and a gated partition still draws 1.4 mW, mostly
-in its clock root. At 1.25 times full load, sign-off's static drop is 0.077%
-in the partition (run r10) and 1.014% on VSS and 0.608% on VDD in the top
-(run t9), against shares of 0.5% and 1.1%; the top's analysis counts each
-partition with the 25.16 mW of its own sign-off run, and its worst point
-lies over u_part3, the partition farthest from the supply points. The maps
-are ``runs/zbp_part_ir_r10.png`` and ``runs/zbp_top_ir_t9.png``, drawn by
+Idle standard-cell power is 2.3% of full load against 15%, and partial-load
+power 56.8% against 60%. The plan's condition (P_top no larger than P_part)
+holds: the top draws 19.3 mW and each active partition about 31 mW, and a
+gated partition 0.06 mW. Release 1.1 read 9.3% and 59.9% (runs r10 and t9),
+because its power session defined a clock on each partition's clock port and
+so counted a gated partition's tree at the clock rate; by the corrected
+method run t9 gives 2.0% and 58.0%. The image delay ring of release 1.2 took
+4.0 mW out of the top at full and partial load (``runs/zbp_top_t10.rst``).
+
+At 1.25 times full load, sign-off's static drop is 0.077% in the partition
+(run r11) and 0.566% on VSS and 0.602% on VDD in the top (run t10), against
+shares of 0.5% and 1.1%. The top's analysis counts each partition with the
+25.16 mW of its own sign-off run, and its worst point lies over u_part3.
+In release 1.1 the partitions' macro grid dropped the VSS straps in the
+channels and the VSS ring beside u_part3, and VSS read 1.014%. The maps
+are ``runs/zbp_part_ir_r11.png`` and ``runs/zbp_top_ir_t10.png``, drawn by
 ``make ir-maps`` (``scripts/ir_map.py``).

@@ -26,20 +26,22 @@ longest chain has shift stages.
 Chain    Flops, by clock tree in shift order          Flops   Shift cycles  Lockups
 =======  ===========================================  ======  ============  =======
 0 to 7   partition core tree                          1,059   1,059         0
-8        view 589, core 1,202, TAP 97                 1,888   1,888         2
-9        core                                         1,888   1,888         0
-10       core                                         1,888   1,888         0
-11       core 1,888, then the TAP's tdo flop          1,889   1,888         0
+8        view 589, core 1,201, TAP 97                 1,887   1,887         2
+9        core                                         1,887   1,887         0
+10       core                                         1,887   1,887         0
+11       core 1,886, then the TAP's tdo flop          1,887   1,886         0
 =======  ===========================================  ======  ============  =======
 
-A full load therefore takes 1,888 cycles, or 94.4 us at 20 MHz. The
+A full load therefore takes 1,887 cycles, or 94.35 us at 20 MHz. The
 partitions' chains are shorter because their ports are fixed at two a
-partition, and 16,025 flops on twelve equal chains would take 1,336.
+partition, and 16,020 flops on twelve equal chains would take 1,335.
 
-The figures come from partition run r10 and top run t9, whose stitching
-reported them, and ``make check-scan-chains`` shifted every chain on the
-routed netlists of both runs and passed (the same lengths as runs r9 and
-t6).
+The figures come from partition run r11 and top run t10, whose stitching
+reported them, and ``make check-scan-chains`` traced the same lengths on the
+routed netlists of both runs and shifted every chain correctly. In run t9 a
+full load took 1,888 cycles. The top's own flops are five fewer in run t10
+(7,548), after ``u_img_in`` was rewritten to delay the image words in a
+ring of entries.
 
 Stitching
 ---------
@@ -140,9 +142,9 @@ chain, and with 2 when it cannot read or run something. Its work files are in
 =========  ===========================  =================  ==========  ===============
 Level      Netlists                     Verilator build    Shift       Result
 =========  ===========================  =================  ==========  ===============
-zbp_part   routed (run r6)              17 s               under 1 s   2 chains PASS
-zbp_top    routed top and partition     74 s               under 1 s   12 chains PASS
-           (runs t1 and r6)
+zbp_part   routed (run r11)             19 s               under 1 s   2 chains PASS
+zbp_top    routed top and partition     63 s               under 1 s   12 chains PASS
+           (runs t10 and r11)
 =========  ===========================  =================  ==========  ===============
 
 Seen to fail
@@ -172,4 +174,4 @@ length, but not shift timing. Hold across trees, the lockup latches' margin and
 the tester's strobe on scan_out are left to sign-off's shift mode. The models are
 two-state, so an unknown value in a chain is not seen here either. The check has
 run on the routed netlists of runs r6 and t1, with every chain ending on a
-flip-flop that the reset clears.
+flip-flop that the reset clears, and last on those of runs r11 and t10.

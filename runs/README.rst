@@ -28,6 +28,7 @@ r7     sign-off, PASS             +0.558     0         +0.044     0         0   
 r8     stopped in detailed route  n/a        n/a       n/a        0         n/a    n/a                 ``zbp_part_r9.rst``
 r9     sign-off, PASS             +1.031     0         +0.031     0         0      779,252 (57.1%)     ``zbp_part_r9.rst``
 r10    sign-off, PASS, clean (1)  +1.031     0         +0.031     0         0      779,252 (57.1%)     ``zbp_part_r10.rst``
+r11    sign-off, PASS, clean (2)  +1.071     0         +0.053     0         0      779,876 (57.2%)     ``zbp_part_r11.rst``
 =====  =========================  =========  ========  =========  ========  =====  ==================  ============================
 
 The cell area includes the three SRAMs (450,307 um2) and is given over the
@@ -38,7 +39,8 @@ stage starts. r2, r3, r5, r6, r7, r9 and r10 give
 sign-off's figures on the extracted layout: setup at the slow corner, hold
 at the worst mode and corner, and DRC from the kit's deck. (1) r10 is the
 partition's part of one ``make signoff`` from a clean checkout of commit
-fad71b8, and reproduced r9's figures.
+fad71b8, and reproduced r9's figures. (2) r11 is the partition of release
+1.2, one ``make signoff`` from a clean checkout of commit 8a4ce19.
 
 zbp_top
 -------
@@ -91,6 +93,7 @@ t6     sign-off (2)               -0.0006          -0.0006   -0.142 (shift)    0
 t7     timing only (3)            +0.097           0         +0.031 (shift)    0         0      ``zbp_top_t7.rst``
 t8     timing only (3)            +1.118           0         +0.065            0         0      ``zbp_top_t8.rst``
 t9     sign-off, PASS, clean (4)  +1.118           0         +0.065            0         0 (0)  ``zbp_top_t9.rst``
+t10    sign-off, PASS, clean (5)  +0.400           0         +0.050 (shift)    0         0 (0)  ``zbp_top_t10.rst``
 =====  =========================  ===============  ========  ================  ========  =====  ============================
 
 The DRC column gives the router's violations and, in parentheses, the kit
@@ -101,3 +104,6 @@ the ECO run again, and t8 a new top run from the floorplan, both judged by
 sign-off's timing, electrical and clock checks only. (4) t9 is the top's
 part of one ``make signoff`` from a clean checkout of commit fad71b8; its
 final DEF equals t8's byte for byte.
+(5) t10 is the top of release 1.2, one ``make signoff`` from a clean
+checkout of commit 8a4ce19; its setup slack misses the release target of
++0.5 ns (``signoff/pending``).

@@ -10,7 +10,7 @@ hand-off views and ran every own check, with nothing done by hand in
 between. The flow is run t8's (``zbp_top_t8.rst``): the top's final DEF is
 byte for byte that of run t8, and every flow figure below equals t8's.
 
-.. image:: zbp_top_routed.png
+.. image:: zbp_top_routed_t9.png
    :width: 600
 
 Flow
