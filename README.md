@@ -31,8 +31,8 @@ run itself ended with status 2: flat timing fails shift-mode hold at the
 fast corner by 0.057 ns on 4 endpoints, from the scan_en port, where
 sign-off reads the same paths at +0.050 ns, and OpenSTA stopped while the
 top's slow and fast timing views were written. Every other own check
-passed. The view script has lost the report line that stopped it, and the
-flat-timing item is in `signoff/pending`.
+passed. The view script no longer prints the report that stopped OpenSTA
+(commit 54f9f5f), and the flat-timing item is in `signoff/pending`.
 
 Release 1.2 corrects the power estimate and takes power out at its causes.
 The power session had defined a clock on each partition's clock port, which
