@@ -251,9 +251,12 @@ reading and arithmetic (C1 to C7).
        script, and the bench run ``bist``, which catches a ring and a
        partition SRAM fault through the TAP. In run t9 bist mode meets
        setup with +1.118 ns at the slow corner, the ring SRAMs' reads into
-       the rebinner included, and the clock tree passes. ``bist`` passes on
-       the RTL in every sign-off and, through ``make bist-netlist``, on run
-       t9's routed netlists.
+       the rebinner included, and the clock tree passes. In run t10 it meets
+       setup with +0.400 ns, on the ring SRAM u_ring3 read into its March
+       compare register, under the release target of +0.5 ns
+       (``signoff/pending``). ``bist`` passes on the RTL in every sign-off
+       and, through ``make bist-netlist``, on the routed netlists of runs
+       t9 and t10.
    * - C1
      - The plan said that view sinks are balanced with the difference of the
        muxes' arrivals under tck, but not which arrivals. Read as arrivals

@@ -489,12 +489,10 @@ the TAP:
 5. Read fail, ring fail and the partition fail bits. They hold until the next
    start or a core reset.
 
-In the netlist simulation of runs t9 and r10 (``runs/zbp_top_t9.rst``; first
-shown on runs t6 and r9, ``runs/bist_netlist_t6.rst``)
+In the netlist simulation of runs t10 and r11 (``runs/zbp_top_t10.rst``;
+first shown on runs t6 and r9, ``runs/bist_netlist_t6.rst``)
 a run on good SRAMs reads 0x02 (done). A fault in a ring SRAM reads 0x0E
 (done, fail and ring fail), and faults in every partition read 0xF6.
-``make bist-netlist`` has not been repeated on the netlists of runs t10 and
-r11, so these figures are from run t9.
 
 A run opens every clock gate, halts the packet parser and the sequencer
 between transfers and waits until the partition pipelines are empty. It

@@ -302,6 +302,18 @@ more). Started again once the record was written, it gave::
 The partition's ``--release`` run passed with 30 checks
 (``zbp_part_r11.rst``).
 
+After make signoff
+------------------
+
+``make bist-netlist`` in the same clone, on this run's routed netlists and
+partition r11's, passes: BIST through the TAP on good SRAMs, with the ring
+SRAMs faulted, and with one SRAM in every partition faulted::
+
+  bist_netlist: good MBIST 02 02 02 02, STATUS f480 f480 f480 f580 f400
+  bist_netlist: ring MBIST 0e f6 f6 02, STATUS fc80 fc80 fc80 f580 f400
+  bist_netlist: part MBIST 0e f6 f6 02, STATUS fc80 fc80 fc80 f580 f400
+  bist_netlist: PASS
+
 Not run or open
 ---------------
 
@@ -312,7 +324,6 @@ Not run or open
   Placing the compare registers at their SRAM pins, as
   ``flow/zbp_top/capture_place.tcl`` does for the rebinner's capture
   registers, was not tried. The item is in ``signoff/pending``.
-- ``make bist-netlist`` was not run on this run's netlists.
 - The trials named above ran in the project's own build and are not
   separate run records. Their figures are quoted from their sign-off
   timing reports.

@@ -56,7 +56,7 @@ typical-only Liberty.
 | Requirement | Target | Measured | Source |
 |---|---|---|---|
 | 1. Core clock, slow corner, 0.35 ns uncertainty, 5% OCV | 11.76 ns | zbp_part setup +1.071 ns, hold +0.053 ns; zbp_top setup +0.400 ns, hold +0.050 ns, in func, shift and bist at every corner; flat setup +0.352 ns, hold +0.020 ns in func and bist, shift hold -0.057 ns (fails, `signoff/pending`) | sign-off and `make flat-timing`, runs r11 and t10 |
-| 2. Modes func, shift, bist; full scan; BIST on the netlist | all three timed; every flop on a chain; BIST shown on the netlist | all three modes timed by sign-off at both levels; all 12 chains shift on the routed netlists (run t10); `make bist-netlist` passed on run t9's netlists and was not repeated on t10 | `signoff`, `make check-scan-chains`, `make bist-netlist` |
+| 2. Modes func, shift, bist; full scan; BIST on the netlist | all three timed; every flop on a chain; BIST shown on the netlist | all three modes timed by sign-off at both levels; all 12 chains shift on the routed netlists (run t10); `make bist-netlist` passes on run t10's netlists (good SRAMs, a ring SRAM fault, partition SRAM faults) | `signoff`, `make check-scan-chains`, `make bist-netlist` |
 | 3. Pin edges | view west, image east, test south | as planned; floorplan checks pass on the routed databases | floorplan checks, runs r11 and t10 |
 | 4. Outlines | zbp_part 1:2 at 52%, zbp_top 2:1, channels at most 40 um | 841.92 x 1,683.84 um (1,417,658.57 um2); 5,236.80 x 2,618.40 um (13,712,037.12 um2), 39.84 um channels | `doc/plan.rst`, locked goals |
 | 5. Static IR drop at 1.25 x full load | 2% (0.5% partition, 1.1% top) | zbp_part 0.077%; zbp_top VSS 0.566%, VDD 0.602%, with each partition's 25.16 mW counted | sign-off ir, runs r11 and t10 |
