@@ -1,4 +1,4 @@
-# Place each ring SRAM's capture registers at its outputs
+# Place each ring SRAM's read registers at its outputs
 # zbp_rebin registers every ring SRAM's read word (g_capture[b].word, from
 # u_ring<b>) so that the read path ends at the SRAM's pins. The placer drew
 # these 256 registers toward the rebinner's sample logic, up to 800 um from
@@ -8,10 +8,18 @@
 # the period at the slow corner. Each register now stands in the ring
 # channel right beyond the halo, in front of its own A_DOUT pin, in as many
 # staggered rows as its width over the pins' pitch asks; the long wire moves
-# behind it, where a whole period is left. The registers are FIRM through
-# global placement, which arranges the other cells around them, and
-# flow/zbp_top/after_gp.tcl frees them for legalization. (Placement regions
-# made the global placer diverge at its first iteration, GPL-0304.)
+# behind it, where a whole period is left.
+# The ring March engines register the same outputs (u_ring_march<b>/
+# compare_word, the read stage of zbp_march), and in run t10 the placer drew
+# them to their engines: the read from u_ring3 A_DOUT[33] into
+# u_ring_march3/compare_word[33] spent 0.93 ns in four wire buffers, which
+# left the top +0.400 ns of setup at the slow corner. They now take the next
+# rows of the same columns, behind the capture registers, so that each
+# A_DOUT pin drives two registers a few microns away.
+# The registers are FIRM through global placement, which arranges the other
+# cells around them, and flow/zbp_top/after_gp.tcl frees them for
+# legalization. (Placement regions made the global placer diverge at its
+# first iteration, GPL-0304.)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set halo [expr {int($::env(ZBP_MACRO_HALO) * $dbu)}]
@@ -22,11 +30,14 @@ set core [$block getCoreArea]
 set row_y0 [$core yMin]
 set placed 0
 array unset ::zbp_capture
+array unset ::zbp_compare
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} continue
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {^u_rebin/g_capture\[(\d)\]\.word\[(\d+)\]} $name -> bank bit]} {
     set ::zbp_capture($bank,$bit) $inst
+  } elseif {[regexp {^u_ring_march(\d)/compare_word\[(\d+)\]} $name -> bank bit]} {
+    set ::zbp_compare($bank,$bit) $inst
   }
 }
 foreach bank {0 1 2 3} {
@@ -39,6 +50,9 @@ foreach bank {0 1 2 3} {
   for {set bit 0} {$bit < 64} {incr bit} {
     if {![info exists ::zbp_capture($bank,$bit)]} {
       utl::error FLW 807 "no capture register for bank $bank bit $bit"
+    }
+    if {![info exists ::zbp_compare($bank,$bit)]} {
+      utl::error FLW 811 "no March compare register for bank $bank bit $bit"
     }
     set pin [$ram findITerm "A_DOUT\[$bit\]"]
     if {$pin eq "NULL"} {
@@ -54,22 +68,25 @@ foreach bank {0 1 2 3} {
   set index 0
   foreach entry $pins {
     lassign $entry bit x
-    set inst $::zbp_capture($bank,$bit)
-    set lane [expr {$index % $rows}]
-    # The outputs lie on the bottom edge, which MX turns to the top
-    if {[$ram getOrient] eq "MX"} {
-      set y [expr {[$box yMax] + $halo + $lane * $row_height}]
-      set y [expr {$row_y0 + int(ceil(double($y - $row_y0) / $row_height)) * $row_height}]
-    } else {
-      set y [expr {[$box yMin] - $halo - ($lane + 1) * $row_height}]
-      set y [expr {$row_y0 + int(floor(double($y - $row_y0) / $row_height)) * $row_height}]
+    # Capture registers in the first rows, compare registers behind them
+    foreach group {capture compare} first_lane [list 0 $rows] {
+      set inst [set ::zbp_${group}($bank,$bit)]
+      set lane [expr {$first_lane + $index % $rows}]
+      # The outputs lie on the bottom edge, which MX turns to the top
+      if {[$ram getOrient] eq "MX"} {
+        set y [expr {[$box yMax] + $halo + $lane * $row_height}]
+        set y [expr {$row_y0 + int(ceil(double($y - $row_y0) / $row_height)) * $row_height}]
+      } else {
+        set y [expr {[$box yMin] - $halo - ($lane + 1) * $row_height}]
+        set y [expr {$row_y0 + int(floor(double($y - $row_y0) / $row_height)) * $row_height}]
+      }
+      set left [expr {$x - [[$inst getMaster] getWidth] / 2}]
+      set left [expr {[$core xMin] + int(round(double($left - [$core xMin]) / $site_width)) * $site_width}]
+      $inst setLocation $left $y
+      $inst setPlacementStatus FIRM
+      incr placed
     }
-    set left [expr {$x - [[$inst getMaster] getWidth] / 2}]
-    set left [expr {[$core xMin] + int(round(double($left - [$core xMin]) / $site_width)) * $site_width}]
-    $inst setLocation $left $y
-    $inst setPlacementStatus FIRM
     incr index
-    incr placed
   }
 }
-utl::info FLW 808 "$placed capture registers placed at their ring SRAMs' outputs"
+utl::info FLW 808 "$placed capture and March compare registers placed at their ring SRAMs' outputs"

@@ -180,6 +180,13 @@ proc zbp_sync_delays {} {
 # the scan inputs on each of the three clocks, whichever clocks the chain's
 # head (a view register heads chain 8), and the view inputs on view_clk, each
 # with 0.2 ns of margin on top of its own.
+# The scan enable reaches every register's SCE pin. Flat timing of run t10
+# read shift hold -0.057 ns at the fast corner from scan_en into u_cfg's
+# table registers where sign-off read +0.050 ns: flat timing takes the
+# port's budget from the mean clock arrival of the flat design, 0.064 ns
+# earlier than the top's, and reads the kit's Liberty revision, about 0.03 ns
+# stricter on hold. The repair gives scan_en 0.15 ns of hold margin on top of
+# its own, which covers that 0.107 ns.
 proc zbp_eco_constraints {} {
   source /opt/signoff/sdc.tcl
   set inputs [get_ports scan_in*]
@@ -188,6 +195,7 @@ proc zbp_eco_constraints {} {
     set_input_delay {*}[at_mean_arrival $clock] -min -0.2 -add_delay $inputs
   }
   set_input_delay {*}[at_mean_arrival view_clk] -min -0.2 -add_delay [get_ports {view_tdata* view_tvalid view_tlast}]
+  set_input_delay {*}[at_mean_arrival core_clk] -min -0.15 -add_delay [get_ports scan_en]
   zbp_sync_delays
 }
 
