@@ -264,7 +264,14 @@ The placer alone drew them toward the rebinner's sample logic, up to 800 um
 from their SRAM (run t6), so ``flow/zbp_top/capture_place.tcl`` sets each
 one in front of its own A_DOUT pin, in the ring channel beyond the macro
 halo, and holds it there through global placement; detailed placement then
-legalizes it (from run t8).
+legalizes it (from run t8). The ring March engines register the same outputs
+in their read stage (``u_ring_march<b>/compare_word``, zbp_march with
+READ_STAGE set), and the placer drew those toward their engines: in run t10
+the read from u_ring3 A_DOUT[33] into u_ring_march3/compare_word[33] spent
+0.93 ns in four wire buffers and set the top's worst setup slack at
++0.400 ns. The same script now sets each compare register in the rows behind
+the capture registers, in the same column (from commit c6645e3, run t11), so
+that each A_DOUT pin drives two registers a few microns away.
 The partition's read leaves about 4.4 ns, used for the capture only as well.
 The macros want 0.85 ns of hold on their address and 1.05 ns on their data at
 the slow corner, which the flow's hold repair meets with delay cells.

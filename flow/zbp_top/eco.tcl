@@ -138,7 +138,7 @@ proc zbp_balance_level {} {
   zbp_balance_top
 }
 
-# Delay the input of every synchronizer's first stage
+# Delay the data inputs of registers that sample another branch's registers
 # In scan shift tck clocks the TAP, the view side and the core alike, and
 # the crossings that zbp_sync resolves in operation become plain register to
 # register paths with no logic. Across the trees' spread inside the plan's
@@ -150,25 +150,44 @@ proc zbp_balance_level {} {
 # repair cannot see them. One delay cell ahead of each first stage covers any
 # skew inside the window; in operation the crossing keeps its one-period
 # bound (constraints/zbp_top/func.sdc), which the cell leaves far from reach.
-proc zbp_sync_delays {} {
+# The view FIFO's output register (fifo_data and fifo_last, 33 bits) samples
+# the view-clocked entries in the same way, and in scan capture under tck
+# the entries' tree (through the view gate) and the output register's
+# (through the core gate) share only the tck port's first two buffers. Run
+# t11 held +0.065 ns there at the top's fast corner in shift, and flat timing
+# read -0.008 ns on u_view_fifo/fifo_data[12], with the launch clock 0.02 ns
+# earlier and the capture clock 0.04 ns later in the kit's Liberty revision.
+# The same delay cell goes ahead of each of those D pins; the core-side read
+# into them keeps more than 1.9 ns of setup at the slow corner in run t11.
+proc zbp_crossing_delays {pattern prefix} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match {*_sync/meta*} [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
     set pin [$inst findITerm D]
     set net [$pin getNet]
     if {$net eq "NULL"} continue
     set driver [zbp_driver $net]
     if {$driver eq "" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
     lassign [$pin getAvgXY] found x y
-    set name "sync_delay_$count"
+    set name "${prefix}_$count"
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list [get_pins [$pin getName]]] \
       -location [list [zbp_um $x] [zbp_um $y]] -buffer_name $name -net_name "${name}_net"
     incr count
   }
+  return $count
+}
+
+proc zbp_sync_delays {} {
+  set count [zbp_crossing_delays {*_sync/meta*} sync_delay]
   if {$count == 0} {
     utl::error FLW 804 "no synchronizer inputs found"
   }
   utl::info FLW 805 "$count synchronizer inputs delayed"
+  set count [zbp_crossing_delays {u_view_fifo/fifo_[dl]a*} fifo_delay]
+  if {$count != 33} {
+    utl::error FLW 812 "$count view FIFO output register inputs found, 33 expected"
+  }
+  utl::info FLW 813 "$count view FIFO output register inputs delayed"
 }
 
 # Hold margins that the functional constraints leave out
