@@ -534,51 +534,61 @@ alone and on the whole hierarchy. On the partition alone the cut SPEF left
 1.621 ns, which shows the fault but is no test of the limit while the
 hierarchy fails it anyway.
 
-The figures above are from an early run. On partition run r11 and top run
-t10, with the folders of their own sign-off runs, ``make check-clock-tree``
-passes and ``make flat-timing`` fails. Both found four partitions and every
-name of the constraints.
+The figures above are from an early run. On partition run r12 and top run
+t12 (release 1.3), with the folders of their own sign-off runs, ``make
+check-clock-tree`` and ``make flat-timing`` pass. Both found four partitions
+and every name of the constraints.
 
 ========  ==================  ============  ============  ========
 Corner    core_clk insertion  Mean          Skew          Result
 ========  ==================  ============  ============  ========
-slow      4.252 to 4.835 ns   4.397 ns      0.583 ns      PASS
-typ       2.698 to 3.011 ns   2.796 ns      0.314 ns      PASS
-fast      1.792 to 2.006 ns   1.890 ns      0.213 ns      PASS
+slow      4.221 to 4.638 ns   4.425 ns      0.417 ns      PASS
+typ       2.695 to 2.975 ns   2.813 ns      0.280 ns      PASS
+fast      1.829 to 2.030 ns   1.899 ns      0.201 ns      PASS
 ========  ==================  ============  ============  ========
 
-At the slow corner the latest sink is the BIST clock pin of ``u_ring3``
-(4.835 ns), and every other sink arrives by 4.630 ns. In run t9 the skew was
-0.422 ns.
+At the slow corner the earliest sink is the image delay ring of
+``u_img_in`` (4.221 ns) and the latest lies inside ``u_part1`` (4.638 ns);
+the partitions' sinks lie between 4.381 and 4.638 ns. In run t10 the skew
+was 0.583 ns, set by the BIST clock pin of ``u_ring3`` at 4.835 ns; in
+this run every SRAM clock pin arrives inside the range above.
 
 =========  ==============  ==============  ============  ============
 Mode       Setup, slow     Setup, fast     Hold, slow    Hold, fast
 =========  ==============  ==============  ============  ============
-func       +0.352 ns       +4.135 ns       +0.101 ns     +0.020 ns
-shift      +3.243 ns       +4.011 ns       +0.098 ns     -0.057 ns
-bist       +0.352 ns       +4.135 ns       +0.101 ns     +0.020 ns
+func       +0.466 ns       +4.136 ns       +0.175 ns     +0.016 ns
+shift      +3.299 ns       +4.056 ns       +0.175 ns     +0.016 ns
+bist       +0.466 ns       +4.136 ns       +0.175 ns     +0.016 ns
 =========  ==============  ==============  ============  ============
 
-The shift mode fails at the fast corner, where four endpoints miss hold
-(total -0.118 ns). All four are SCE pins of geometry table registers in
-``u_cfg``, reached from scan_en, and the worst is
-``u_cfg/g_table[28].chan_word[28]`` at -0.057 ns. Sign-off's shift mode
-times the same path at +0.050 ns. Of the 0.107 ns between the two, 0.064 ns
-comes from the input delay's reference, the mean clock arrival, which is
-1.886 ns in the flat run and 1.950 ns in sign-off (see below), and 0.040 ns
-from the capture clock, which arrives later with the kit's Liberty.
+The worst functional setup path, +0.466 ns, lies inside the rebinner
+(``u_rebin/bank00[0]`` to ``u_rebin/delta1_5[14]``), which sign-off reads
+at +0.726 ns. The worst hold, +0.016 ns at the fast corner in every mode,
+runs from ``u_ring_ctrl/low_word[9]`` to ``ring_din[9]``, a path of the
+top that sign-off reads at +0.054 ns or more.
 
-The worst functional setup path, +0.352 ns, runs from the ring SRAM
-``u_ring3`` into the ring March compare register
-``u_ring_march3/compare_word[33]``, which sign-off reads at +0.400 ns. The
-functional hold of +0.020 ns at the fast corner lies inside ``u_part1``,
-from ``g_slice[0].u_angle/base_s6[28]`` to ``write_addr[7]``, a path that
-the partition's own sign-off reads at +0.053 ns. In run t9 the flat figures
-were setup +0.970 ns and hold +0.004 ns in func, and hold +0.025 ns in shift,
-and every mode passed. Run t6 missed setup by 0.054 ns on the ring SRAMs'
-reads into the rebinner's capture registers and shift hold by up to 0.237 ns
-into the TAP's synchronizers and on the scan inputs. The capture placement
-and the top's ECO of runs t7 and t8 removed those misses
+Run t10 (release 1.2) failed the shift mode at the fast corner: four SCE
+pins of ``u_cfg``'s geometry table registers missed hold from scan_en by
+up to 0.057 ns, where sign-off read +0.050 ns. Of the 0.107 ns between the
+two, 0.064 ns came from the input delay's reference, the mean clock
+arrival, which is 1.886 ns in the flat run and 1.950 ns in sign-off (see
+below), and 0.040 ns from the capture clock, which arrives later with the
+kit's Liberty. From run t11 the top's ECO repairs scan_en with 0.15 ns of
+hold margin on top of its own. Run t11 then missed by 0.008 ns on one path,
+a view FIFO entry into the FIFO's output register
+``u_view_fifo/fifo_data[12]`` in scan capture, which sign-off read at
++0.065 ns: the launch clock runs through the view gate and the capture
+clock through the core gate, about 2 ns of tree each with only the tck
+port's first two buffers in common, and the kit's Liberty moves them 0.02
+and 0.04 ns apart. The functional constraints that the ECO's repair reads
+leave that crossing untimed for hold, so from run t12 the ECO puts one delay
+cell ahead of each of the FIFO's 33 output register inputs
+(``runs/zbp_top_t11.rst``). In run t9 the flat figures were setup
++0.970 ns and hold +0.004 ns in func, and hold +0.025 ns in shift, and every
+mode passed. Run t6 missed setup by 0.054 ns on the ring SRAMs' reads into
+the rebinner's capture registers and shift hold by up to 0.237 ns into the
+TAP's synchronizers and on the scan inputs. The capture placement and the
+top's ECO of runs t7 and t8 removed those misses
 (``runs/zbp_top_t7.rst``, ``runs/zbp_top_t8.rst``).
 
 What is not checked
@@ -757,7 +767,7 @@ zbp_top    26      The enable of the ring March engines' clock gate is stuck at 
                    That costs power only: the engines stay idle and their outputs
                    hold, so no bench run can tell it, while the partial-load power
                    check would (1.2 mW in run t4). It survived the mutants runs of
-                   top runs t6, t9 and t10.
+                   top runs t6, t9, t10 and t12.
 zbp_top    93      The BIST write enable of one slice engine in ``u_part2`` is also high
                    outside the March elements. The SRAM ignores its BIST port while
                    A_BIST_EN is 0, and the one added access writes zeros to word 0 in the

@@ -251,12 +251,17 @@ reading and arithmetic (C1 to C7).
        script, and the bench run ``bist``, which catches a ring and a
        partition SRAM fault through the TAP. In run t9 bist mode meets
        setup with +1.118 ns at the slow corner, the ring SRAMs' reads into
-       the rebinner included, and the clock tree passes. In run t10 it meets
+       the rebinner included, and the clock tree passes. In run t10 it met
        setup with +0.400 ns, on the ring SRAM u_ring3 read into its March
-       compare register, under the release target of +0.5 ns
-       (``signoff/pending``). ``bist`` passes on the RTL in every sign-off
-       and, through ``make bist-netlist``, on the routed netlists of runs
-       t9 and t10.
+       compare register, under the release target of +0.5 ns. From run t11
+       the flow places the compare registers at their SRAM pins, and in run
+       t12 (release 1.3) bist mode meets setup with +0.726 ns at the slow
+       corner, the worst path inside the rebinner; the ring reads into the
+       compare registers keep +1.368 ns or more, timed with the functional
+       constraints in an OpenSTA session on run t12's sign-off netlist and
+       SPEF (``runs/zbp_top_t12.rst``). ``bist`` passes on the
+       RTL in every sign-off and, through ``make bist-netlist``, on the
+       routed netlists of runs t9, t10 and t12.
    * - C1
      - The plan said that view sinks are balanced with the difference of the
        muxes' arrivals under tck, but not which arrivals. Read as arrivals

@@ -12,14 +12,16 @@ registers is specified in the Zelkova-BP interface, and the structure and
 budgets behind it in the Zelkova-BP plan (``doc/interface.rst`` and
 ``doc/plan.rst``).
 
-Figures below come from release 1.2, top run t10 and partition run r11
-(``runs/zbp_top_t10.rst``, ``runs/zbp_part_r11.rst``), one ``make signoff``
-from a clean checkout of commit 8a4ce19, except where a table or sentence
-names another run. The pin positions were read from run t4, and the BIST
-netlist simulation was last run on run t9. In release 1.2 the ``signoff``
-command passes both levels (SIGNOFF PASS), but the run's own flat timing
-check fails in the shift mode and two of the top's timing models were not
-written by that run (see Open points).
+Figures below come from release 1.3, top run t12 and partition run r12
+(``runs/zbp_top_t12.rst``, ``runs/zbp_part_r12.rst``), one ``make signoff``
+from a clean clone of commit 0e7b7ac, except where a table or sentence
+names another run. Release 1.3 differs from release 1.2 (runs t10 and r11)
+in the top only: the ring March engines' compare registers stand at their
+ring SRAM pins, and the ECO adds hold margin on scan_en and a delay cell at
+each input of the view FIFO's output register. Sections that still give run
+t10's figures name it. The pin positions were read from run t4. In release
+1.3 the ``signoff`` command passes both levels (SIGNOFF PASS), and the run
+wrote all 28 views and passed every own check.
 
 Outline
 -------
@@ -261,11 +263,12 @@ outside these shares.
 ========  ======  =====  ==========  ==========
 Level     Limit   Run    VDD         VSS
 ========  ======  =====  ==========  ==========
-zbp_part  0.5%    r11    0.077%      0.065%
-zbp_top   1.1%    t10    0.602%      0.566%
+zbp_part  0.5%    r12    0.077%      0.065%
+zbp_top   1.1%    t12    0.601%      0.566%
 ========  ======  =====  ==========  ==========
 
-The maps are ``runs/zbp_part_ir_r11.png`` and ``runs/zbp_top_ir_t10.png``.
+The maps are ``runs/zbp_part_ir_r11.png`` (run r12 gives the same figures)
+and ``runs/zbp_top_ir_t12.png``.
 The top's analysis counts each partition with the 25.16 mW of its own
 sign-off run, so the partitions' current through the top's straps is in its
 figure. The worst point of both rails lies over u_part3, the partition
@@ -342,6 +345,20 @@ partitions' within 4.809 to 5.470 ns. The latest sinks are the ring March
 compares, which run t4 clocked 0.9 ns late on purpose, and the configuration
 table registers. The partition alone gives 1.39 ns of insertion and 0.44 ns of
 skew in run r7.
+
+Run t12
+~~~~~~~
+
+``make check-clock-tree`` on the sign-off folders of runs t12 and r12 gives
+core_clk's flat insertion in the functional mode as 4.221 to 4.638 ns at
+the slow corner (mean 4.425 ns, skew 0.417 ns against 0.7 ns), 2.695 to
+2.975 ns at the typical corner (skew 0.280 ns) and 1.829 to 2.030 ns at the
+fast corner (skew 0.201 ns). The partitions' sinks lie between 4.381 and
+4.638 ns at the slow corner. Sign-off's clocks check passes the port skew
+of every clock in run t12: at the slow corner core_clk keeps its 1,139 port
+registers within 0.137 ns of their mean of 4.384 ns, view_clk its 42 within
+0.087 ns of 4.045 ns, and tck in the shift mode within 0.306 ns. The image
+and view rows of the table below were not measured again on run t12.
 
 Run t10
 ~~~~~~~
@@ -489,7 +506,7 @@ the TAP:
 5. Read fail, ring fail and the partition fail bits. They hold until the next
    start or a core reset.
 
-In the netlist simulation of runs t10 and r11 (``runs/zbp_top_t10.rst``;
+In the netlist simulation of runs t12 and r12 (``runs/zbp_top_t12.rst``;
 first shown on runs t6 and r9, ``runs/bist_netlist_t6.rst``)
 a run on good SRAMs reads 0x02 (done). A fault in a ring SRAM reads 0x0E
 (done, fail and ring fail), and faults in every partition read 0xF6.
@@ -566,7 +583,8 @@ with one thread each (``VIEWS_JOBS`` and ``VIEWS_THREADS``), each logging to
 ``build/views/work``, and ends with a list of the files with their sizes, pins
 and nets. It fails when a view was not written or was written empty.
 
-In run t9 ``make signoff`` wrote all 28 views. In run t10 it wrote 26, and
+In run t9 ``make signoff`` wrote all 28 views, and in run t12 (release 1.3)
+again all 28. In run t10 it wrote 26, and
 the target failed. The sessions of the top's slow and fast timing models
 stopped on an assertion inside OpenSTA, in its clock reconvergence
 pessimism search for a latch path while it found a clock's minimum period
@@ -712,27 +730,18 @@ Not judged, by sign-off or by the project:
 Open points
 -----------
 
-- Release 1.2's ``make signoff`` ended with status 2, though both levels
-  pass sign-off. ``make flat-timing`` fails the shift mode
-  at the fast corner in run t10, with hold at -0.057 ns from scan_en into
-  four geometry table registers of ``u_cfg``, where sign-off reads the same
-  path at +0.050 ns (Zelkova-BP design checks, Flat timing and clock
-  trees).
-- The top's slow and fast timing models (``zbp_top_slow.lib`` and
-  ``zbp_top_fast.lib``) were not written in run t10 (see Views), because
-  OpenSTA stopped in ``report_clock_min_period``. The script no longer
-  prints that report, and without it both models were written from run
-  t10's results by hand, outside the release run.
-- These figures of run t10 have the least margin: sign-off's setup slack of
-  +0.400 ns at the slow corner, from the ring SRAM ``u_ring3`` into its
-  March engine's compare register, the flat core_clk skew of 0.583 ns
-  against 0.7 ns at the slow corner, and the clock slew of 136 ps at a
-  lockup latch of chain 8, against sign-off's limit of 150 ps.
+- Release 1.3 has no open item in ``signoff/pending``. Release 1.2's two
+  items are closed in run t12: the top's setup slack is +0.726 ns against
+  the release target of +0.5 ns, and flat timing passes every mode, with
+  shift hold +0.016 ns at the fast corner where run t10 read -0.057 ns.
+- These figures of run t12 have the least margin: flat hold of +0.016 ns at
+  the fast corner from ``u_ring_ctrl/low_word[9]`` to ``ring_din[9]``
+  (sign-off +0.054 ns), flat setup of +0.466 ns inside the rebinner
+  (sign-off +0.726 ns), and the flat core_clk skew of 0.417 ns against
+  0.7 ns at the slow corner.
 - Partial-load power and the top's IR drop, which had little margin in run
-  t9, now have room: 56.8% against 60%, and 0.602% on VDD against the top's
+  t9, now have room: 56.8% against 60%, and 0.601% on VDD against the top's
   share of 1.1%.
-- The memory BIST simulation on the netlists was last run on run t9, and
-  not repeated on run t10.
 - Pin positions can move within their regions in a later run. The final
   run's LEF is the reference.
 - The top's own LEF and Liberty views, which you use for the chip, are

@@ -513,13 +513,15 @@ slow corner, and sign-off gives it a clock_skew_ns of 0.237 ns (0.187 ns in
 runs r9 and r10). Its mean latency is over the 1.4 ns share, because the
 balance adds delay only.
 
-Measured flat on the extracted run t10 by ``make check-clock-tree``,
-core_clk reaches its 15,366 register and SRAM clock pins in 4.252 to
-4.835 ns at the slow corner (0.583 ns of skew), 2.698 to 3.011 ns at typical
-(0.314 ns) and 1.792 to 2.006 ns at fast (0.213 ns), against 5.1 and
-0.7 ns. The latest sink is the BIST clock pin of ring SRAM u_ring3, whose
-data clock the ECO pulled back, and the earliest the configuration table.
-In scan test, tck reaches all 16,054 sinks in 4.563 to 5.146 ns at the slow
+Measured flat on the extracted run t12 (release 1.3) by ``make
+check-clock-tree``, core_clk reaches its 15,366 register and SRAM clock pins
+in 4.221 to 4.638 ns at the slow corner (0.417 ns of skew), 2.695 to
+2.975 ns at typical (0.280 ns) and 1.829 to 2.030 ns at fast (0.201 ns),
+against 5.1 and 0.7 ns. The earliest sink is the image delay ring of
+u_img_in and the latest lies inside u_part1; in scan test tck reaches all
+16,054 sinks in 4.245 to 4.731 ns at the slow corner. Run t10 read 4.252 to
+4.835 ns (0.583 ns), its latest sink the BIST clock pin of ring SRAM
+u_ring3, whose data clock its ECO pulled back. In run t10's scan test, tck reaches all 16,054 sinks in 4.563 to 5.146 ns at the slow
 corner. With each root gate beside its mux, the latest sink on placement
 parasitics came at 4.27 ns against run t9's 4.52 ns, and the balance took
 575 chain buffers at
@@ -549,7 +551,7 @@ Power
 -----
 
 The figures below are estimates from ``make power`` on the routed netlists
-of partition run r11 and top run t10 (release 1.2, one ``make signoff`` from a
+of partition run r12 and top run t12 (release 1.3, one ``make signoff`` from a
 clean checkout), with the wires extracted from the routing, at the typical
 corner, and with SRAM power from the SRAMs' typical-only Liberty. The
 activity comes from the bench's ``workload`` (full load), ``idle`` and
@@ -560,31 +562,33 @@ Power). The figures are in mW.
 ==========================  ============  ========  ============
 Line                        Full          Idle      Partial
 ==========================  ============  ========  ============
-zbp_top clock tree          8.451         1.391     8.051
-zbp_top registers           7.559         0.223     7.248
-zbp_top logic               3.239         0.016     3.189
+zbp_top clock tree          8.143         1.258     7.740
+zbp_top registers           7.594         0.224     7.282
+zbp_top logic               3.197         0.015     3.163
 zbp_top SRAMs               0.019         0.011     0.009
 zbp_part x 4 clock tree     25.015        0.004     12.554
 zbp_part x 4 registers      20.187        0.017     10.519
 zbp_part x 4 logic          9.168         0.024     5.260
 zbp_part x 4 SRAMs          70.311        0.016     34.999
-All                         143.948       1.703     81.828
+All                         143.633       1.569     81.525
 ==========================  ============  ========  ============
 
-Idle standard-cell power is 2.3% of full load against 15%, and partial-load
+Idle standard-cell power is 2.1% of full load against 15%, and partial-load
 power 56.8% against 60%. The plan's condition (P_top no larger than P_part)
-holds: the top draws 19.3 mW and each active partition about 31 mW, and a
+holds: the top draws 19.0 mW and each active partition about 31 mW, and a
 gated partition 0.06 mW. Release 1.1 read 9.3% and 59.9% (runs r10 and t9),
 because its power session defined a clock on each partition's clock port and
 so counted a gated partition's tree at the clock rate; by the corrected
 method run t9 gives 2.0% and 58.0%. The image delay ring of release 1.2 took
-4.0 mW out of the top at full and partial load (``runs/zbp_top_t10.rst``).
+4.0 mW out of the top at full and partial load (``runs/zbp_top_t10.rst``);
+run t10 read 143.95 mW at full load, 2.3% idle and 56.8% partial.
 
 At 1.25 times full load, sign-off's static drop is 0.077% in the partition
-(run r11) and 0.566% on VSS and 0.602% on VDD in the top (run t10), against
+(run r12) and 0.566% on VSS and 0.601% on VDD in the top (run t12), against
 shares of 0.5% and 1.1%. The top's analysis counts each partition with the
 25.16 mW of its own sign-off run, and its worst point lies over u_part3.
 In release 1.1 the partitions' macro grid dropped the VSS straps in the
 channels and the VSS ring beside u_part3, and VSS read 1.014%. The maps
-are ``runs/zbp_part_ir_r11.png`` and ``runs/zbp_top_ir_t10.png``, drawn by
+are ``runs/zbp_part_ir_r11.png`` (run r12 reads the same) and
+``runs/zbp_top_ir_t12.png``, drawn by
 ``make ir-maps`` (``scripts/ir_map.py``).

@@ -29,6 +29,7 @@ r8     stopped in detailed route  n/a        n/a       n/a        0         n/a 
 r9     sign-off, PASS             +1.031     0         +0.031     0         0      779,252 (57.1%)     ``zbp_part_r9.rst``
 r10    sign-off, PASS, clean (1)  +1.031     0         +0.031     0         0      779,252 (57.1%)     ``zbp_part_r10.rst``
 r11    sign-off, PASS, clean (2)  +1.071     0         +0.053     0         0      779,876 (57.2%)     ``zbp_part_r11.rst``
+r12    sign-off, PASS, clean (3)  +1.071     0         +0.053     0         0      779,876 (57.2%)     ``zbp_part_r12.rst``
 =====  =========================  =========  ========  =========  ========  =====  ==================  ============================
 
 The cell area includes the three SRAMs (450,307 um2) and is given over the
@@ -40,7 +41,9 @@ sign-off's figures on the extracted layout: setup at the slow corner, hold
 at the worst mode and corner, and DRC from the kit's deck. (1) r10 is the
 partition's part of one ``make signoff`` from a clean checkout of commit
 fad71b8, and reproduced r9's figures. (2) r11 is the partition of release
-1.2, one ``make signoff`` from a clean checkout of commit 8a4ce19.
+1.2, one ``make signoff`` from a clean checkout of commit 8a4ce19. (3) r12 is
+the partition of release 1.3, from a clean checkout of commit 0e7b7ac,
+and equals r11.
 
 zbp_top
 -------
@@ -94,6 +97,8 @@ t7     timing only (3)            +0.097           0         +0.031 (shift)    0
 t8     timing only (3)            +1.118           0         +0.065            0         0      ``zbp_top_t8.rst``
 t9     sign-off, PASS, clean (4)  +1.118           0         +0.065            0         0 (0)  ``zbp_top_t9.rst``
 t10    sign-off, PASS, clean (5)  +0.400           0         +0.050 (shift)    0         0 (0)  ``zbp_top_t10.rst``
+t11    sign-off, PASS, clean (6)  +0.683           0         +0.060            0         0 (0)  ``zbp_top_t11.rst``
+t12    sign-off, PASS, clean (7)  +0.726           0         +0.054            0         0 (0)  ``zbp_top_t12.rst``
 =====  =========================  ===============  ========  ================  ========  =====  ============================
 
 The DRC column gives the router's violations and, in parentheses, the kit
@@ -107,3 +112,7 @@ final DEF equals t8's byte for byte.
 (5) t10 is the top of release 1.2, one ``make signoff`` from a clean
 checkout of commit 8a4ce19; its setup slack misses the release target of
 +0.5 ns (``signoff/pending``).
+(6) t11 is the top of one ``make signoff`` from a clean checkout of commit
+c6645e3; its own flat timing check failed shift hold by 0.008 ns, so it is
+not a release. (7) t12 is the top of release 1.3, one ``make signoff`` from
+a clean checkout of commit 0e7b7ac, with every own check passing.

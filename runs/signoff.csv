@@ -27,17 +27,17 @@ zbp_top,bench_partial_start_ns,219966
 zbp_top,bench_pass_angles,12
 zbp_top,bench_reload_cycles,6154
 zbp_top,bench_row_cycles,256
-zbp_top,cell_area_um2,932286
+zbp_top,cell_area_um2,914980
 zbp_top,core_area_um2,1.27654e+07
 zbp_top,die_area_um2,1.3712e+07
-zbp_top,excepted_endpoints,6714
+zbp_top,excepted_endpoints,6708
 zbp_top,exceptions,25
-zbp_top,hold_slack_ns,0.049952
+zbp_top,hold_slack_ns,0.053721
 zbp_top,max_delays_ns,93.52
 zbp_top,period_ns,11.76
-zbp_top,power_mw,118.979
+zbp_top,power_mw,118.662
 zbp_top,reload_cycles_per_12_angles,6154
-zbp_top,setup_slack_ns,0.400171
+zbp_top,setup_slack_ns,0.726452
 zbp_top,synth_cells,27858
-zbp_top,timed_endpoints,65188
-zbp_top,wire_length_um,3.37251e+06
+zbp_top,timed_endpoints,65185
+zbp_top,wire_length_um,3.3196e+06

@@ -10,7 +10,7 @@ synthesis through the ECO to GDS (8 threads), signed it off, wrote the
 hand-off views and ran every own check, with nothing done by hand in between.
 ``signoff run --release`` then ran at both levels on the same results.
 
-.. image:: zbp_top_routed.png
+.. image:: zbp_top_routed_t10.png
    :width: 600
 
 Power: where it went

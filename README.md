@@ -9,7 +9,7 @@ pass into a running 512 x 512 image that streams in and out beside the DRAM
 controller. The design is one top level, `zbp_top`, and the partition
 `zbp_part`, placed four times: 85,440 cells at first synthesis and 16 SRAMs.
 
-![zbp_top routed, run t10: the ring SRAMs at the south-west corner, the four partitions along the north edge and the top's own cells in the south band](runs/zbp_top_routed.png)
+![zbp_top routed, run t12: the ring SRAMs at the south-west corner, the four partitions along the north edge and the top's own cells in the south band](runs/zbp_top_routed.png)
 
 The specification is `doc/interface.rst` (ports, packets, registers and
 arithmetic) and `doc/plan.rst` (structure, pipelines, floorplan and budgets).
@@ -19,33 +19,33 @@ checks in `doc/checks.rst`.
 
 ## Status
 
-**Release 1.2 passes sign-off at both levels, with two own items open.**
-One `make signoff` from a clean clone of commit 8a4ce19, placed beside the
+**Release 1.3 passes sign-off at both levels, and every own check passes.**
+One `make signoff` from a clean clone of commit 0e7b7ac, placed beside the
 project's checkout so that sign-off's lock check compared the locked files,
 with `build/` a link to an empty folder, rebuilt both levels to GDS and
-ended SIGNOFF PASS at the partition (run r11, 29 checks passing,
-`runs/zbp_part_r11.rst`) and at the top (run t10, 30 checks passing,
-`runs/zbp_top_t10.rst`). `signoff run --release` then gave SIGNOFF PASS at
-the partition (30 checks) and at the top (31 checks). The `make signoff`
-run itself ended with status 2: flat timing fails shift-mode hold at the
-fast corner by 0.057 ns on 4 endpoints, from the scan_en port, where
-sign-off reads the same paths at +0.050 ns, and OpenSTA stopped while the
-top's slow and fast timing views were written. Every other own check
-passed. The view script no longer prints the report that stopped OpenSTA
-(commit 54f9f5f), and the flat-timing item is in `signoff/pending`.
+ended SIGNOFF PASS at the partition (run r12, 29 checks passing,
+`runs/zbp_part_r12.rst`) and at the top (run t12, 30 checks passing,
+`runs/zbp_top_t12.rst`), wrote all 28 views and passed every own check,
+flat timing included, with status 0. `signoff run --release` then gave
+SIGNOFF PASS at the partition (30 checks) and at the top (31 checks). The
+top's setup slack is +0.726 ns and its hold slack +0.054 ns, against the
+release targets of +0.5 and +0.025 ns, and `signoff/pending` is empty.
 
-Release 1.2 corrects the power estimate and takes power out at its causes.
-The power session had defined a clock on each partition's clock port, which
-made OpenSTA count a gated partition's tree at 85 MHz; it now reads the
-activity without clocks and holds every clock net's applied activity against
-the simulation. The image delay is a ring of ten entries in place of a
-shifting line, and the top's VSS grid has the channel straps that the
-partitions' halos had cut. Idle power is 2.3% of full load and partial load
-56.8%, against release targets of 4% and 57%.
+Release 1.3 closes the two items that release 1.2 left open. The ring March
+engines' compare registers now stand at their ring SRAM pins, behind the
+rebinner's capture registers, which took run t10's worst path (+0.400 ns)
+to +1.551 ns. The top's ECO gives the scan_en port hold margin, and puts a
+delay cell ahead of each of the view FIFO's output register inputs, a
+scan-capture crossing that the functional repair cannot see; run t11, the
+first clean build with the placement change, passed sign-off but missed
+flat hold there by 0.008 ns (`runs/zbp_top_t11.rst`).
 
-One release target is open, also in `signoff/pending`: the top's setup
-slack is +0.400 ns against +0.5 ns, on a ring SRAM read into a ring March
-compare register that stands away from the SRAM's pins.
+Release 1.2 corrected the power estimate and took power out at its causes:
+the power session no longer counts a gated partition's tree at the clock
+rate, the image delay is a ring of ten entries, and the top's VSS grid has
+the channel straps that the partitions' halos had cut. In release 1.3 idle
+power is 2.1% of full load and partial load 56.8%, against release targets
+of 4% and 57%.
 
 Figures below come from the runs named in each row. Power figures are
 estimates at the typical corner, with SRAM power from the SRAMs'
@@ -55,20 +55,20 @@ typical-only Liberty.
 
 | Requirement | Target | Measured | Source |
 |---|---|---|---|
-| 1. Core clock, slow corner, 0.35 ns uncertainty, 5% OCV | 11.76 ns | zbp_part setup +1.071 ns, hold +0.053 ns; zbp_top setup +0.400 ns, hold +0.050 ns, in func, shift and bist at every corner; flat setup +0.352 ns, hold +0.020 ns in func and bist, shift hold -0.057 ns (fails, `signoff/pending`) | sign-off and `make flat-timing`, runs r11 and t10 |
-| 2. Modes func, shift, bist; full scan; BIST on the netlist | all three timed; every flop on a chain; BIST shown on the netlist | all three modes timed by sign-off at both levels; all 12 chains shift on the routed netlists (run t10); `make bist-netlist` passes on run t10's netlists (good SRAMs, a ring SRAM fault, partition SRAM faults) | `signoff`, `make check-scan-chains`, `make bist-netlist` |
-| 3. Pin edges | view west, image east, test south | as planned; floorplan checks pass on the routed databases | floorplan checks, runs r11 and t10 |
+| 1. Core clock, slow corner, 0.35 ns uncertainty, 5% OCV | 11.76 ns | zbp_part setup +1.071 ns, hold +0.053 ns; zbp_top setup +0.726 ns, hold +0.054 ns, in func, shift and bist at every corner (release targets +0.5 and +0.025 ns); flat setup +0.466 ns, hold +0.016 ns in every mode | sign-off and `make flat-timing`, runs r12 and t12 |
+| 2. Modes func, shift, bist; full scan; BIST on the netlist | all three timed; every flop on a chain; BIST shown on the netlist | all three modes timed by sign-off at both levels; all 12 chains shift on the routed netlists (run t12); `make bist-netlist` passes on run t12's netlists (good SRAMs, a ring SRAM fault, partition SRAM faults) | `signoff`, `make check-scan-chains`, `make bist-netlist` |
+| 3. Pin edges | view west, image east, test south | as planned; floorplan checks pass on the routed databases | floorplan checks, runs r12 and t12 |
 | 4. Outlines | zbp_part 1:2 at 52%, zbp_top 2:1, channels at most 40 um | 841.92 x 1,683.84 um (1,417,658.57 um2); 5,236.80 x 2,618.40 um (13,712,037.12 um2), 39.84 um channels | `doc/plan.rst`, locked goals |
-| 5. Static IR drop at 1.25 x full load | 2% (0.5% partition, 1.1% top) | zbp_part 0.077%; zbp_top VSS 0.566%, VDD 0.602%, with each partition's 25.16 mW counted | sign-off ir, runs r11 and t10 |
-| 6. Idle standard-cell power | at most 15% of full load (release target 4%) | 2.3% (1.68 of 73.62 mW, estimate) | `make check-power`, runs r11 and t10 |
-| 7. Partial-load power | at most 60% of full load (release target 57%) | 56.8% (81.83 of 143.95 mW, estimate) | `make check-power`, runs r11 and t10 |
-| 8. Clock gating; SRAM enables | 90% of flops gated; no enable without access | zbp_part 98.6%, zbp_top 98.6%, all 99.4%; every enable proof holds | `make checks`, runs r11 and t10 |
-| 9. Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 4.252 to 4.835 ns; skew 0.583 ns (slow), 0.314 ns (typical), 0.213 ns (fast) | `make check-clock-tree`, runs r11 and t10 |
+| 5. Static IR drop at 1.25 x full load | 2% (0.5% partition, 1.1% top) | zbp_part 0.077%; zbp_top VSS 0.566%, VDD 0.601%, with each partition's 25.16 mW counted | sign-off ir, runs r12 and t12 |
+| 6. Idle standard-cell power | at most 15% of full load (release target 4%) | 2.1% (1.54 of 73.30 mW, estimate) | `make check-power`, runs r12 and t12 |
+| 7. Partial-load power | at most 60% of full load (release target 57%) | 56.8% (81.52 of 143.63 mW, estimate) | `make check-power`, runs r12 and t12 |
+| 8. Clock gating; SRAM enables | 90% of flops gated; no enable without access | zbp_part 98.6%, zbp_top 98.6%, all 99.4%; every enable proof holds | `make checks`, runs r12 and t12 |
+| 9. Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 4.221 to 4.638 ns; skew 0.417 ns (slow), 0.280 ns (typical), 0.201 ns (fast) | `make check-clock-tree`, runs r12 and t12 |
 | 10. Coordinate to partial sum | at most 11 cycles, equal in all partitions | 10 cycles, held by an RTL assertion | rtl/zbp_top.sv, every bench run |
 | Reload per 12 angles | at most 6,200 cycles | 6,154 | bench run `workload` |
 | Image row | 256 cycles | 256.00 | bench run `workload` |
-| Coverage | 90% of lines and branches | passes at both levels | sign-off coverage, runs r11 and t10 |
-| Full-load power (release 1.2) | at most 1% over run t9's 148.35 mW | 143.95 mW | `make check-power`, run t10 |
+| Coverage | 90% of lines and branches | passes at both levels | sign-off coverage, runs r12 and t12 |
+| Full-load power (release 1.2 and on) | at most 1% over run t9's 148.35 mW | 143.63 mW | `make check-power`, run t12 |
 
 ## Use
 
@@ -91,7 +91,7 @@ and timing and clock insertion flat across the hierarchy.
 | `make bist-netlist` | memory BIST through the TAP on the final routed netlists |
 | `make checks` | the project's own design checks on the latest netlists |
 | `make flat-timing`, `make check-clock-tree` | flat timing and clock insertion across the hierarchy, from both sign-off folders |
-| `make signoff` | rebuilds both levels from a clean checkout to GDS, runs `signoff` at both levels, writes the views and runs every own check; 2 hours 34 minutes for runs r11 and t10 |
+| `make signoff` | rebuilds both levels from a clean checkout to GDS, runs `signoff` at both levels, writes the views and runs every own check; 2 hours 25 minutes for runs r12 and t12 |
 
 `.ci/run` installs what is missing and calls `make ci`. `build/` holds every
 result and may be a link to a cache folder.
@@ -103,11 +103,14 @@ result and may be a link to a cache folder.
 | 1.0 | b271f7a (runs r9 and t6) | SIGNOFF PASS, 29 checks | not signed off: slack open, DRC and LVS unfinished when recorded | setup -0.0006 ns on 1 endpoint; shift hold -0.142 ns on 9 and -0.054 ns on 14; flat timing setup -0.054 ns and shift hold -0.237 ns; no clean-checkout `make signoff` |
 | 1.1 | fad71b8 (runs r10 and t9, one `make signoff` from a clean checkout) | SIGNOFF PASS, 28 checks (lock not applicable in the clone; `signoff lock` passes in the checkout) | SIGNOFF PASS, 29 checks (the same) | none in `signoff/pending` |
 | 1.2 | 8a4ce19 (runs r11 and t10, one `make signoff` from a clean clone beside the checkout) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks | top setup +0.400 ns against the release target of +0.5 ns; flat shift hold -0.057 ns on 4 endpoints; the top's slow and fast timing views not written by the run (`signoff/pending`, `runs/zbp_top_t10.rst`) |
+| 1.3 | 0e7b7ac (runs r12 and t12, one `make signoff` from a clean clone beside the checkout; every own check passes) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks | none in `signoff/pending` |
 
-Release 1.2 passes sign-off at both levels from one `make signoff` on
-commit 8a4ce19, whose own checks passed but for flat timing's shift-mode
-hold. Its views are built by `make views` from runs r11 and t10, all but the
-top's slow and fast timing views in that run. Release 1.1's figures rest on the power
+Release 1.3 passes sign-off at both levels from one `make signoff` on
+commit 0e7b7ac, whose own checks all passed and which wrote all 28 views
+from runs r12 and t12. Release 1.2 passed sign-off at both levels from one
+`make signoff` on commit 8a4ce19, whose own checks passed but for flat
+timing's shift-mode hold, and wrote all views but the top's slow and fast
+timing views. Release 1.1's figures rest on the power
 session that counted gated partitions' trees at the clock rate (9.3% idle,
 59.9% partial); by the corrected method its run t9 gives 2.0% and 58.0%.
 Release 1.0 is not signed off.
