@@ -59,9 +59,11 @@ compare registers +1.385 ns (``u_ring_march2/compare_word[50]``), in an
 OpenSTA session on this run's sign-off netlist and SPEF with the platform's
 Liberty and ``constraints/zbp_top/func.sdc``. The ECO inserted 292 hold
 buffers (run t10's ECO: 2). Its repair began with 350 endpoints under the
-0.1 ns margin, the worst -0.478 ns into the SCD and SCE pins of u_cfg's
-table registers, which the ECO's new scan_en margin reaches, and many into
-the SCD pins of the moved compare registers (``5_2_eco.log``).
+0.1 ns margin, the worst -0.478 ns into the SCD pin of
+``u_cfg/g_table[30].chan_word[28]`` and, after ten buffers, -0.031 ns into
+an SCE pin of the same table, which the ECO's new scan_en margin reaches;
+many of the later ones are SCD pins of the moved compare registers
+(``5_2_eco.log``). Where the SCD miss comes from was not traced.
 
 Own checks
 ----------

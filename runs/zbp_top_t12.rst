@@ -78,8 +78,10 @@ session on this run's sign-off netlist and SPEF with the platform's Liberty
 and ``constraints/zbp_top/func.sdc``. The worst hold, +0.054 ns at the fast
 corner in func and shift, runs from ``u_ring_ctrl/low_word[9]`` to
 ``ring_din[9]``. The ECO had 350 endpoints under its 0.1 ns hold margin at
-the start of its repair, the worst -0.478 ns into u_cfg's table registers
-from the scan ports, and inserted 292 hold buffers (run t10's ECO: 2).
+the start of its repair, the worst -0.478 ns into the SCD pin of
+``u_cfg/g_table[30].chan_word[28]``, and inserted 292 hold buffers (run
+t10's ECO: 2), as in run t11 (``zbp_top_t11.rst``); where that SCD miss
+comes from was not traced.
 
 The worst IR point of both rails lies over the centre of u_part3, as in run
 t10 (``zbp_top_t10.rst`` explains the two rails); the map is
