@@ -108,6 +108,7 @@ t12    sign-off, PASS, clean (7)  +0.726           0         +0.054            0
 t13    detailed route (8)         n/a              n/a       n/a               0         6      ``zbp_top_t13.rst``
 t14    detailed route (9)         +0.54 (flow)     0         +0.10 (flow)      0         12     ``zbp_top_t14.rst``
 t15    ECO, stopped (10)          +0.61 (flow)     n/a       -0.149 (ECO)      0         0      ``zbp_top_t15.rst``
+t16    ECO, stopped (11)          +0.78 (flow)     n/a       +0.10 (ECO)       0         0      ``zbp_top_t16.rst``
 =====  =========================  ===============  ========  ================  ========  =====  ============================
 
 The DRC column gives the router's violations and, in parentheses, the kit
@@ -132,3 +133,5 @@ decap cells placed over logic; its figures are the flow's after the repair
 on the global routes. (10) t15 is t13 from detailed routing on with the decap check of commit
 6c47a21: routing ended clean, and the ECO's hold repair stopped at -0.149 ns
 and its antenna round on DRT-0297.
+(11) t16 is t15's ECO again with the hold mend and the antenna rounds in sessions of their own:
+hold mended with four delay cells, the ECO routed clean, and the first antenna round stopped on DRT-0106.

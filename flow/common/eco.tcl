@@ -72,6 +72,57 @@ if {[info procs zbp_eco_constraints] ne ""} {
 }
 repair_timing_helper
 
+# Mend the hold endpoints that the repair leaves under its margin
+# In trial run t15 the repair found 89 hold endpoints, kept one buffer and
+# stopped at -0.149 ns against its margin on u_ring_march3/compare_word[62]
+# SCE (RSZ-0064): it takes back any buffer that does not raise the worst
+# slack. A delay cell ahead of each endpoint pin that is still under the
+# margin mends it, where the pin has setup slack for the cell at the slow
+# corner; a pin without that slack is reported and left to sign-off.
+proc zbp_hold_mend {} {
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set room $::env(ZBP_MEND_SETUP_ROOM)
+  set cell $::env(ZBP_MEND_CELL)
+  set added 0
+  set skipped {}
+  for {set round 1} {$round <= 3} {incr round} {
+    # Read the path ends before any other timing query, which frees them
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 5000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    set pins {}
+    foreach end $ends {
+      lassign $end pin hold
+      set name [get_full_name $pin]
+      if {[get_property $pin is_port] || $name in $skipped} continue
+      set setup [get_property $pin slack_max]
+      if {$setup < $room} {
+        utl::warn FLW 985 [format "%s: hold %.3f ns, setup %.3f ns under %.2f ns: left" $name $hold $setup $room]
+        lappend skipped $name
+        continue
+      }
+      lappend pins [list $pin $name $hold]
+    }
+    if {![llength $pins]} break
+    foreach entry $pins {
+      lassign $entry pin name hold
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      set buffer "hold_mend_$added"
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -location [list [zbp_um $x] [zbp_um $y]] -buffer_name $buffer -net_name "${buffer}_net"
+      incr added
+    }
+    utl::info FLW 986 "hold mend round $round: [llength $pins] endpoints under [format %.2f $margin] ns, first [lindex $pins 0 1] at [format %.3f [lindex $pins 0 2]] ns"
+  }
+  utl::info FLW 987 "$added hold mend cells, [llength $skipped] endpoints left without setup room"
+  report_worst_slack -min
+  report_worst_slack -max
+}
+zbp_hold_mend
+
 # Legalize the new and the resized cells
 # A resized cell may overlap its neighbours.
 foreach entry $held {
@@ -113,23 +164,14 @@ foreach net [[ord::get_db_block] getNets] {
 utl::info FLW 968 "$added cells added; $rerouted signal nets to route again"
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
 
-# Route and repair antennas with the flow's arguments
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set arguments [list -output_drc [file join $::env(REPORTS_DIR) 5_route_drc_eco.rpt] -verbose 1]
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$arguments
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$arguments
-}
-check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
+# Route with the flow's arguments
+# Antennas are repaired afterwards, a round a session (flow/common/
+# eco_antennas.tcl): in trial run t15, detailed routing after repair_antennas
+# in this session stopped on DRT-0297 (inst ANTENNA_102 not found in db),
+# where the router updates its own copy of the design from the database's
+# changes. A new session reads the database whole.
+source $::env(ZBP_COMMON)/eco_route_args.tcl
+detailed_route {*}[zbp_eco_route_args]
 if {![design_is_routed]} {
   utl::error FLW 969 "the ECO left unrouted nets"
 }

@@ -70,6 +70,14 @@ export HOLD_SLACK_MARGIN = 0.1
 # 0.1 ns the rebinner's arithmetic came out at +0.07 ns once extracted
 # (run t10's first trial).
 export SETUP_SLACK_MARGIN = 0.5
+
+# The ECO mends hold endpoints that its repair leaves under the margin with a
+# delay cell ahead of the pin (flow/common/eco.tcl). dlygate4sd3_1 adds about
+# 0.29 ns at the fast corner and 0.70 ns at the slow one (the kit's Liberty,
+# 20 to 40 fF), so a pin takes one only with 1.5 ns of setup slack: the
+# cell's slow delay and the 0.5 ns setup margin, with 0.3 ns to spare.
+export ZBP_MEND_CELL = sg13g2_dlygate4sd3_1
+export ZBP_MEND_SETUP_ROOM = 1.5
 export ZBP_SRAM_MASTERS = RM_IHPSG13_1P_2048x64_c2_bm_bist
 export ZBP_SRAM_HOLD_UNCERTAINTY = 0.15
 
