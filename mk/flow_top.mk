@@ -47,7 +47,7 @@ TOP_GRT_IN := $(TOP_STAMPS)/cts.sum $(TOP_BACKEND) flow/common/fastroute.tcl flo
   flow/common/balance.tcl $(PART_VIEWS)/zbp_part_slow.lib
 TOP_ROUTE_IN := $(TOP_STAMPS)/grt.sum $(TOP_BACKEND) flow/common/decap.tcl flow/common/decap_gap.tcl \
   flow/common/after_drt.tcl
-TOP_ECO_IN := $(TOP_STAMPS)/route.sum $(TOP_BACKEND) $(TOP_SDC) flow/common/eco.tcl flow/common/eco_antennas.tcl flow/common/eco_route_args.tcl flow/zbp_top/eco.tcl \
+TOP_ECO_IN := $(TOP_STAMPS)/route.sum $(TOP_BACKEND) $(TOP_SDC) flow/common/eco.tcl flow/common/eco_antennas.tcl flow/common/eco_antenna_route.tcl flow/common/eco_route_args.tcl flow/zbp_top/eco.tcl \
   flow/zbp_top/clock_sinks.tcl flow/common/balance.tcl flow/common/decap_gap.tcl \
   $(PART_VIEWS)/zbp_part_slow.lib $(PART_VIEWS)/zbp_part_fast.lib
 TOP_FINAL_IN := $(TOP_STAMPS)/eco.sum $(TOP_BACKEND) $(PART_VIEWS)/zbp_part_typ.lib
@@ -165,13 +165,22 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/zbp_top/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco
 	@test -f $(TOP_RESULTS)/5_2_route.odb || { echo "zbp_top: the ECO wrote no database, log 5_2_eco.log"; exit 1; }
 	@for round in 1 2 3 4; do \
-	  status=$(TOP_RESULTS)/5_2_eco_antennas_$$round.txt; \
+	  status=$(TOP_RESULTS)/5_2_eco_antennas_$$round.txt; rm -f $$status; \
 	  ZBP_ANTENNA_STATUS=$$status ZBP_ANTENNA_ROUND=$$round $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_antennas.tcl) \
 	    RUN_LOG_NAME_STEM=5_2_eco_antennas_$$round > /dev/null || exit 1; \
 	  test -f $$status || { echo "zbp_top: antenna round $$round wrote no status, log 5_2_eco_antennas_$$round.log"; exit 1; }; \
 	  echo "zbp_top: antenna round $$round: $$(cat $$status)"; \
-	  if [ "$$(cat $$status)" = clean ]; then break; fi; \
-	done
+	  if [ "$$(cat $$status)" != repaired ]; then break; fi; \
+	  routed=$(TOP_RESULTS)/5_2_eco_antenna_route_$$round.txt; rm -f $$routed; \
+	  ZBP_ANTENNA_STATUS=$$routed $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_antenna_route.tcl) \
+	    RUN_LOG_NAME_STEM=5_2_eco_antenna_route_$$round > /dev/null; \
+	  if [ ! -f $$routed ]; then \
+	    echo "zbp_top: antenna round $$round: routing stopped (log 5_2_eco_antenna_route_$$round.log);" \
+	      "the database from before the round stands, and sign-off's checks judge its antennas"; \
+	    break; \
+	  fi; \
+	  echo "zbp_top: antenna round $$round: $$(cat $$routed)"; \
+	 done
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 

@@ -164,12 +164,25 @@ foreach net [[ord::get_db_block] getNets] {
 utl::info FLW 968 "$added cells added; $rerouted signal nets to route again"
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
 
+# Add diodes on the global routes before detailed routing, as the global
+# routing stage does (flow/common/after_grt.tcl)
+# Every signal net is routed again from its guide, so the diodes that the
+# routing stage added for the old wires no longer answer for the new ones:
+# in trial run t16 the ECO's detailed routing left 24 antenna violations,
+# each of which then cost a round of repair and routing.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+
 # Route with the flow's arguments
-# Antennas are repaired afterwards, a round a session (flow/common/
-# eco_antennas.tcl): in trial run t15, detailed routing after repair_antennas
-# in this session stopped on DRT-0297 (inst ANTENNA_102 not found in db),
-# where the router updates its own copy of the design from the database's
-# changes. A new session reads the database whole.
+# Antennas left after it are repaired a round at a time, the repair and the
+# routing each in a session of its own (flow/common/eco_antennas.tcl and
+# eco_antenna_route.tcl): in trial run t15, detailed routing after
+# repair_antennas on the routed database in this session stopped on DRT-0297
+# (inst ANTENNA_102 not found in db), where the router updates its own copy
+# of the design from the database's changes, and in t16 the routing in the
+# repair's own session stopped on DRT-0106. A new session reads the
+# database whole.
 source $::env(ZBP_COMMON)/eco_route_args.tcl
 detailed_route {*}[zbp_eco_route_args]
 if {![design_is_routed]} {
