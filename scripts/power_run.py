@@ -27,6 +27,7 @@ TOP_UNITS = ("u_view_rx", "u_view_fifo", "u_pkt_parse", "u_cfg", "u_ring_ctrl", 
 PART_UNITS = (r"g_slice_\d+_u_angle", "u_io", "u_cfg", "u_tree", "u_mbist")
 KINDS = ("clock_tree", "registers", "logic", "sram")
 SPARES = "spares"
+PHYSICAL = ("decap", "fill")
 GROUPS = {"Clock": "clock_tree", "Sequential": "registers", "Combinational": "logic", "Macro": "sram"}
 METHOD = ("The clock tree holds every cell whose outputs all lie on the clock network that STA traces from the "
           "clock ports through buffers, inverters, muxes and clock gates to the register clock pins, which is "
@@ -166,13 +167,17 @@ def breakdown(path, label, units, figures, groups_from):
             raise common.CheckError(f"the breakdown of {label} {' '.join(key)} adds up to "
                                     f"{sum(sums.values()):.4f} mW, not {total:.4f} mW")
 
-        # report_power prints three digits
+        # report_power prints three digits. Its groups leave out the cells
+        # without pins (decap and fill), which the level's total and the logic
+        # kind count as units of their own (scripts/power_report.tcl), so the
+        # kinds are held against the groups without those units.
         for group, kind in GROUPS.items():
             if group not in groups_from:
                 continue
             theirs = groups[key].get(group)
-            if theirs is None or abs(theirs - sums[kind]) > 6e-3 * max(theirs, sums[kind]) + 1e-4:
-                raise common.CheckError(f"{kind} of {label} {' '.join(key)} is {sums[kind]:.4f} mW, "
+            ours = sums[kind] - sum(kinds[key].get(unit, {}).get(kind, 0.0) for unit in PHYSICAL)
+            if theirs is None or abs(theirs - ours) > 6e-3 * max(theirs, ours) + 1e-4:
+                raise common.CheckError(f"{kind} of {label} {' '.join(key)} is {ours:.4f} mW without decap and fill, "
                                         f"but report_power's {group} group is {theirs} mW")
     found = {unit for key in kinds for unit in kinds[key]}
     for pattern in units:
