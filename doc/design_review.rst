@@ -429,15 +429,17 @@ found four gaps in the layout (T1 to T4).
        named ``spare_NNN_*`` (``flow/common/spares.tcl``, plan section
        Spare cells). The own checks leave them out by name. Sign-off's
        structure check finds nothing in them, so no allowance was added.
-     - Partition run r14 (release 1.4 attempt): ``make check-spares``
-       passes, 1,092 spares and 327 ties in 45 clusters, 5.21% of 20,963
-       cells, farthest cell 134.8 um; sign-off passes with the spares
-       (structure, equivalence and every other check) and ``--release``
-       passes. The top placed 161 clusters of 5,073 cells in run t14, but
-       did not reach a routed database, so the top's part of the check and
-       the top's sign-off with spares were not run
-       (``runs/zbp_top_t14.rst``). The metal-only change that would use
-       them has not been made.
+     - Release 1.4, runs r15 and t17 (one ``make signoff`` on commit
+       b685f31): ``make check-spares`` passes on both routed databases,
+       1,092 spares in 45 clusters in the partition (5.21%, farthest cell
+       134.8 um) and 3,905 in 161 clusters in the top (9.32%, 133.7 um).
+       The partition signs off with them, ``--release`` too. The top's
+       sign-off passes structure, equivalence and every other check but
+       parasitics, which fails on one spare tie net, ``spare_065_tie_3``,
+       whose extraction parts at one point of its wire
+       (``runs/zbp_top_t17.rst``); that item is open in
+       ``signoff/pending``. The metal-only change that would use the spares
+       has not been made.
    * - T2
      - The rows are filled with plain filler cells only, because decap
        cells broke the kit's rule M1.b when they were added after routing.
@@ -448,13 +450,12 @@ found four gaps in the layout (T1 to T4).
        highest, 500 pF in the partition and 1.5 nF in the top, about a
        third of the free sites (``flow/common/decap.tcl``). The plan's
        section Decoupling capacitance gives the cells, area and charge.
-     - Partition run r14: 312 pF (8,310 decap_8 and 962 decap_4) after
-       the gap to logic, with sign-off's drc, grid and routing passing. In
-       the top, ``insert_decap`` placed 719 decap cells over logic cells
-       (runs t13 and t14), which stopped detailed routing; commit 6c47a21
-       removes them, and trial run t15 routed the top with no violation
-       with it, but its ECO stopped (``runs/zbp_top_t15.rst``). No top with
-       decap has been signed off.
+     - Runs r15 and t17: 312 pF in the partition (9,272 cells) and
+       1,139 pF in the top (33,558 cells) after the gap to logic, with
+       sign-off's drc, grid, routing and LVS passing at both levels. In the
+       top, ``insert_decap`` had placed 719 decap cells over logic cells
+       (runs t13 and t14); commit 6c47a21 removes them. The top of t17 is
+       not signed off, for the parasitics item of T1.
    * - T3
      - Supply current density is not checked. Sign-off's ir judges the
        static drop and writes each grid segment's current, but not the
@@ -466,8 +467,8 @@ found four gaps in the layout (T1 to T4).
        (``make check-current-density-faults``).
      - ``make check-current-density`` passes on release 1.3's sign-off
        folders (runs r12 and t12), worst ratio 0.260 on a cell's Metal1
-       supply pin, and fails on each of its four broken inputs. It was not
-       run on release 1.4, whose top has no sign-off folder.
+       supply pin, and fails on each of its four broken inputs. On release
+       1.4's folders (runs r15 and t17) see ``runs/zbp_top_t17.rst``.
    * - T4
      - Run t12's ECO inserted 292 hold buffers, starting from -0.478 ns on
        the scan data pin of a geometry-table register, with many later
@@ -484,7 +485,8 @@ found four gaps in the layout (T1 to T4).
        to t9 inserted 266 to 331 in their ECOs.
      - Runs t13 and t14: the tree's hold buffers fell from run t12's 1,638
        to 740 and 730, with 701 to 711 gate changes in the top's chains.
-       Trial run t15's ECO found 89 hold endpoints under its margins against
-       run t12's 350, but its repair stopped at -0.149 ns after one buffer,
-       so its count is not a result. The scan chain check has not run on a
-       top with the new chains.
+       Run t17 (release 1.4): 730 hold buffers at the tree, 172 on the
+       global routes and 63 in the ECO, against run t12's 1,638, 204 and
+       292; the ECO's own worst hold +0.10 ns with no mend cell needed, and
+       sign-off's hold +0.087 ns. ``make check-scan-chains`` passes on t17's
+       routed netlists, all 12 chains.

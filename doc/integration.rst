@@ -346,6 +346,22 @@ compares, which run t4 clocked 0.9 ns late on purpose, and the configuration
 table registers. The partition alone gives 1.39 ns of insertion and 0.44 ns of
 skew in run r7.
 
+Run t17
+~~~~~~~
+
+Sign-off's clocks check of run t17 (release 1.4) passes the port skew of
+every clock. In the functional mode core_clk keeps its 1,139 image port
+registers within 0.117, 0.087 and 0.069 ns of their means of 4.509, 2.871
+and 1.948 ns at the slow, typical and fast corners, and view_clk its 42
+view port registers within 0.087, 0.049 and 0.037 ns of 3.913, 2.457 and
+1.645 ns. tck in the shift mode keeps within 0.313 ns at the slow corner.
+The clock slew at the typical corner is at most 89.4 ps. Balance the DRAM
+controller's image registers to the core_clk means above. ``make
+check-clock-tree`` gave no flat figure on run t17: it refuses a netlist with
+a partly annotated net, and sign-off's extraction of one spare tie net parts
+(``runs/zbp_top_t17.rst``), so the flat insertion and skew of release 1.4
+were not measured; release 1.3's (run t12, below) are the latest.
+
 Run t12
 ~~~~~~~
 

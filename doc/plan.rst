@@ -469,16 +469,16 @@ nets across the strips left Metal5 shorts (``runs/zbp_part_r13.rst``).
 ==========  ========  =====  ======  =====  ======  ==============================
 Level       Clusters  Mix    Gates   Ties   Spares  Share of the level's cells
 ==========  ========  =====  ======  =====  ======  ==============================
-zbp_part    45        1,080  12      327    1,419   1,092 of 20,963, 5.21% (r14)
-zbp_top     161       3,864  41      1,168  5,073   3,905, placed only (t14)
+zbp_part    45        1,080  12      327    1,419   1,092 of 20,963, 5.21% (r15)
+zbp_top     161       3,864  41      1,168  5,073   3,905 of 41,889, 9.32% (t17)
 ==========  ========  =====  ======  =====  ======  ==============================
 
 Mix counts the 24 cells of each cluster, gates the clock gates and ties the
 tie cells, which the share leaves out. With the partition placed four times
-the design holds 8,273 spares. The partition's farthest cell lies 134.8 um
-from a cluster's centre (``make check-spares``); the top has not been
-routed with its spares, so its distance was not measured on a routed
-database.
+the design holds 8,273 spares. On the routed databases of release 1.4
+(runs r15 and t17, ``make check-spares``) the farthest functional cell lies
+134.8 um from a cluster in the partition and 133.7 um in the top, against
+150 um.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -646,16 +646,16 @@ a cell at typical.
 Level       Target    Cells (decap_8 + decap_4)       Area (um2)   Decap      Charge at
                                                                               1.2 V
 ==========  ========  ==============================  ===========  =========  =========
-zbp_part    500 pF    9,272 (8,310 + 962), run r14    112,525      312 pF     0.37 nC
-zbp_top     1,500 pF  33,488 (30,539 + 2,949), t15    409,272      1,137 pF   1.36 nC
+zbp_part    500 pF    9,272 (8,310 + 962), run r15    112,525      312 pF     0.37 nC
+zbp_top     1,500 pF  33,558 (30,611 + 2,947), t17    410,172      1,139 pF   1.37 nC
 ==========  ========  ==============================  ===========  =========  =========
 
 A partition draws 0.31 nC a cycle at full load and holds 0.37 nC in its
-decap, and the top's own cells draw 0.19 nC against 1.36 nC. With the four
+decap, and the top's own cells draw 0.19 nC against 1.37 nC. With the four
 partitions the design holds 2.39 nF of decap, 2.86 nC at the supply, twice
 the charge of one full-load cycle, beside the cells' own capacitance. The
-top's figures come from trial run t15, on partition r12's views, since the
-top of release 1.4 did not reach a routed database. The
+figures are those of release 1.4 (runs r15 and t17), counted on the final
+databases; the top's area is the count times the cells' areas. The
 decap takes part of each level's free sites, so the figures of cell area
 and utilization in the run records leave it out, as sign-off's placement
 figures do (LEF class CORE SPACER).

@@ -32,6 +32,7 @@ r11    sign-off, PASS, clean (2)  +1.071     0         +0.053     0         0   
 r12    sign-off, PASS, clean (3)  +1.071     0         +0.053     0         0      779,876 (57.2%)     ``zbp_part_r12.rst``
 r13    detailed route (4)         +0.953     0         +0.015     0         1      n/a                 ``zbp_part_r13.rst``
 r14    sign-off, PASS, clean (5)  +1.080     0         +0.060     0         0      798,417 (58.6%)     ``zbp_part_r14.rst``
+r15    sign-off, PASS, clean (6)  +1.080     0         +0.060     0         0      798,417 (58.6%)     ``zbp_part_r15.rst``
 =====  =========================  =========  ========  =========  ========  =====  ==================  ============================
 
 The cell area includes the three SRAMs (450,307 um2) and is given over the
@@ -49,7 +50,9 @@ and equals r11. (4) r13 is a series of trials with the first spares and
 decap; the row gives its first database, which ended detailed routing on
 one Metal5 short, with sign-off's logic and timing groups only. (5) r14 is
 the partition of the release 1.4 attempt, one ``make signoff`` from a clean
-clone of commit b937994; its cell area takes in the 1,419 spares.
+clone of commit b937994; its cell area takes in the 1,419 spares. (6) r15 is
+the partition of release 1.4, one ``make signoff`` from a clean clone of
+commit b685f31, and equals r14.
 
 zbp_top
 -------
@@ -109,6 +112,7 @@ t13    detailed route (8)         n/a              n/a       n/a               0
 t14    detailed route (9)         +0.54 (flow)     0         +0.10 (flow)      0         12     ``zbp_top_t14.rst``
 t15    ECO, stopped (10)          +0.61 (flow)     n/a       -0.149 (ECO)      0         0      ``zbp_top_t15.rst``
 t16    ECO, stopped (11)          +0.78 (flow)     n/a       +0.10 (ECO)       0         0      ``zbp_top_t16.rst``
+t17    sign-off FAIL, clean (12)  +0.669           0         +0.087            0         0 (0)  ``zbp_top_t17.rst``
 =====  =========================  ===============  ========  ================  ========  =====  ============================
 
 The DRC column gives the router's violations and, in parentheses, the kit
@@ -135,3 +139,6 @@ on the global routes. (10) t15 is t13 from detailed routing on with the decap ch
 and its antenna round on DRT-0297.
 (11) t16 is t15's ECO again with the hold mend and the antenna rounds in sessions of their own:
 hold mended with four delay cells, the ECO routed clean, and the first antenna round stopped on DRT-0106.
+(12) t17 is the top of release 1.4, one ``make signoff`` from a clean clone of commit b685f31:
+every sign-off check passes but parasitics, whose extraction parts one spare tie net
+(``spare_065_tie_3``), so it is not signed off.

@@ -7,18 +7,18 @@ zbp_part,bench_partial_start_ns,219966
 zbp_part,bench_pass_angles,12
 zbp_part,bench_reload_cycles,6154
 zbp_part,bench_row_cycles,256
-zbp_part,cell_area_um2,329569
+zbp_part,cell_area_um2,348111
 zbp_part,core_area_um2,1.36364e+06
 zbp_part,die_area_um2,1.41766e+06
 zbp_part,excepted_endpoints,0
 zbp_part,exceptions,7
-zbp_part,hold_slack_ns,0.053017
+zbp_part,hold_slack_ns,0.060146
 zbp_part,period_ns,11.76
-zbp_part,power_mw,25.1598
-zbp_part,setup_slack_ns,1.07086
+zbp_part,power_mw,25.1216
+zbp_part,setup_slack_ns,1.07964
 zbp_part,synth_cells,15129
 zbp_part,timed_endpoints,17980
-zbp_part,wire_length_um,1.01237e+06
+zbp_part,wire_length_um,1.02992e+06
 zbp_top,bench_cycles,297435
 zbp_top,bench_idle_end_ns,169786
 zbp_top,bench_idle_start_ns,146266
@@ -27,17 +27,17 @@ zbp_top,bench_partial_start_ns,219966
 zbp_top,bench_pass_angles,12
 zbp_top,bench_reload_cycles,6154
 zbp_top,bench_row_cycles,256
-zbp_top,cell_area_um2,914980
+zbp_top,cell_area_um2,964005
 zbp_top,core_area_um2,1.27654e+07
 zbp_top,die_area_um2,1.3712e+07
-zbp_top,excepted_endpoints,6708
+zbp_top,excepted_endpoints,6718
 zbp_top,exceptions,25
-zbp_top,hold_slack_ns,0.053721
+zbp_top,hold_slack_ns,0.087172
 zbp_top,max_delays_ns,93.52
 zbp_top,period_ns,11.76
-zbp_top,power_mw,118.662
+zbp_top,power_mw,118.49
 zbp_top,reload_cycles_per_12_angles,6154
-zbp_top,setup_slack_ns,0.726452
+zbp_top,setup_slack_ns,0.668907
 zbp_top,synth_cells,27858
-zbp_top,timed_endpoints,65185
-zbp_top,wire_length_um,3.3196e+06
+zbp_top,timed_endpoints,65190
+zbp_top,wire_length_um,3.50001e+06

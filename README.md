@@ -9,7 +9,7 @@ pass into a running 512 x 512 image that streams in and out beside the DRAM
 controller. The design is one top level, `zbp_top`, and the partition
 `zbp_part`, placed four times: 85,440 cells at first synthesis and 16 SRAMs.
 
-![zbp_top routed, run t12: the ring SRAMs at the south-west corner, the four partitions along the north edge and the top's own cells in the south band](runs/zbp_top_routed.png)
+![zbp_top routed, run t17: the ring SRAMs at the south-west corner, the four partitions along the north edge, the top's own cells in the south band and its spare clusters in green](runs/zbp_top_routed.png)
 
 The specification is `doc/interface.rst` (ports, packets, registers and
 arithmetic) and `doc/plan.rst` (structure, pipelines, floorplan and budgets).
@@ -20,24 +20,25 @@ checks in `doc/checks.rst`.
 ## Status
 
 **Release 1.3 is the signed-off state. Release 1.4, which adds spare cells,
-decap and a supply current density check, is not complete: its partition
-signs off, its top does not yet.** Both levels now place clusters of spare
-cells for a metal-only change and decap before detailed routing, and the
-top's scan chains are stitched by clock gate, which more than halved the
-top's hold buffers at the clock tree (1,638 in run t12, 730 in run t14). One
-`make signoff` from a clean clone of commit b937994 built the partition
-(run r14, `runs/zbp_part_r14.rst`): SIGNOFF PASS with 29 checks and
-`signoff run --release` PASS with 30, with 45 spare clusters (5.21% of its
-cells, every cell within 134.8 um of one), 312 pF of decap, setup +1.080 ns
-and hold +0.060 ns. The top of that run (run t14, `runs/zbp_top_t14.rst`)
-was stopped in detailed routing: `insert_decap` had placed 719 decap cells
-over the top's logic cells, which left Metal1 shorts at their pins. Commit
-6c47a21 removes such decap, and with it trial run t15 (on release 1.3's
-partition views) routed the top with no violation, but its ECO then left
-hold at -0.149 ns with one buffer inserted and stopped in its antenna round
-on DRT-0297 (`runs/zbp_top_t15.rst`); neither fault was traced. The top of
-release 1.4 has not been finished, signed off or checked, and
-`signoff/pending` lists what is open.
+decap and a supply current density check, is built but its top is not
+signed off.** One `make signoff` from a clean clone of commit b685f31
+rebuilt both levels with their spare clusters and decap. The partition
+(run r15, `runs/zbp_part_r15.rst`) gives SIGNOFF PASS with 29 checks and
+`signoff run --release` PASS with 30. The top (run t17,
+`runs/zbp_top_t17.rst`) passes 29 sign-off checks, setup +0.669 ns and
+hold +0.087 ns among them, and fails one, parasitics: sign-off's extraction
+of one spare cluster's tie net, `spare_065_tie_3`, leaves the tie's branch
+apart from its loads at one point of the wire, though routing and LVS find
+the net whole. The own checks flat timing and clock tree refuse that net,
+so release 1.4 has no flat figure. The other own checks pass on release
+1.4's results: scan chains, clock gating (99.4%), unknown outputs, SRAM
+enables, spares (3,905 in the top's 161 clusters and 1,092 in the
+partition's 45, every cell within 134.8 um of one), floorplans, power
+(143.46 mW at full load, idle 2.1%, partial 56.8%) once commit ef5a1c9 had
+fixed the power check's own fault with decap, and supply current density
+(worst ratio 0.278). The top's ECO now adds diodes before its routing and
+needed 63 hold buffers, against 292 in release 1.3. `signoff/pending`
+lists what is open.
 
 Release 1.3 passes sign-off at both levels, and every own check passes.
 One `make signoff` from a clean clone of commit 0e7b7ac, placed beside the
@@ -90,6 +91,14 @@ typical-only Liberty.
 | Coverage | 90% of lines and branches | passes at both levels | sign-off coverage, runs r12 and t12 |
 | Full-load power (release 1.2 and on) | at most 1% over run t9's 148.35 mW | 143.63 mW | `make check-power`, run t12 |
 
+The table gives release 1.3's figures, the signed-off state. Release 1.4's
+(runs r15 and t17, top not signed off): zbp_part setup +1.080 ns, hold
++0.060 ns; zbp_top setup +0.669 ns, hold +0.087 ns; static drop 0.072% and
+0.601%; idle 2.1%, partial load 56.8%, full load 143.46 mW; clock gating
+99.4%; port skew of core_clk at the image ports 0.117 ns at the slow corner;
+no flat timing or flat clock insertion figure, since both checks refuse the
+spare tie net that sign-off's extraction parts.
+
 ## Use
 
 Tools: the machine's `signoff` command, which is the project's sign-off;
@@ -112,7 +121,7 @@ flat across the hierarchy.
 | `make bist-netlist` | memory BIST through the TAP on the final routed netlists |
 | `make checks` | the project's own design checks on the latest netlists, supply current density on the sign-off folders and the spare cells of the routed databases |
 | `make flat-timing`, `make check-clock-tree` | flat timing and clock insertion across the hierarchy, from both sign-off folders |
-| `make signoff` | rebuilds both levels from a clean checkout to GDS, runs `signoff` at both levels, writes the views and runs every own check; 2 hours 25 minutes for runs r12 and t12 |
+| `make signoff` | rebuilds both levels from a clean checkout to GDS, runs `signoff` at both levels, writes the views and runs every own check; 3 hours 3 minutes for runs r15 and t17 |
 
 `.ci/run` installs what is missing and calls `make ci`. `build/` holds every
 result and may be a link to a cache folder.
@@ -125,11 +134,12 @@ result and may be a link to a cache folder.
 | 1.1 | fad71b8 (runs r10 and t9, one `make signoff` from a clean checkout) | SIGNOFF PASS, 28 checks (lock not applicable in the clone; `signoff lock` passes in the checkout) | SIGNOFF PASS, 29 checks (the same) | none in `signoff/pending` |
 | 1.2 | 8a4ce19 (runs r11 and t10, one `make signoff` from a clean clone beside the checkout) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks | top setup +0.400 ns against the release target of +0.5 ns; flat shift hold -0.057 ns on 4 endpoints; the top's slow and fast timing views not written by the run (`signoff/pending`, `runs/zbp_top_t10.rst`) |
 | 1.3 | 0e7b7ac (runs r12 and t12, one `make signoff` from a clean clone beside the checkout; every own check passes) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks | none in `signoff/pending` |
-| 1.4, not complete | b937994 (runs r14 and t14, one `make signoff` from a clean clone beside the checkout, stopped in the top's detailed routing) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | not finished: decap over logic cells left Metal1 shorts in detailed routing; not signed off | the top's flow, sign-off, `--release` and own checks; the locked IR shares (`signoff/pending`) |
+| 1.4, top not signed off | b685f31 (runs r15 and t17, one `make signoff` from a clean clone beside the checkout; power check rerun with ef5a1c9) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF FAIL, 29 passed, parasitics failed on one spare tie net; `--release`: see `runs/zbp_top_t17.rst` | the top's parasitics item and the flat timing and clock tree checks that refuse the same net; the locked IR shares (`signoff/pending`) |
 
-Release 1.4's attempt signed off its partition from one `make signoff` on
-commit b937994 and stopped in the top's detailed routing, so the top of
-release 1.3 stands. Release 1.3 passes sign-off at both levels from one `make signoff` on
+Release 1.4 signed off its partition from one `make signoff` on commit
+b685f31, and its top failed sign-off on one spare tie net's extraction, so
+the top of release 1.3 stands. An earlier attempt on commit b937994 (runs
+r14 and t14) stopped in the top's detailed routing. Release 1.3 passes sign-off at both levels from one `make signoff` on
 commit 0e7b7ac, whose own checks all passed and which wrote all 28 views
 from runs r12 and t12. Release 1.2 passed sign-off at both levels from one
 `make signoff` on commit 8a4ce19, whose own checks passed but for flat
