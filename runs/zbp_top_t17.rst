@@ -259,3 +259,42 @@ Current density at 1.5634 times sign-off's currents (1.25 times full load,
 ``doc/checks.rst``) stays under every layer's limit; the worst ratio of
 each level is a cell's Metal1 supply pin, 0.278 in the partition and 0.260
 in the top, and the top's grid above Metal1 reaches 0.151 at most.
+
+Release sign-off
+----------------
+
+``signoff run signoff/zbp_top.toml -j 4 --release``, with an output folder
+of its own, in the same clone, started at 20:47 once the ``--record`` run
+above had ended, beside the reruns of the power checks::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  FAIL  parasitics   0 of 3 items passed, 527 s
+        fail slow_1p08V_125C: 1 of 43316 loaded nets have no or partial parasitics (unrouted or open?): spare_065_tie_3
+  PASS  drc          3 of 3 items passed, 1588 s
+  PASS  mutants      2 of 2 items passed, 1735 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF FAIL zbp_top (not signed off): 30 passed; failed: parasitics; not applicable: frozen, rebuilt, faults
+
+The partition's ``--release`` run passed with 30 checks
+(``zbp_part_r15.rst``).
+
+``make bist-netlist`` in the same clone, on this run's routed netlists and
+partition r15's, passes: BIST through the TAP on good SRAMs, with the ring
+SRAMs faulted, and with one SRAM in every partition faulted::
+
+  bist_netlist: good MBIST 02 02 02 02, STATUS f480 f480 f480 f580 f400
+  bist_netlist: ring MBIST 0e f6 f6 02, STATUS fc80 fc80 fc80 f580 f400
+  bist_netlist: part MBIST 0e f6 f6 02, STATUS fc80 fc80 fc80 f580 f400
+  bist_netlist: PASS
+
+Not run or open
+---------------
+
+- Sign-off's parasitics item, and with it the top's SIGNOFF PASS, for the
+  net ``spare_065_tie_3`` (above); ``signoff/pending`` lists it.
+- Flat timing and the flat clock tree check gave no figure on this run.
+- The image and view rows of the clock table in the integration notes were
+  not measured again; sign-off's port skews of this run are there
+  (``doc/integration.rst``, Clocks, Run t17).
+- The global-route delay cell count of this run was not read.

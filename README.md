@@ -134,7 +134,7 @@ result and may be a link to a cache folder.
 | 1.1 | fad71b8 (runs r10 and t9, one `make signoff` from a clean checkout) | SIGNOFF PASS, 28 checks (lock not applicable in the clone; `signoff lock` passes in the checkout) | SIGNOFF PASS, 29 checks (the same) | none in `signoff/pending` |
 | 1.2 | 8a4ce19 (runs r11 and t10, one `make signoff` from a clean clone beside the checkout) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks | top setup +0.400 ns against the release target of +0.5 ns; flat shift hold -0.057 ns on 4 endpoints; the top's slow and fast timing views not written by the run (`signoff/pending`, `runs/zbp_top_t10.rst`) |
 | 1.3 | 0e7b7ac (runs r12 and t12, one `make signoff` from a clean clone beside the checkout; every own check passes) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks | none in `signoff/pending` |
-| 1.4, top not signed off | b685f31 (runs r15 and t17, one `make signoff` from a clean clone beside the checkout; power check rerun with ef5a1c9) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF FAIL, 29 passed, parasitics failed on one spare tie net; `--release`: see `runs/zbp_top_t17.rst` | the top's parasitics item and the flat timing and clock tree checks that refuse the same net; the locked IR shares (`signoff/pending`) |
+| 1.4, top not signed off | b685f31 (runs r15 and t17, one `make signoff` from a clean clone beside the checkout; power check rerun with ef5a1c9) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF FAIL, 29 passed, parasitics failed on one spare tie net; `--release` SIGNOFF FAIL, 30 passed, the same item; `make bist-netlist` passes | the top's parasitics item and the flat timing and clock tree checks that refuse the same net; the locked IR shares (`signoff/pending`) |
 
 Release 1.4 signed off its partition from one `make signoff` on commit
 b685f31, and its top failed sign-off on one spare tie net's extraction, so
