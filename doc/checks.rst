@@ -1095,3 +1095,26 @@ What is not checked
   RTL name does.
 * The spares are not timed. Their inputs are constant and their outputs
   open, so no path starts or ends at them.
+
+Parted nets in the ECO's extraction
+-----------------------------------
+
+``scripts/spef_parted.py`` reads a SPEF file and lists every net whose pins
+do not all lie on one connected network of its resistors. Sign-off's
+parasitics check fails such a net ("no or partial parasitics"), and flat
+timing and the clock tree check refuse its driver. The top's ECO
+(``flow/common/eco_tie_mend.tcl``) extracts its routed database with the
+kit's OpenRCX rules, as sign-off does, runs the script on the result, mends
+a parted spare tie net by moving one load gate's inputs to the nearest
+other tie of the same cluster and routing both nets again, and then
+extracts once more and stops if a net is still parted. A parted net that is
+not a spare tie net stops the ECO.
+
+The script exits with 0 when every net is whole, 1 when a net is parted and
+2 when it cannot judge: an unreadable file, a file without nets, a net
+without ``*END`` or an unparsed line in a net's connections or resistors.
+It was seen to fail on two bad inputs: on sign-off's SPEF of run t17 (typical
+corner) it gave ``1 of 43316 nets with pins apart in the RC network:
+spare_065_tie_3`` with status 1, and on a missing file status 2. On the
+extraction of trial mend of that run (the same net's loads moved by hand) it
+gave 0 of 43316 with status 0.

@@ -47,7 +47,7 @@ TOP_GRT_IN := $(TOP_STAMPS)/cts.sum $(TOP_BACKEND) flow/common/fastroute.tcl flo
   flow/common/balance.tcl $(PART_VIEWS)/zbp_part_slow.lib
 TOP_ROUTE_IN := $(TOP_STAMPS)/grt.sum $(TOP_BACKEND) flow/common/decap.tcl flow/common/decap_gap.tcl \
   flow/common/after_drt.tcl
-TOP_ECO_IN := $(TOP_STAMPS)/route.sum $(TOP_BACKEND) $(TOP_SDC) flow/common/eco.tcl flow/common/eco_antennas.tcl flow/common/eco_antenna_route.tcl flow/common/eco_route_args.tcl flow/zbp_top/eco.tcl \
+TOP_ECO_IN := $(TOP_STAMPS)/route.sum $(TOP_BACKEND) $(TOP_SDC) flow/common/eco.tcl flow/common/eco_antennas.tcl flow/common/eco_antenna_route.tcl flow/common/eco_tie_mend.tcl scripts/spef_parted.py flow/common/eco_route_args.tcl flow/zbp_top/eco.tcl \
   flow/zbp_top/clock_sinks.tcl flow/common/balance.tcl flow/common/decap_gap.tcl \
   $(PART_VIEWS)/zbp_part_slow.lib $(PART_VIEWS)/zbp_part_fast.lib
 TOP_FINAL_IN := $(TOP_STAMPS)/eco.sum $(TOP_BACKEND) $(PART_VIEWS)/zbp_part_typ.lib
@@ -181,6 +181,13 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum
 	  fi; \
 	  echo "zbp_top: antenna round $$round: $$(cat $$routed)"; \
 	 done
+	@mend() { status=$(TOP_RESULTS)/5_2_eco_mend_$$1_$$2.status; rm -f $$status; \
+	  ZBP_MEND_STATUS=$$status ZBP_MEND_MODE=$$1 ZBP_MEND_ROUND=$$2 $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_tie_mend.tcl) \
+	    RUN_LOG_NAME_STEM=5_2_eco_mend_$$1_$$2 > /dev/null || { echo "zbp_top: tie mend $$1 $$2 stopped, log 5_2_eco_mend_$$1_$$2.log"; exit 1; }; \
+	  test -f $$status || { echo "zbp_top: tie mend $$1 $$2 wrote no status, log 5_2_eco_mend_$$1_$$2.log"; exit 1; }; \
+	  echo "zbp_top: tie mend $$1 $$2: $$(cat $$status)"; result=$$(cat $$status); }; \
+	mend check 1; \
+	if [ "$$result" = parted ]; then mend mend 1; mend check 2; fi
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
