@@ -438,7 +438,10 @@ found four gaps in the layout (T1 to T4).
        parasitics, which fails on one spare tie net, ``spare_065_tie_3``,
        whose extraction parts at one point of its wire
        (``runs/zbp_top_t17.rst``); that item is open in
-       ``signoff/pending``. The metal-only change that would use the spares
+       ``signoff/pending``. The ECO now mends a parted spare tie net
+       (commit d14d3e0), and trial run t18 passed sign-off's parasitics,
+       slack, routing and electrical checks with it
+       (``runs/zbp_top_t18.rst``); no clean build holds it yet. The metal-only change that would use the spares
        has not been made.
    * - T2
      - The rows are filled with plain filler cells only, because decap

@@ -113,6 +113,7 @@ t14    detailed route (9)         +0.54 (flow)     0         +0.10 (flow)      0
 t15    ECO, stopped (10)          +0.61 (flow)     n/a       -0.149 (ECO)      0         0      ``zbp_top_t15.rst``
 t16    ECO, stopped (11)          +0.78 (flow)     n/a       +0.10 (ECO)       0         0      ``zbp_top_t16.rst``
 t17    sign-off FAIL, clean (12)  +0.669           0         +0.087            0         0 (0)  ``zbp_top_t17.rst``
+t18    parasitics trial (13)      +0.668           0         +0.084            0         0      ``zbp_top_t18.rst``
 =====  =========================  ===============  ========  ================  ========  =====  ============================
 
 The DRC column gives the router's violations and, in parentheses, the kit
@@ -142,3 +143,5 @@ hold mended with four delay cells, the ECO routed clean, and the first antenna r
 (12) t17 is the top of release 1.4, one ``make signoff`` from a clean clone of commit b685f31:
 every sign-off check passes but parasitics, whose extraction parts one spare tie net
 (``spare_065_tie_3``), so it is not signed off.
+(13) t18 runs the ECO's tie mend (commit d14d3e0) on t17's ECO database, with sign-off's parasitics,
+slack, routing and electrical checks only: all four pass.

@@ -195,10 +195,13 @@ SPEF):
 - The net routed again alone, and again under a wider-spacing rule, came
   back in the same shape and with the same break.
 
-The fix is not made in this run. The next one should change the net's
-shape at its cause, for example by spreading the cluster's tie loads so
-that no tie net gathers pins of three gates at one point, and should add a
-check of the ECO's extraction for nets that part, ahead of sign-off.
+The fix is not in this run. Commit d14d3e0 adds it to the ECO as its
+last step: it extracts the routed database as sign-off does, lists the
+parted nets (``scripts/spef_parted.py``) and moves one load gate of a
+parted spare tie net to the nearest other tie of its cluster. Trial run t18
+(``zbp_top_t18.rst``) ran it on this ECO's database: the second extraction
+was whole, and sign-off's parasitics, slack, routing and electrical checks
+passed; the rest of sign-off was not run on it.
 
 Own checks
 ----------

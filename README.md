@@ -30,7 +30,11 @@ hold +0.087 ns among them, and fails one, parasitics: sign-off's extraction
 of one spare cluster's tie net, `spare_065_tie_3`, leaves the tie's branch
 apart from its loads at one point of the wire, though routing and LVS find
 the net whole. The own checks flat timing and clock tree refuse that net,
-so release 1.4 has no flat figure. The other own checks pass on release
+so release 1.4 has no flat figure, and `signoff run --release` at the top
+fails on the same item. The ECO now mends such a net (commit d14d3e0): in
+trial run t18 on release 1.4's ECO database (`runs/zbp_top_t18.rst`) the
+net extracted whole and sign-off's parasitics, slack, routing and
+electrical checks passed, but no clean `make signoff` holds the mend yet. The other own checks pass on release
 1.4's results: scan chains, clock gating (99.4%), unknown outputs, SRAM
 enables, spares (3,905 in the top's 161 clusters and 1,092 in the
 partition's 45, every cell within 134.8 um of one), floorplans, power
