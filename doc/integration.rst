@@ -360,7 +360,12 @@ controller's image registers to the core_clk means above. ``make
 check-clock-tree`` gave no flat figure on run t17: it refuses a netlist with
 a partly annotated net, and sign-off's extraction of one spare tie net parts
 (``runs/zbp_top_t17.rst``), so the flat insertion and skew of release 1.4
-were not measured; release 1.3's (run t12, below) are the latest.
+were not measured on it. On trial run t18, release 1.4's ECO database with
+the tie mend (``runs/zbp_top_t18.rst``), the check gives core_clk's flat
+insertion as 4.360 to 4.726 ns at the slow corner (skew 0.365 ns), 2.764 to
+3.010 ns at the typical (0.246 ns) and 1.871 to 2.050 ns at the fast
+(0.179 ns); that trial is no sign-off, and release 1.3's figures (run t12,
+below) are the latest of a signed-off build.
 
 Run t12
 ~~~~~~~

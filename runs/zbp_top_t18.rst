@@ -44,11 +44,39 @@ Sign-off checks
 The parasitics item that failed in run t17 passes, and setup (+0.668 ns)
 and hold (+0.084 ns) stay within a few picoseconds of t17's.
 
+Flat timing and clock tree
+--------------------------
+
+The own flat checks, run by hand with their scripts on this trial's
+sign-off folder and release 1.4's partition folder (run r15), both pass::
+
+  mode corner  setup WNS  setup TNS  hold WNS  hold TNS
+  func slow    0.446      0.000      0.154     0.000
+  func fast    4.101      0.000      0.010     0.000
+  shift slow   3.158      0.000      0.154     0.000
+  shift fast   4.054      0.000      0.010     0.000
+  bist slow    0.446      0.000      0.154     0.000
+  bist fast    4.101      0.000      0.010     0.000
+  flat_timing: PASS
+
+  mode corner  clock     sinks  min    max    mean   skew   result
+  func slow    core_clk  15366  4.360  4.726  4.542  0.365  PASS
+  func typ     core_clk  15366  2.764  3.010  2.882  0.246  PASS
+  func fast    core_clk  15366  1.871  2.050  1.948  0.179  PASS
+  limits on core_clk in func: insertion 5.1 ns, skew 0.7 ns
+  clock_tree: PASS
+
+The worst flat hold, +0.010 ns at the fast corner, runs from
+``u_part2/u_io.psum0[17]`` to ``u_img_add/g_part[2].held0[17]``; release
+1.3's was +0.016 ns. Flat insertion stays within 5.1 ns and skew within
+0.7 ns at every corner, against release 1.3's 0.417 ns of skew at the slow
+corner.
+
 Not run
 -------
 
 The trial ran no DRC, LVS, equivalence or any other sign-off group, and
-no own check but the flat timing below; the mend changes the connections
+no own check but the flat timing and clock tree checks above; the mend changes the connections
 of three spare inputs, which the structure, equivalence, LVS and spare
 checks would judge. Release 1.4 is not rebuilt with the step: that needs
 one ``make signoff`` from a clean clone of a commit that holds it.
