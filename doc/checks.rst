@@ -1082,8 +1082,12 @@ On partition run r14 (release 1.4) the check passes every item: 1,419
 spares in 45 clusters, 1,092 without their 327 tie cells, which is 5.21% of
 20,963 functional cells, a clock gate in 12 clusters, 2,511 inputs tied and
 no output connected, and the farthest cell, ``wire8215`` at (546.5, 901.5),
-134.8 um from cluster 019. The top of release 1.4 did not reach a routed
-database (``runs/zbp_top_t14.rst``), so the top's part was not run on it.
+134.8 um from cluster 019. On release 1.4 (runs r16 and t19, ``make
+signoff``) the partition gives the same figures, and the top passes every
+item: 5,073 spares in 161 clusters, 3,905 without their 1,168 tie cells,
+which is 9.32% of 41,889 functional cells, a clock gate in 41 clusters,
+8,978 inputs tied and no output connected, and the farthest cell,
+``u_ring1/u_macro_3821`` at (1647.8, 954.5), 133.7 um from cluster 026.
 
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
@@ -1117,4 +1121,8 @@ It was seen to fail on two bad inputs: on sign-off's SPEF of run t17 (typical
 corner) it gave ``1 of 43316 nets with pins apart in the RC network:
 spare_065_tie_3`` with status 1, and on a missing file status 2. On the
 extraction of trial mend of that run (the same net's loads moved by hand) it
-gave 0 of 43316 with status 0.
+gave 0 of 43316 with status 0. In release 1.4's ``make signoff`` (run t19) the ECO's
+first check found the same net parted, the mend moved three inputs of
+``spare_065_o21ai_1_0`` to ``spare_065_tie_4`` and the second check found
+every net whole; sign-off's parasitics check then passed
+(``runs/zbp_top_t19.rst``).

@@ -429,20 +429,19 @@ found four gaps in the layout (T1 to T4).
        named ``spare_NNN_*`` (``flow/common/spares.tcl``, plan section
        Spare cells). The own checks leave them out by name. Sign-off's
        structure check finds nothing in them, so no allowance was added.
-     - Release 1.4, runs r15 and t17 (one ``make signoff`` on commit
-       b685f31): ``make check-spares`` passes on both routed databases,
+     - Release 1.4, runs r16 and t19 (one ``make signoff`` on commit
+       ad9d823): ``make check-spares`` passes on both routed databases,
        1,092 spares in 45 clusters in the partition (5.21%, farthest cell
        134.8 um) and 3,905 in 161 clusters in the top (9.32%, 133.7 um).
-       The partition signs off with them, ``--release`` too. The top's
-       sign-off passes structure, equivalence and every other check but
-       parasitics, which fails on one spare tie net, ``spare_065_tie_3``,
-       whose extraction parts at one point of its wire
-       (``runs/zbp_top_t17.rst``); that item is open in
-       ``signoff/pending``. The ECO now mends a parted spare tie net
-       (commit d14d3e0), and trial run t18 passed sign-off's parasitics,
-       slack, routing and electrical checks with it
-       (``runs/zbp_top_t18.rst``); no clean build holds it yet. The metal-only change that would use the spares
-       has not been made.
+       Both levels sign off with them, ``--release`` too. In the first
+       build, runs r15 and t17 (commit b685f31), sign-off's extraction of
+       one spare tie net, ``spare_065_tie_3``, parted at one point of its
+       wire and the top's parasitics item failed
+       (``runs/zbp_top_t17.rst``); the ECO's tie mend (commit d14d3e0)
+       moves one load gate of such a net to another tie of its cluster,
+       and in run t19 the net extracted whole
+       (``runs/zbp_top_t19.rst``). The metal-only change that would use
+       the spares has not been made.
    * - T2
      - The rows are filled with plain filler cells only, because decap
        cells broke the kit's rule M1.b when they were added after routing.
@@ -453,12 +452,12 @@ found four gaps in the layout (T1 to T4).
        highest, 500 pF in the partition and 1.5 nF in the top, about a
        third of the free sites (``flow/common/decap.tcl``). The plan's
        section Decoupling capacitance gives the cells, area and charge.
-     - Runs r15 and t17: 312 pF in the partition (9,272 cells) and
+     - Runs r16 and t19: 312 pF in the partition (9,272 cells) and
        1,139 pF in the top (33,558 cells) after the gap to logic, with
-       sign-off's drc, grid, routing and LVS passing at both levels. In the
-       top, ``insert_decap`` had placed 719 decap cells over logic cells
-       (runs t13 and t14); commit 6c47a21 removes them. The top of t17 is
-       not signed off, for the parasitics item of T1.
+       sign-off's drc, grid, routing and LVS passing at both levels, and
+       both levels signed off. In the top, ``insert_decap`` had placed 719
+       decap cells over logic cells (runs t13 and t14); commit 6c47a21
+       removes them.
    * - T3
      - Supply current density is not checked. Sign-off's ir judges the
        static drop and writes each grid segment's current, but not the
@@ -471,7 +470,9 @@ found four gaps in the layout (T1 to T4).
      - ``make check-current-density`` passes on release 1.3's sign-off
        folders (runs r12 and t12), worst ratio 0.260 on a cell's Metal1
        supply pin, and fails on each of its four broken inputs. On release
-       1.4's folders (runs r15 and t17) see ``runs/zbp_top_t17.rst``.
+       1.4's folders (runs r16 and t19) it passes in ``make signoff``,
+       worst ratio 0.278 in the partition and 0.260 in the top, both on a
+       cell's Metal1 supply pin (``runs/zbp_top_t19.rst``).
    * - T4
      - Run t12's ECO inserted 292 hold buffers, starting from -0.478 ns on
        the scan data pin of a geometry-table register, with many later
@@ -488,8 +489,8 @@ found four gaps in the layout (T1 to T4).
        to t9 inserted 266 to 331 in their ECOs.
      - Runs t13 and t14: the tree's hold buffers fell from run t12's 1,638
        to 740 and 730, with 701 to 711 gate changes in the top's chains.
-       Run t17 (release 1.4): 730 hold buffers at the tree, 172 on the
-       global routes and 63 in the ECO, against run t12's 1,638, 204 and
-       292; the ECO's own worst hold +0.10 ns with no mend cell needed, and
-       sign-off's hold +0.087 ns. ``make check-scan-chains`` passes on t17's
-       routed netlists, all 12 chains.
+       Runs t17 and t19 (release 1.4): 730 hold buffers at the tree, 172 on
+       the global routes and 63 in the ECO, against run t12's 1,638, 204
+       and 292; the ECO's own worst hold +0.10 ns with no mend cell needed,
+       and sign-off's hold +0.084 ns in run t19. ``make check-scan-chains``
+       passes on t19's routed netlists, all 12 chains.

@@ -346,26 +346,49 @@ compares, which run t4 clocked 0.9 ns late on purpose, and the configuration
 table registers. The partition alone gives 1.39 ns of insertion and 0.44 ns of
 skew in run r7.
 
+Run t19
+~~~~~~~
+
+These figures are from release 1.4, the signed-off state (runs t19 and
+r16, ``runs/zbp_top_t19.rst``). The port register figures come from the
+clocks check of run t19's sign-off, which counts 1,139 core_clk registers
+at the image ports and 42 view_clk registers at the view link; each is the
+mean of those registers' arrivals and the largest distance from it. The
+flat figures come from ``make check-clock-tree`` on the sign-off folders of
+runs t19 and r16, with the wires extracted by sign-off and the 682 spare
+flop clock pins left out. All are in ns in the functional mode.
+
+==============================================  ================  ================  ================
+Figure                                          Slow, 1.08 V,     Typical, 1.20 V,  Fast, 1.32 V,
+                                                125 C             25 C              -40 C
+==============================================  ================  ================  ================
+core_clk at the image port registers, mean      4.508             2.871             1.947
+Largest distance from that mean (limit 0.5)     0.117             0.087             0.069
+view_clk at the view port registers, mean       3.916             2.459             1.646
+Largest distance from that mean (limit 0.5)     0.087             0.049             0.037
+core_clk flat insertion (limit 5.1)             4.360 to 4.726    2.764 to 3.010    1.871 to 2.050
+core_clk flat insertion, mean                   4.542             2.882             1.948
+core_clk flat skew (limit 0.7)                  0.365             0.246             0.179
+Partitions' sinks, flat                         4.482 to 4.715    2.830 to 2.982    1.900 to 2.017
+==============================================  ================  ================  ================
+
+Balance the DRAM controller's image registers to the core_clk means in the
+first row. Against the plan's shares, the latest flat sink at the slow
+corner (4.726 ns) stays within 5.1 ns with 0.37 ns to spare, and the skew
+within 0.7 ns at every corner. tck in the shift mode keeps its 7,548 port
+registers within 0.316 ns of their mean of 4.507 ns at the slow corner
+(limit 1.5 ns), and the clock slew at the typical corner is at most
+89.4 ps.
+
 Run t17
 ~~~~~~~
 
-Sign-off's clocks check of run t17 (release 1.4) passes the port skew of
-every clock. In the functional mode core_clk keeps its 1,139 image port
-registers within 0.117, 0.087 and 0.069 ns of their means of 4.509, 2.871
-and 1.948 ns at the slow, typical and fast corners, and view_clk its 42
-view port registers within 0.087, 0.049 and 0.037 ns of 3.913, 2.457 and
-1.645 ns. tck in the shift mode keeps within 0.313 ns at the slow corner.
-The clock slew at the typical corner is at most 89.4 ps. Balance the DRAM
-controller's image registers to the core_clk means above. ``make
-check-clock-tree`` gave no flat figure on run t17: it refuses a netlist with
-a partly annotated net, and sign-off's extraction of one spare tie net parts
-(``runs/zbp_top_t17.rst``), so the flat insertion and skew of release 1.4
-were not measured on it. On trial run t18, release 1.4's ECO database with
-the tie mend (``runs/zbp_top_t18.rst``), the check gives core_clk's flat
-insertion as 4.360 to 4.726 ns at the slow corner (skew 0.365 ns), 2.764 to
-3.010 ns at the typical (0.246 ns) and 1.871 to 2.050 ns at the fast
-(0.179 ns); that trial is no sign-off, and release 1.3's figures (run t12,
-below) are the latest of a signed-off build.
+Run t17 was the first build of release 1.4. Its sign-off clocks check
+gave the port skews and means of run t19 to within 3 ps, but ``make
+check-clock-tree`` gave no flat figure on it: it refuses a netlist with a
+partly annotated net, and sign-off's extraction of one spare tie net parted
+(``runs/zbp_top_t17.rst``). The ECO's tie mend (commit d14d3e0) closed
+that in run t19.
 
 Run t12
 ~~~~~~~

@@ -469,14 +469,14 @@ nets across the strips left Metal5 shorts (``runs/zbp_part_r13.rst``).
 ==========  ========  =====  ======  =====  ======  ==============================
 Level       Clusters  Mix    Gates   Ties   Spares  Share of the level's cells
 ==========  ========  =====  ======  =====  ======  ==============================
-zbp_part    45        1,080  12      327    1,419   1,092 of 20,963, 5.21% (r15)
-zbp_top     161       3,864  41      1,168  5,073   3,905 of 41,889, 9.32% (t17)
+zbp_part    45        1,080  12      327    1,419   1,092 of 20,963, 5.21% (r16)
+zbp_top     161       3,864  41      1,168  5,073   3,905 of 41,889, 9.32% (t19)
 ==========  ========  =====  ======  =====  ======  ==============================
 
 Mix counts the 24 cells of each cluster, gates the clock gates and ties the
 tie cells, which the share leaves out. With the partition placed four times
 the design holds 8,273 spares. On the routed databases of release 1.4
-(runs r15 and t17, ``make check-spares``) the farthest functional cell lies
+(runs r16 and t19, ``make check-spares``) the farthest functional cell lies
 134.8 um from a cluster in the partition and 133.7 um in the top, against
 150 um.
 
@@ -619,7 +619,8 @@ Supply current density). At sign-off's power the two shares should then add
 to 2% / 1.5628 = 1.28%, not 1.6%. The shares in the sign-off limits stay as
 locked, and the measured drops are held against the requirement directly:
 release 1.3's 0.077% and 0.601% add to 0.678%, which is 1.06% at 1.25 times
-full load.
+full load, and release 1.4's 0.072% and 0.601% (runs r16 and t19) add to
+0.673%, or 1.05%.
 
 Decoupling capacitance
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -646,15 +647,15 @@ a cell at typical.
 Level       Target    Cells (decap_8 + decap_4)       Area (um2)   Decap      Charge at
                                                                               1.2 V
 ==========  ========  ==============================  ===========  =========  =========
-zbp_part    500 pF    9,272 (8,310 + 962), run r15    112,525      312 pF     0.37 nC
-zbp_top     1,500 pF  33,558 (30,611 + 2,947), t17    410,172      1,139 pF   1.37 nC
+zbp_part    500 pF    9,272 (8,310 + 962), run r16    112,525      312 pF     0.37 nC
+zbp_top     1,500 pF  33,558 (30,611 + 2,947), t19    410,172      1,139 pF   1.37 nC
 ==========  ========  ==============================  ===========  =========  =========
 
 A partition draws 0.31 nC a cycle at full load and holds 0.37 nC in its
 decap, and the top's own cells draw 0.19 nC against 1.37 nC. With the four
 partitions the design holds 2.39 nF of decap, 2.86 nC at the supply, twice
 the charge of one full-load cycle, beside the cells' own capacitance. The
-figures are those of release 1.4 (runs r15 and t17), counted on the final
+figures are those of release 1.4 (runs r16 and t19), counted on the final
 databases; the top's area is the count times the cells' areas. The
 decap takes part of each level's free sites, so the figures of cell area
 and utilization in the run records leave it out, as sign-off's placement
@@ -707,12 +708,14 @@ method run t9 gives 2.0% and 58.0%. The image delay ring of release 1.2 took
 4.0 mW out of the top at full and partial load (``runs/zbp_top_t10.rst``);
 run t10 read 143.95 mW at full load, 2.3% idle and 56.8% partial.
 
-At 1.25 times full load, sign-off's static drop is 0.077% in the partition
-(run r12) and 0.566% on VSS and 0.601% on VDD in the top (run t12), against
-shares of 0.5% and 1.1%. The top's analysis counts each partition with the
-25.16 mW of its own sign-off run, and its worst point lies over u_part3.
+At sign-off's workload power, its static drop is 0.072% in the partition
+(run r16) and 0.565% on VSS and 0.601% on VDD in the top (run t19), against
+the locked shares of 0.5% and 1.1% (IR drop, above, for the scale to 1.25
+times full load); release 1.3 read 0.077%, 0.566% and 0.601% (runs r12 and
+t12). The top's analysis counts each partition with the
+25.12 mW of its own sign-off run (r16), and its worst point lies over u_part3.
 In release 1.1 the partitions' macro grid dropped the VSS straps in the
 channels and the VSS ring beside u_part3, and VSS read 1.014%. The maps
-are ``runs/zbp_part_ir_r11.png`` (run r12 reads the same) and
-``runs/zbp_top_ir_t12.png``, drawn by
+are ``runs/zbp_part_ir_r16.png`` and ``runs/zbp_top_ir_t19.png`` (release
+1.3: ``runs/zbp_part_ir_r11.png`` and ``runs/zbp_top_ir_t12.png``), drawn by
 ``make ir-maps`` (``scripts/ir_map.py``).

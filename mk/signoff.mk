@@ -50,8 +50,8 @@ signoff:
 	exit $$status
 
 # IR drop maps of both levels from their sign-off folders, for the run records
-IR_PART_RUN ?= r15
-IR_TOP_RUN ?= t17
+IR_PART_RUN ?= r16
+IR_TOP_RUN ?= t19
 .PHONY: ir-maps
 ir-maps:
 	python3 scripts/ir_map.py $(BUILD)/signoff/zbp_part/ir/VDD.voltage.csv runs/zbp_part_ir_$(IR_PART_RUN).png --width 250

@@ -33,6 +33,7 @@ r12    sign-off, PASS, clean (3)  +1.071     0         +0.053     0         0   
 r13    detailed route (4)         +0.953     0         +0.015     0         1      n/a                 ``zbp_part_r13.rst``
 r14    sign-off, PASS, clean (5)  +1.080     0         +0.060     0         0      798,417 (58.6%)     ``zbp_part_r14.rst``
 r15    sign-off, PASS, clean (6)  +1.080     0         +0.060     0         0      798,417 (58.6%)     ``zbp_part_r15.rst``
+r16    sign-off, PASS, clean (7)  +1.080     0         +0.060     0         0      798,417 (58.6%)     ``zbp_part_r16.rst``
 =====  =========================  =========  ========  =========  ========  =====  ==================  ============================
 
 The cell area includes the three SRAMs (450,307 um2) and is given over the
@@ -52,7 +53,9 @@ one Metal5 short, with sign-off's logic and timing groups only. (5) r14 is
 the partition of the release 1.4 attempt, one ``make signoff`` from a clean
 clone of commit b937994; its cell area takes in the 1,419 spares. (6) r15 is
 the partition of release 1.4, one ``make signoff`` from a clean clone of
-commit b685f31, and equals r14.
+commit b685f31, and equals r14. (7) r16 is the partition of release 1.4
+as signed off, one ``make signoff`` from a clean clone of commit ad9d823,
+and equals r15.
 
 zbp_top
 -------
@@ -114,6 +117,7 @@ t15    ECO, stopped (10)          +0.61 (flow)     n/a       -0.149 (ECO)      0
 t16    ECO, stopped (11)          +0.78 (flow)     n/a       +0.10 (ECO)       0         0      ``zbp_top_t16.rst``
 t17    sign-off FAIL, clean (12)  +0.669           0         +0.087            0         0 (0)  ``zbp_top_t17.rst``
 t18    parasitics trial (13)      +0.668           0         +0.084            0         0      ``zbp_top_t18.rst``
+t19    PASS, clean (14)           +0.668           0         +0.084            0         0 (0)  ``zbp_top_t19.rst``
 =====  =========================  ===============  ========  ================  ========  =====  ============================
 
 The DRC column gives the router's violations and, in parentheses, the kit
@@ -145,3 +149,5 @@ every sign-off check passes but parasitics, whose extraction parts one spare tie
 (``spare_065_tie_3``), so it is not signed off.
 (13) t18 runs the ECO's tie mend (commit d14d3e0) on t17's ECO database, with sign-off's parasitics,
 slack, routing and electrical checks only: all four pass.
+(14) t19 is the top of release 1.4 as signed off, one ``make signoff`` from a clean clone of commit
+ad9d823, with the ECO's tie mend: every sign-off check and every own check passes.

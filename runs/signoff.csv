@@ -32,12 +32,12 @@ zbp_top,core_area_um2,1.27654e+07
 zbp_top,die_area_um2,1.3712e+07
 zbp_top,excepted_endpoints,6718
 zbp_top,exceptions,25
-zbp_top,hold_slack_ns,0.087172
+zbp_top,hold_slack_ns,0.084381
 zbp_top,max_delays_ns,93.52
 zbp_top,period_ns,11.76
 zbp_top,power_mw,118.49
 zbp_top,reload_cycles_per_12_angles,6154
-zbp_top,setup_slack_ns,0.668907
+zbp_top,setup_slack_ns,0.668372
 zbp_top,synth_cells,27858
 zbp_top,timed_endpoints,65190
-zbp_top,wire_length_um,3.50001e+06
+zbp_top,wire_length_um,3.49999e+06

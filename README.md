@@ -9,7 +9,7 @@ pass into a running 512 x 512 image that streams in and out beside the DRAM
 controller. The design is one top level, `zbp_top`, and the partition
 `zbp_part`, placed four times: 85,440 cells at first synthesis and 16 SRAMs.
 
-![zbp_top routed, run t17: the ring SRAMs at the south-west corner, the four partitions along the north edge, the top's own cells in the south band and its spare clusters in green](runs/zbp_top_routed.png)
+![zbp_top routed, run t19: the ring SRAMs at the south-west corner, the four partitions along the north edge, the top's own cells in the south band and its spare clusters in green](runs/zbp_top_routed.png)
 
 The specification is `doc/interface.rst` (ports, packets, registers and
 arithmetic) and `doc/plan.rst` (structure, pipelines, floorplan and budgets).
@@ -19,30 +19,37 @@ checks in `doc/checks.rst`.
 
 ## Status
 
-**Release 1.3 is the signed-off state. Release 1.4, which adds spare cells,
-decap and a supply current density check, is built but its top is not
-signed off.** One `make signoff` from a clean clone of commit b685f31
-rebuilt both levels with their spare clusters and decap. The partition
-(run r15, `runs/zbp_part_r15.rst`) gives SIGNOFF PASS with 29 checks and
-`signoff run --release` PASS with 30. The top (run t17,
-`runs/zbp_top_t17.rst`) passes 29 sign-off checks, setup +0.669 ns and
-hold +0.087 ns among them, and fails one, parasitics: sign-off's extraction
-of one spare cluster's tie net, `spare_065_tie_3`, leaves the tie's branch
-apart from its loads at one point of the wire, though routing and LVS find
-the net whole. The own checks flat timing and clock tree refuse that net,
-so release 1.4 has no flat figure, and `signoff run --release` at the top
-fails on the same item. The ECO now mends such a net (commit d14d3e0): in
-trial run t18 on release 1.4's ECO database (`runs/zbp_top_t18.rst`) the
-net extracted whole and sign-off's parasitics, slack, routing and
-electrical checks passed, but no clean `make signoff` holds the mend yet. The other own checks pass on release
-1.4's results: scan chains, clock gating (99.4%), unknown outputs, SRAM
-enables, spares (3,905 in the top's 161 clusters and 1,092 in the
-partition's 45, every cell within 134.8 um of one), floorplans, power
-(143.46 mW at full load, idle 2.1%, partial 56.8%) once commit ef5a1c9 had
-fixed the power check's own fault with decap, and supply current density
-(worst ratio 0.278). The top's ECO now adds diodes before its routing and
-needed 63 hold buffers, against 292 in release 1.3. `signoff/pending`
-lists what is open.
+**Release 1.4 is the signed-off state.** One `make signoff` from a clean
+clone of commit ad9d823, placed beside the project's checkout so that
+sign-off's lock check compared the locked files, with `build/` a link to
+an empty folder, rebuilt both levels to GDS with their spare clusters and
+decap and ended with status 0: SIGNOFF PASS at the partition (run r16, 29
+checks, `runs/zbp_part_r16.rst`) and at the top (run t19, 30 checks,
+`runs/zbp_top_t19.rst`), all 28 views written and every own check passing,
+flat timing, the flat clock tree and the new supply current density check
+included. `signoff run --release` then gave SIGNOFF PASS at the partition
+(30 checks) and at the top (31 checks), and `make bist-netlist` passes on the
+release's netlists. The top's setup slack is +0.668 ns and its hold slack
++0.084 ns (partition +1.080 and +0.060 ns), against the release targets of
++0.5 and +0.025 ns; flat timing gives +0.446 ns and +0.010 ns.
+
+Release 1.4 readies the layout for a metal-only change. Every
+standard-cell area of both levels holds clusters of spare cells, 3,905 in
+the top's 161 clusters and 1,092 in each partition's 45 (9.32% and 5.21%
+of the level's functional cells), every functional cell within 134.8 um of
+a cluster; their inputs are tied low and their outputs open, and the own
+checks leave them out by name. Decap cells stand in the free rows before
+detailed routing, 1,139 pF in the top and 312 pF in each partition.
+`make check-current-density` holds every supply segment and via against
+the technology LEF's limits at 1.25 times full load, worst ratio 0.278.
+The top's scan chains are now stitched by clock gate, which removed the
+cause of release 1.3's hold buffers (`doc/design_review.rst`, T4): they
+fell from 1,638 to 730 at the tree and from 292 to 63 in the ECO. The first build, on commit b685f31 (runs r15 and
+t17), failed the top's parasitics item on one spare tie net whose
+extraction parted; the ECO now mends such a net (commit d14d3e0).
+Power at full load is 143.46 mW with the spares' and decap's leakage
+counted, idle 2.1% and partial load 56.8%, against release targets of
+149.83 mW, 4% and 57%. `signoff/pending` lists what is open.
 
 Release 1.3 passes sign-off at both levels, and every own check passes.
 One `make signoff` from a clean clone of commit 0e7b7ac, placed beside the
@@ -80,28 +87,25 @@ typical-only Liberty.
 
 | Requirement | Target | Measured | Source |
 |---|---|---|---|
-| 1. Core clock, slow corner, 0.35 ns uncertainty, 5% OCV | 11.76 ns | zbp_part setup +1.071 ns, hold +0.053 ns; zbp_top setup +0.726 ns, hold +0.054 ns, in func, shift and bist at every corner (release targets +0.5 and +0.025 ns); flat setup +0.466 ns, hold +0.016 ns in every mode | sign-off and `make flat-timing`, runs r12 and t12 |
-| 2. Modes func, shift, bist; full scan; BIST on the netlist | all three timed; every flop on a chain; BIST shown on the netlist | all three modes timed by sign-off at both levels; all 12 chains shift on the routed netlists (run t12); `make bist-netlist` passes on run t12's netlists (good SRAMs, a ring SRAM fault, partition SRAM faults) | `signoff`, `make check-scan-chains`, `make bist-netlist` |
-| 3. Pin edges | view west, image east, test south | as planned; floorplan checks pass on the routed databases | floorplan checks, runs r12 and t12 |
+| 1. Core clock, slow corner, 0.35 ns uncertainty, 5% OCV | 11.76 ns | zbp_part setup +1.080 ns, hold +0.060 ns; zbp_top setup +0.668 ns, hold +0.084 ns, in func, shift and bist at every corner (release targets +0.5 and +0.025 ns); flat setup +0.446 ns, hold +0.010 ns in every mode | sign-off and `make flat-timing`, runs r16 and t19 |
+| 2. Modes func, shift, bist; full scan; BIST on the netlist | all three timed; every flop on a chain; BIST shown on the netlist | all three modes timed by sign-off at both levels; all 12 chains shift on the routed netlists (run t19); `make bist-netlist` passes on run t19's netlists (good SRAMs, a ring SRAM fault, partition SRAM faults) | `signoff`, `make check-scan-chains`, `make bist-netlist` |
+| 3. Pin edges | view west, image east, test south | as planned; floorplan checks pass on the routed databases | floorplan checks, runs r16 and t19 |
 | 4. Outlines | zbp_part 1:2 at 52%, zbp_top 2:1, channels at most 40 um | 841.92 x 1,683.84 um (1,417,658.57 um2); 5,236.80 x 2,618.40 um (13,712,037.12 um2), 39.84 um channels | `doc/plan.rst`, locked goals |
-| 5. Static IR drop at 1.25 x full load | 2% (0.5% partition, 1.1% top) | zbp_part 0.077%; zbp_top VSS 0.566%, VDD 0.601%, with each partition's 25.16 mW counted | sign-off ir, runs r12 and t12 |
-| 6. Idle standard-cell power | at most 15% of full load (release target 4%) | 2.1% (1.54 of 73.30 mW, estimate) | `make check-power`, runs r12 and t12 |
-| 7. Partial-load power | at most 60% of full load (release target 57%) | 56.8% (81.52 of 143.63 mW, estimate) | `make check-power`, runs r12 and t12 |
-| 8. Clock gating; SRAM enables | 90% of flops gated; no enable without access | zbp_part 98.6%, zbp_top 98.6%, all 99.4%; every enable proof holds | `make checks`, runs r12 and t12 |
-| 9. Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 4.221 to 4.638 ns; skew 0.417 ns (slow), 0.280 ns (typical), 0.201 ns (fast) | `make check-clock-tree`, runs r12 and t12 |
+| 5. Static IR drop at 1.25 x full load | 2% (0.5% partition, 1.1% top) | at sign-off's power, zbp_part 0.072%, zbp_top VSS 0.565%, VDD 0.601%, with each partition's 25.12 mW counted; 1.05% together at 1.25 x full load (`doc/plan.rst`, IR drop) | sign-off ir, runs r16 and t19 |
+| 6. Idle standard-cell power | at most 15% of full load (release target 4%) | 2.1% (1.54 of 73.13 mW, estimate) | `make check-power`, runs r16 and t19 |
+| 7. Partial-load power | at most 60% of full load (release target 57%) | 56.8% (81.44 of 143.46 mW, estimate) | `make check-power`, runs r16 and t19 |
+| 8. Clock gating; SRAM enables | 90% of flops gated; no enable without access | zbp_part 98.6%, zbp_top 98.6%, all 99.4%; every enable proof holds | `make checks`, runs r16 and t19 |
+| 9. Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 4.360 to 4.726 ns; skew 0.365 ns (slow), 0.246 ns (typical), 0.179 ns (fast) | `make check-clock-tree`, runs r16 and t19 |
 | 10. Coordinate to partial sum | at most 11 cycles, equal in all partitions | 10 cycles, held by an RTL assertion | rtl/zbp_top.sv, every bench run |
 | Reload per 12 angles | at most 6,200 cycles | 6,154 | bench run `workload` |
 | Image row | 256 cycles | 256.00 | bench run `workload` |
-| Coverage | 90% of lines and branches | passes at both levels | sign-off coverage, runs r12 and t12 |
-| Full-load power (release 1.2 and on) | at most 1% over run t9's 148.35 mW | 143.63 mW | `make check-power`, run t12 |
+| Coverage | 90% of lines and branches | passes at both levels | sign-off coverage, runs r16 and t19 |
+| Full-load power (release 1.2 and on) | at most 1% over run t9's 148.35 mW | 143.46 mW, the spares' and decap's leakage counted | `make check-power`, run t19 |
 
-The table gives release 1.3's figures, the signed-off state. Release 1.4's
-(runs r15 and t17, top not signed off): zbp_part setup +1.080 ns, hold
-+0.060 ns; zbp_top setup +0.669 ns, hold +0.087 ns; static drop 0.072% and
-0.601%; idle 2.1%, partial load 56.8%, full load 143.46 mW; clock gating
-99.4%; port skew of core_clk at the image ports 0.117 ns at the slow corner;
-no flat timing or flat clock insertion figure, since both checks refuse the
-spare tie net that sign-off's extraction parts.
+The table gives release 1.4's figures (runs r16 and t19), the signed-off
+state. Release 1.3's (runs r12 and t12) are in their run records: setup
++0.726 ns and hold +0.054 ns at the top, flat insertion 4.221 to 4.638 ns
+with 0.417 ns of skew, 143.63 mW at full load.
 
 ## Use
 
@@ -125,7 +129,7 @@ flat across the hierarchy.
 | `make bist-netlist` | memory BIST through the TAP on the final routed netlists |
 | `make checks` | the project's own design checks on the latest netlists, supply current density on the sign-off folders and the spare cells of the routed databases |
 | `make flat-timing`, `make check-clock-tree` | flat timing and clock insertion across the hierarchy, from both sign-off folders |
-| `make signoff` | rebuilds both levels from a clean checkout to GDS, runs `signoff` at both levels, writes the views and runs every own check; 3 hours 3 minutes for runs r15 and t17 |
+| `make signoff` | rebuilds both levels from a clean checkout to GDS, runs `signoff` at both levels, writes the views and runs every own check; 2 hours 54 minutes for runs r16 and t19 |
 
 `.ci/run` installs what is missing and calls `make ci`. `build/` holds every
 result and may be a link to a cache folder.
@@ -138,12 +142,14 @@ result and may be a link to a cache folder.
 | 1.1 | fad71b8 (runs r10 and t9, one `make signoff` from a clean checkout) | SIGNOFF PASS, 28 checks (lock not applicable in the clone; `signoff lock` passes in the checkout) | SIGNOFF PASS, 29 checks (the same) | none in `signoff/pending` |
 | 1.2 | 8a4ce19 (runs r11 and t10, one `make signoff` from a clean clone beside the checkout) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks | top setup +0.400 ns against the release target of +0.5 ns; flat shift hold -0.057 ns on 4 endpoints; the top's slow and fast timing views not written by the run (`signoff/pending`, `runs/zbp_top_t10.rst`) |
 | 1.3 | 0e7b7ac (runs r12 and t12, one `make signoff` from a clean clone beside the checkout; every own check passes) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks | none in `signoff/pending` |
-| 1.4, top not signed off | b685f31 (runs r15 and t17, one `make signoff` from a clean clone beside the checkout; power check rerun with ef5a1c9) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF FAIL, 29 passed, parasitics failed on one spare tie net; `--release` SIGNOFF FAIL, 30 passed, the same item; `make bist-netlist` passes | the top's parasitics item and the flat timing and clock tree checks that refuse the same net; the locked IR shares (`signoff/pending`) |
+| 1.4 | ad9d823 (runs r16 and t19, one `make signoff` from a clean clone beside the checkout; every own check passes) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks; `make bist-netlist` passes | the locked IR shares misstate the requirement (`signoff/pending`, ir_shares) |
 
-Release 1.4 signed off its partition from one `make signoff` on commit
-b685f31, and its top failed sign-off on one spare tie net's extraction, so
-the top of release 1.3 stands. An earlier attempt on commit b937994 (runs
-r14 and t14) stopped in the top's detailed routing. Release 1.3 passes sign-off at both levels from one `make signoff` on
+Release 1.4 passes sign-off at both levels from one `make signoff` on
+commit ad9d823, whose own checks all passed and which wrote all 28 views
+from runs r16 and t19. Its first build, on commit b685f31 (runs r15 and
+t17), signed off the partition but failed the top's parasitics item on one
+spare tie net's extraction, and an attempt before it on commit b937994
+(runs r14 and t14) stopped in the top's detailed routing. Release 1.3 passes sign-off at both levels from one `make signoff` on
 commit 0e7b7ac, whose own checks all passed and which wrote all 28 views
 from runs r12 and t12. Release 1.2 passed sign-off at both levels from one
 `make signoff` on commit 8a4ce19, whose own checks passed but for flat
