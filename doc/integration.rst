@@ -373,9 +373,11 @@ Partitions' sinks, flat                         4.482 to 4.715    2.830 to 2.982
 ==============================================  ================  ================  ================
 
 Balance the DRAM controller's image registers to the core_clk means in the
-first row. Against the plan's shares, the latest flat sink at the slow
-corner (4.726 ns) stays within 5.1 ns with 0.37 ns to spare, and the skew
-within 0.7 ns at every corner. tck in the shift mode keeps its 7,548 port
+first row. The latest flat sink at the slow corner (4.726 ns) stays within
+5.1 ns with 0.37 ns to spare, and the skew within 0.7 ns at every corner.
+The split between the levels is missed at the slow corner (partition
+1.474 ns against its 1.4 ns share, the top's own sinks 0.363 ns apart
+against 0.30 ns; ``doc/plan.rst``, Clock insertion and skew). tck in the shift mode keeps its 7,548 port
 registers within 0.316 ns of their mean of 4.507 ns at the slow corner
 (limit 1.5 ns), and the clock slew at the typical corner is at most
 89.4 ps.

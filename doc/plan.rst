@@ -588,6 +588,20 @@ slow corner, and sign-off gives it a clock_skew_ns of 0.237 ns (0.187 ns in
 runs r9 and r10). Its mean latency is over the 1.4 ns share, because the
 balance adds delay only.
 
+Measured flat on the extracted run t19 (release 1.4) by ``make
+check-clock-tree``, core_clk reaches its 15,366 register and SRAM clock pins
+in 4.360 to 4.726 ns at the slow corner (0.365 ns of skew), 2.764 to
+3.010 ns at typical (0.246 ns) and 1.871 to 2.050 ns at fast (0.179 ns),
+against 5.1 and 0.7 ns; in scan test tck reaches all 16,054 sinks in 4.345
+to 4.821 ns at the slow corner. The split between the levels is not met at
+the slow corner: partition run r16 gives a mean clock arrival of 1.474 ns
+against the 1.4 ns share (sign-off's clock_arrival figure) with a
+clock_skew_ns of 0.200 ns, and the top's own sinks spread over 0.363 ns
+(4.363 to 4.726 ns) against the 0.30 ns share. The top's tree takes about
+3.09 to 3.11 ns to the partitions' clock pins (each partition's flat mean
+less 1.474 ns), inside its 3.3 ns, so the flat totals hold;
+``signoff/pending`` lists the split as open (clock_shares).
+
 Measured flat on the extracted run t12 (release 1.3) by ``make
 check-clock-tree``, core_clk reaches its 15,366 register and SRAM clock pins
 in 4.221 to 4.638 ns at the slow corner (0.417 ns of skew), 2.695 to

@@ -335,6 +335,11 @@ Not run or open
 ---------------
 
 - The delay buffer counts by stage of this run were not read (above).
+- The plan's split of the flat clock budget is missed at the slow corner:
+  the partition's mean clock arrival is 1.474 ns (run r16) against its
+  1.4 ns share, and the top's own sinks spread over 0.363 ns against its
+  0.30 ns share, while the flat totals meet 5.1 and 0.7 ns
+  (``signoff/pending``, clock_shares; ``doc/plan.rst``).
 - The locked IR drop shares stay open in ``signoff/pending`` (ir_shares):
   the limits that sign-off applies misstate the requirement's 2% at 1.25
   times full load; both levels' drops (0.072% and 0.601% at sign-off's

@@ -95,7 +95,7 @@ typical-only Liberty.
 | 6. Idle standard-cell power | at most 15% of full load (release target 4%) | 2.1% (1.54 of 73.13 mW, estimate) | `make check-power`, runs r16 and t19 |
 | 7. Partial-load power | at most 60% of full load (release target 57%) | 56.8% (81.44 of 143.46 mW, estimate) | `make check-power`, runs r16 and t19 |
 | 8. Clock gating; SRAM enables | 90% of flops gated; no enable without access | zbp_part 98.6%, zbp_top 98.6%, all 99.4%; every enable proof holds | `make checks`, runs r16 and t19 |
-| 9. Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 4.360 to 4.726 ns; skew 0.365 ns (slow), 0.246 ns (typical), 0.179 ns (fast) | `make check-clock-tree`, runs r16 and t19 |
+| 9. Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 4.360 to 4.726 ns; skew 0.365 ns (slow), 0.246 ns (typical), 0.179 ns (fast); the plan's split between the levels is missed at the slow corner (partition 1.474 ns against 1.4 ns, the top's own spread 0.363 ns against 0.30 ns), listed in `signoff/pending` | `make check-clock-tree`, runs r16 and t19 |
 | 10. Coordinate to partial sum | at most 11 cycles, equal in all partitions | 10 cycles, held by an RTL assertion | rtl/zbp_top.sv, every bench run |
 | Reload per 12 angles | at most 6,200 cycles | 6,154 | bench run `workload` |
 | Image row | 256 cycles | 256.00 | bench run `workload` |
@@ -142,7 +142,7 @@ result and may be a link to a cache folder.
 | 1.1 | fad71b8 (runs r10 and t9, one `make signoff` from a clean checkout) | SIGNOFF PASS, 28 checks (lock not applicable in the clone; `signoff lock` passes in the checkout) | SIGNOFF PASS, 29 checks (the same) | none in `signoff/pending` |
 | 1.2 | 8a4ce19 (runs r11 and t10, one `make signoff` from a clean clone beside the checkout) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks | top setup +0.400 ns against the release target of +0.5 ns; flat shift hold -0.057 ns on 4 endpoints; the top's slow and fast timing views not written by the run (`signoff/pending`, `runs/zbp_top_t10.rst`) |
 | 1.3 | 0e7b7ac (runs r12 and t12, one `make signoff` from a clean clone beside the checkout; every own check passes) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks | none in `signoff/pending` |
-| 1.4 | ad9d823 (runs r16 and t19, one `make signoff` from a clean clone beside the checkout; every own check passes) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks; `make bist-netlist` passes | the locked IR shares misstate the requirement (`signoff/pending`, ir_shares) |
+| 1.4 | ad9d823 (runs r16 and t19, one `make signoff` from a clean clone beside the checkout; every own check passes) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks; `make bist-netlist` passes | the locked IR shares misstate the requirement; the plan's split of the flat clock budget between the levels is missed at the slow corner, within the flat limits (`signoff/pending`, ir_shares and clock_shares) |
 
 Release 1.4 passes sign-off at both levels from one `make signoff` on
 commit ad9d823, whose own checks all passed and which wrote all 28 views
