@@ -69,29 +69,30 @@ gave the messages of trial t18 (``zbp_top_t18.rst``), on the same net.
 Hold and delay cells
 --------------------
 
-======================  =================  =================  =================
-Stage                   Run t12 (1.3)      Run t14            Run t19 (1.4)
-======================  =================  =================  =================
-Tree, hold buffers      1,638              730                730
-Tree, delay buffers     597                662                not read
-Global routes, hold     204                172                172 (170 + 2)
-Global routes, delay    54                 63                 not read
-ECO, hold buffers       292                not run            63
-ECO, delay cells        51, and 70         not run            1 ring chain buffer
-                        synchronizer and                      taken back; 37
-                        view FIFO cells                       synchronizer and 33
-                                                              view FIFO cells
-======================  =================  =================  =================
+======================  =================  =================  =================  =================
+Stage                   Run t12 (1.3)      Run t14            Run t19 (1.4)      Run r16 (part)
+======================  =================  =================  =================  =================
+Tree, hold buffers      1,638              730                730                483
+Tree, delay buffers     597                662                662                3
+Global routes, hold     204                172                172 (170 + 2)      3 (1 + 2)
+Global routes, delay    54                 63                 63                 13
+ECO, hold buffers       292                not run            63                 no ECO
+ECO, delay cells        51, and 70         not run            1 ring chain       no ECO
+                        synchronizer and                      buffer taken
+                        view FIFO cells                       back; 37
+                                                              synchronizer and
+                                                              33 view FIFO
+                                                              cells
+======================  =================  =================  =================  =================
 
 The hold counts are the RSZ-0032 lines of the tree and global route logs
-and the ECO's. The delay buffer counts of t12 and t14 were read in those
-runs; on t19 the same figures were not read. The database holds 730
-``sg13g2_dlygate`` cells after the tree, 902 after global routing and
-1,078 after detailed routing. The flow repairs hold in functional mode
-with scan_en free, so shift paths are repaired with the functional ones;
-the counts are not split by mode. The tree's hold buffers fell from 1,638
-to 730 with the chains stitched by clock gate (``doc/scan.rst``), and the
-ECO's from 292 to 63.
+and the ECO's; the delay counts are the balance's chain buffers, the last
+FLW-0951 line ("delay buffers in all") of each stage. The flow repairs hold
+in functional mode with scan_en free, so shift paths are repaired with the
+functional ones; the counts are not split by mode. The tree's hold buffers
+fell from 1,638 to 730 with the chains stitched by clock gate
+(``doc/scan.rst``), and the ECO's from 292 to 63. The partition's counts
+equal r14's and r15's.
 
 Spares and decap
 ----------------
@@ -334,7 +335,6 @@ SRAMs faulted, and with one SRAM in every partition faulted::
 Not run or open
 ---------------
 
-- The delay buffer counts by stage of this run were not read (above).
 - The plan's split of the flat clock budget is missed at the slow corner:
   the partition's mean clock arrival is 1.474 ns (run r16) against its
   1.4 ns share, and the top's own sinks spread over 0.363 ns against its
