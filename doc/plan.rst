@@ -621,20 +621,20 @@ the tree stage, 70 on the global routes and 45 in the ECO for core_clk, and
 IR drop
 ~~~~~~~
 
-The limit of 2% at 1.25 times full-load power was taken as 1.6% at the
-workload's power, on the assumption that sign-off's workload draws full-load
-power. The drops of the levels add, so it is shared as 0.5% inside a
-partition and 1.1% in the top, fed from the twelve supply taps. That
-assumption does not hold. Sign-off's workload averages the whole bench run,
-the reload included, and each partition draws 25.16 mW there against
-31.46 mW at full load (``make power``), so sign-off's currents must be scaled
-by 1.25 x 1.2502 = 1.5628 to reach 1.25 times full load (``doc/checks.rst``,
-Supply current density). At sign-off's power the two shares should then add
-to 2% / 1.5628 = 1.28%, not 1.6%. The shares in the sign-off limits stay as
-locked, and the measured drops are held against the requirement directly:
-release 1.3's 0.077% and 0.601% add to 0.678%, which is 1.06% at 1.25 times
-full load, and release 1.4's 0.072% and 0.601% (runs r16 and t19) add to
-0.673%, or 1.05%.
+Sign-off judges the static drop at the workload's power, which averages the
+whole bench run, the reload included. Each partition draws 25.16 mW there
+against 31.46 mW at full load (``make power``), so sign-off's currents must
+be scaled by 1.25 x 1.2502 = 1.5628 to reach 1.25 times full load
+(``doc/checks.rst``, Supply current density). The limit of 2% at 1.25 times
+full load is therefore 2% / 1.5628 = 1.28% at sign-off's power. The drops of
+the levels add, so it is shared as 0.4% inside a partition and 0.88% in the
+top, fed from the twelve supply taps, and these are the sign-off limits
+from release 1.5 on. Until release 1.4 the shares were 0.5% and 1.1%, taken
+on the assumption that sign-off's workload draws full-load power, which
+would have let the levels reach 2.5% at 1.25 times full load. Release 1.3's
+drops (0.077% and 0.601%) and release 1.4's (0.072% and 0.601%, runs r16
+and t19) are within the new shares, and add to 1.05% at 1.25 times full
+load.
 
 Decoupling capacitance
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -4,7 +4,9 @@ kit = "ihp-sg13g2"
 cells = 30000
 
 [limits]
-ir_drop_pct = 0.5
+# Static drop: 2% at 1.25 x full load is 1.28% at the workload's power,
+# which is 1/1.25 of full load; 0.4% in a partition and 0.88% in the top
+ir_drop_pct = 0.4
 
 [routing]
 top_layer = "Metal5"
