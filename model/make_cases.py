@@ -38,6 +38,9 @@ OP_MARK = 19
 OP_SCAN_RESETS = 20
 OP_SCAN_WINDOW = 21
 
+# Script entries of the power state checks
+OP_ROOT_CLOSE = 40
+
 RESET_CORE = 0
 RESET_VIEW = 1
 RESET_TAP = 2
@@ -445,6 +448,26 @@ def fault_bist(case, faulty_angles):
     case.status(bist_busy=0, bist_done=1, bist_fail=result >> 2 & 1, ring_empty=1)
 
 
+# Power states after a core reset
+
+def resets_at_pass_start(case, delays):
+    """Passes cut by a core reset near their start, one for each delay after the PASS packet.
+
+    The delays step a core cycle at a time, so that some reset falls between
+    the pass start and its copy to the partitions. A pass with no partition
+    needs no views, and each reset lasts 40 cycles, so that the view gate has
+    closed when it ends. The bench then judges the root gate.
+    """
+    for delay in delays:
+        case.packet(zbp.null_packet())
+        case.config(zbp.ADDR_ENABLE, 0x0)
+        case.request(rows=1)
+        case.reset_core(delay, 40)
+        case.op(OP_ROOT_CLOSE)
+        case.estimate_us += 2.0
+    case.packet(zbp.null_packet())
+
+
 # Runs
 
 def case_workload():
@@ -636,6 +659,9 @@ def case_reset_core():
     fourth = case.request()
     case.wait_out(fourth)
     case.status(ring_empty=0, enable=0xF)
+
+    # Core resets between a pass start and its copy
+    resets_at_pass_start(case, range(1, 17))
     case.end()
     return case
 

@@ -48,6 +48,9 @@ module zbp_tb;
   localparam logic [7:0] OP_SCAN_RESETS = 8'd20;
   localparam logic [7:0] OP_SCAN_WINDOW = 8'd21;
 
+  // Script entries of the power state checks
+  localparam logic [7:0] OP_ROOT_CLOSE = 8'd40;
+
   // Ports of the design
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b1;
@@ -1153,6 +1156,9 @@ module zbp_tb;
             $display("FIGURE idle_end_ns %0d", $rtoi($realtime));
           end
         end
+        OP_ROOT_CLOSE: begin
+          root_close_check();
+        end
         default: begin
           error($sformatf("unknown script entry %h", entry));
           finish_run();
@@ -1160,5 +1166,44 @@ module zbp_tb;
       endcase
     end
   end
+
+  // Root gate after a core reset
+  // With nothing offered, the core root gate closes 16 cycles after the
+  // reset has passed its two-flop synchronizer, and img_in_tready, which its
+  // clock-on register qualifies, falls a cycle ahead of the gate. Counted
+  // from the rising edge of core_rst_n, the ready must therefore be low by
+  // the 18th core_clk edge.
+  localparam int ROOT_CLOSE_EDGES = 2 + 16;
+  localparam int ROOT_CHECK_EDGES = 100;
+
+  task automatic root_close_check();
+    int edges;
+    int opened;
+    int closed;
+    wait (core_rst_n);
+    opened = 0;
+    closed = 0;
+    for (edges = 1; edges <= ROOT_CHECK_EDGES && closed == 0; edges++) begin
+      @(posedge core_clk);
+      if (img_in_tvalid || view_tvalid) begin
+        error("root gate check: a word was offered after the core reset");
+        return;
+      end
+      if (opened == 0 && img_in_tready) begin
+        opened = edges;
+      end else if (opened != 0 && !img_in_tready) begin
+        closed = edges;
+      end
+    end
+    if (opened == 0 || closed == 0) begin
+      error($sformatf("root gate check: img_in_tready rose at edge %0d and fell at edge %0d of %0d after the core reset",
+                      opened, closed, ROOT_CHECK_EDGES));
+    end else if (closed > ROOT_CLOSE_EDGES) begin
+      error($sformatf("root gate open %0d core_clk edges after the core reset, limit %0d", closed,
+                      ROOT_CLOSE_EDGES));
+    end else begin
+      $display("bench: root gate closed at edge %0d after the core reset", closed);
+    end
+  endtask
 
 endmodule
