@@ -75,18 +75,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=partial",
-      "+test=idle",
-      "+test=bist",
-      "+test=reset_core",
-      "+test=reset_view",
-      "+test=reset_tap",
-      "+test=config",
-      "+test=packets",
-      "+test=stalls",
-      "+test=edges",
-      "+test=ring"
+      "+test=workload +cases=build/eco/tests/cases",
+      "+test=partial +cases=build/eco/tests/cases",
+      "+test=idle +cases=build/eco/tests/cases",
+      "+test=bist +cases=build/eco/tests/cases",
+      "+test=reset_core +cases=build/eco/tests/cases",
+      "+test=reset_view +cases=build/eco/tests/cases",
+      "+test=reset_tap +cases=build/eco/tests/cases",
+      "+test=config +cases=build/eco/tests/cases",
+      "+test=packets +cases=build/eco/tests/cases",
+      "+test=stalls +cases=build/eco/tests/cases",
+      "+test=edges +cases=build/eco/tests/cases",
+      "+test=ring +cases=build/eco/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",

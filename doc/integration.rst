@@ -490,10 +490,12 @@ reset you bring the design up as follows:
 
 1. Release the resets with all clocks running, then send one NULL packet.
 2. Write the geometry table, TVIEW[k] at 0x080 + 2k and TCHAN[k] at
-   0x081 + 2k for the 32 segments. A table write is dropped and flagged in
-   STATUS.table_write_dropped while a pass is pending or a reload runs, so
-   after the first pass you change the table only after the first img_out
-   word of the last pass requested.
+   0x081 + 2k for the 32 segments. In release 1.5 a table write that comes
+   while a pass is pending or a reload runs stalls the link until both have
+   ended, sets STATUS.table_write_held and then applies to the next pass.
+   Release 1.4 drops such a write and sets STATUS.table_write_dropped, so on
+   that revision you change the table only after the first img_out word of
+   the last pass requested (see Telling the revisions apart).
 3. Write the shadow set: U0, DUX, DUY and VBASE of each angle g at 0x000 + 4g
    to 0x003 + 4g, then ENABLE (0x040) and ROWS (0x042) if you need values
    other than their resets, 0xF and 512. For the slow-belt mode you set two
@@ -505,8 +507,10 @@ reset you bring the design up as follows:
    0x30000004 releases four slots when the reload ends).
 6. Stream ROWS x 256 words into img_in and take the same number from img_out.
    Each word carries two pixels, and tlast marks the end of every row.
-7. Read STATUS through the TAP. bad_packet, table_write_dropped, bad_address
-   and img_framing must be 0. A write of 1 to CONTROL bit 0 clears them.
+7. Read STATUS through the TAP. bad_packet, bad_address and img_framing
+   must be 0, and on release 1.4 table_write_dropped too. A write of 1 to
+   CONTROL bit 0 clears them. On release 1.5 bit 1 (table_write_held) only
+   tells you that a table write waited.
 
 A VIEW packet waits at its header while all 64 slots are held, so you send the
 PASS that frees room before any view that needs it.
@@ -523,13 +527,35 @@ so EXTEST and SAMPLE are not provided.
 ===========  ======  ====  ===================================================================
 Instruction  Code    Bits  Data register
 ===========  ======  ====  ===================================================================
-IDCODE       0001    32    captures 0x1B9C0A6B
+IDCODE       0001    32    captures 0x2B9C0A6B (release 1.5) or 0x1B9C0A6B (release 1.4)
 MBIST        1000    8     capture: [0] busy, [1] done, [2] fail, [3] ring fail, [7:4] fail
                            of partitions 3 to 0. Update: [0] = 1 starts a run
 STATUS       1001    16    captures STATUS (Zelkova-BP interface, STATUS)
 BYPASS       1111    1     captures 0
 other codes          1     as BYPASS
 ===========  ======  ====  ===================================================================
+
+Telling the revisions apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is a metal-only revision of ``zbp_top``, with the same pins,
+timing views and partitions as release 1.4. Software reads IDCODE through
+the TAP after trst_n and takes the version from bits [31:28]: 1 is release
+1.4 and 2 is release 1.5. The two differ only in how a geometry table write
+behaves while a pass is pending or a reload runs.
+
+=======  ==========  ===============================  ==========================
+Version  IDCODE      Table write during a pass        STATUS bit 1
+=======  ==========  ===============================  ==========================
+1        0x1B9C0A6B  dropped, the link keeps moving   table_write_dropped
+2        0x2B9C0A6B  held, the link stalls until no   table_write_held
+                     pass is pending and no reload
+                     runs, then written
+=======  ==========  ===============================  ==========================
+
+A driver that serves both revisions can keep the release 1.4 rule and write
+the table only when no pass is pending and no reload runs. It then works on
+either one, and bit 1 stays 0 on both.
 
 STATUS and the BIST result cross into the tck domain through two-flop
 synchronizers, so a capture shows the core's state of about two tck cycles

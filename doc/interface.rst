@@ -135,12 +135,21 @@ pending pass has copied the set. This keeps a later pass's values out of a
 pass that is already requested. Every partition receives these writes and the
 copy, whether it is enabled or not.
 
-The geometry table (TVIEW, TCHAN) is written directly. A table write while a
-pass is pending or a reload runs is dropped and sets
-STATUS.table_write_dropped, because the rebinner reads the table then. A
-sender that must not lose a table write sends it only after the first img_out
-word of the last pass it requested, when no reload runs and nothing is
-pending.
+The geometry table (TVIEW, TCHAN) is written directly when no pass is
+pending and no reload runs. A table write that arrives while a pass is
+pending or a reload runs is held (the link stalls), because the rebinner
+reads the table then. It sets STATUS.table_write_held in each cycle that it
+waits, and it is written in the first cycle in which no pass is pending and
+no reload runs. A held write therefore applies to the first pass whose reload
+starts after it is written. The words behind it on the link, a shadow-set
+write or a PASS packet included, wait behind it and keep their meaning. A
+sender still sends the VIEW packets that a requested pass needs before any
+CONFIG packet that follows its PASS packet, as for shadow-set writes, since
+a held write stalls the link until that pass's reload has ended. A core or
+view reset loses a held write, as it loses any word in flight (see Resets).
+A BIST start halts the parser with the write still held, and the write is
+offered again, and held or written by the same rule, once the BIST run has
+ended. Release 1.4 dropped such a write instead (see Revisions).
 
 Passes
 ------
@@ -244,8 +253,8 @@ the events below, and cleared by a core reset or by CONTROL bit 0.
 Bit    Name                    Kind     Meaning
 =====  ======================  =======  ==============================================
 0      bad_packet              sticky   a packet was dropped (length or type)
-1      table_write_dropped     sticky   a table write came while a pass was pending or
-                                        a reload ran
+1      table_write_held        sticky   a table write had to wait because a pass was
+                                        pending or a reload ran
 2      bad_address             sticky   a CONFIG packet named an unlisted address
 3      img_framing             sticky   img_in_tlast did not match the row end
 4      pass_pending            level    a pass is requested and not started
@@ -271,7 +280,7 @@ provided.
 ===========  ======  ====  =======================================================
 Instruction  Code    Bits  Data register
 ===========  ======  ====  =======================================================
-IDCODE       0001    32    captures 0x1B9C0A6B
+IDCODE       0001    32    captures 0x2B9C0A6B (version 2, bits [31:28])
 MBIST        1000    8     capture: [0] busy, [1] done, [2] fail, [3] ring fail,
                            [7:4] fail of partitions 3 to 0; update: [0] = 1 starts
 STATUS       1001    16    captures STATUS
@@ -340,8 +349,8 @@ Requests                               Outcome
 Ring read (reload) and view write      The reload reads; the view's sample words wait.
 View header and a full ring            The header waits until a reload releases slots.
 Shadow-set write and a pending pass    The write waits until the pass has started.
-Table write and a pending or running   The write is dropped and flagged.
-reload
+Table write and a pending pass or a    The write waits until no pass is pending and no
+running reload                         reload runs, and sets STATUS.table_write_held.
 PASS and a pending pass                The PASS packet waits.
 BIST start and functional traffic      BIST waits until the parser and sequencer have
                                        halted; traffic waits until BIST ends.
@@ -363,3 +372,21 @@ idle view_clk cycles. The first word offered after an idle time is accepted
 within 4 cycles of its clock. Each partition's clock runs only while it is
 enabled in the active set and a pass runs, and for configuration writes, the
 copy at a pass start and BIST.
+
+Revisions
+---------
+
+Release 1.5 is a metal-only revision of ``zbp_top``: the partition and the
+base layers of release 1.4 are unchanged. Software tells the two apart by the
+IDCODE's version field, bits [31:28].
+
+=========================  ====================================  ====================================
+Item                       Release 1.4                           Release 1.5
+=========================  ====================================  ====================================
+IDCODE                     0x1B9C0A6B (version 1)                0x2B9C0A6B (version 2)
+Table write while a pass   dropped; the link does not stall      held; the link stalls until no pass
+is pending or a reload                                           is pending and no reload runs, then
+runs                                                             written
+STATUS bit 1               table_write_dropped: a table write    table_write_held: a table write had
+                           was dropped                           to wait
+=========================  ====================================  ====================================

@@ -143,9 +143,23 @@ base-figures-update: $(TOP_STAMPS)/final.done
 
 # Layout pictures of the revision, the ECO's spares and new wires marked
 ECO_PICTURE_RUN ?= t20
+ECO_PICTURE_WINDOW ?= 2060 600 2700 790
 .PHONY: picture-eco
 picture-eco: $(TOP_STAMPS)/eco_final.done
 	python3 flow/zbp_top/eco_picture.py $(ECO_FINAL_ODB) $(ECO_CONNECTIONS) $(ECO_RESULTS)/6_0_rerouted.txt \
 	  runs/zbp_top_$(ECO_PICTURE_RUN).png --lefs $(TOP_LEFS)
 	python3 flow/zbp_top/eco_picture.py $(ECO_FINAL_ODB) $(ECO_CONNECTIONS) $(ECO_RESULTS)/6_0_rerouted.txt \
 	  runs/zbp_top_$(ECO_PICTURE_RUN)_eco.png --lefs $(TOP_LEFS) --window $(ECO_PICTURE_WINDOW) --grow 1
+
+# Timing of the revised paths at the slow corner, for the run record
+.PHONY: eco-timing
+eco-timing: $(TOP_STAMPS)/eco_final.done
+	@RESULTS_DIR=$(ECO_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ZBP_SRAM_LIBS=$(TOP_SRAM_LIBS) \
+	  PART_VIEWS=$(PART_VIEWS) ZBP_ROOT=$(CURDIR) ZBP_ECO_LIST=$(ECO_CONNECTIONS) \
+	  openroad -no_init -no_splash -threads 4 -exit flow/zbp_top/eco_timing.tcl > $(ECO_RESULTS)/6_0_timing.txt 2>&1
+	@grep -E 'eco_timing|slack|Startpoint|Endpoint' $(ECO_RESULTS)/6_0_timing.txt
+
+# Hand-off views of the revised top, with the partition's of release 1.4
+.PHONY: views-eco
+views-eco:
+	$(MAKE) --no-print-directory views VIEWS_TOP_DIR=$(ECO_RESULTS)

@@ -1,9 +1,9 @@
 # Release 1.5: metal-only revision of the routed top
 # ZBP_REVISION_STEP "patch" applies the connection list to a copy of release
-# 1.4's database and writes it unrouted for the equivalence proof. "route"
-# applies it again inside an incremental global route, routes the touched
-# nets on Metal2 to Metal5 only and writes 6_1_fill.odb for the flow's final
-# report and GDS steps.
+# 1.4's database and writes it for the equivalence proof. "route" applies it
+# again inside an incremental global route, whose guides stay on Metal2 to
+# Metal5, routes the touched nets and writes 6_1_fill.odb for the flow's
+# final report and GDS steps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_base.odb 6_0_base.sdc
@@ -58,11 +58,12 @@ if {$violations} {
   repair_antennas -jumper_only
 }
 
-# Route the touched nets below the supply grid's layers
+# Route the touched nets on their new guides
+# The detailed router keeps the flow's full layer range: limited to Metal5
+# in trial t20, it took the TopMetal1 jumps of three view FIFO clock nets
+# for errors and routed those nets again without them.
 source $::env(ZBP_COMMON)/eco_route_args.tcl
-set arguments [zbp_eco_route_args]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$eco_top_layer
-detailed_route {*}$arguments
+detailed_route {*}[zbp_eco_route_args]
 if {![design_is_routed]} {
   utl::error FLW 1121 "the revision left unrouted nets"
 }
@@ -87,18 +88,6 @@ set file [open [file join $::env(RESULTS_DIR) 6_0_rerouted.txt] w]
 puts $file [join [lsort $changed] "\n"]
 close $file
 utl::info FLW 1124 "[llength $changed] nets with changed wires, listed in 6_0_rerouted.txt"
-
-# Time the revised paths on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set_propagated_clock [all_clocks]
-foreach net $touched {
-  report_checks -path_delay max -through [get_nets [$net getName]] -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3
-  report_checks -path_delay min -through [get_nets [$net getName]] -digits 3
-}
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 
 orfs_write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
 orfs_write_sdc [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
