@@ -49,6 +49,92 @@ changes, and every check prints the flow file that its copy came from. The
 top is always read with the partition's netlist inside it, so the four
 ``u_part`` instances are checked as the partition's netlist.
 
+The revised top
+~~~~~~~~~~~~~~~
+
+Release 1.5 changes ``zbp_top`` in metal only. Its ECO connects spare cells
+and moves pins on a copy of release 1.4's routed top, as
+``eco/connections.txt`` lists them, and writes the flow variant ``eco``. The
+partition stays release 1.4's. With ``TOP_VARIANT=eco`` every own check
+reads the revised top in place of release 1.4's, and
+``make signoff-checks-eco`` (the same as ``make signoff-checks
+TOP_VARIANT=eco``) runs the sign-off list of own checks on it, each one even
+when another fails. The default, ``TOP_VARIANT=base``, reads release 1.4's
+top as before.
+
+The variant builds nothing. The revision's flow results, its sign-off
+folder and the patched copy of the tree must exist, and a check whose input
+is missing fails. No earlier stage stands in for the revision's
+``6_final.odb``, because the variant's synthesis is that of the revised RTL,
+which the ECO does not route.
+
+=============================  ==============================================================  ========================
+Check                          What it reads of the revised top                                Work folder
+=============================  ==============================================================  ========================
+``check-xprop``                ``build/zbp_top/results/ihp-sg13g2/zbp_top/eco/6_final.odb``    ``build/checks_eco``
+``check-clock-gating``         that database                                                   ``build/checks_eco``
+``check-sram-enable``          that database for the proofs, and the revised RTL, bench and    ``build/checks_eco``
+                               case files of the patched tree (``build/eco``) for the counts,
+                               whose runs start in that tree
+``power``, ``check-power``     that database, and the revised bench and case files of          ``build/checks_eco``
+                               ``build/eco``
+``check-current-density``      ``build/signoff/zbp_top_eco/ir``, with ``report.json`` and      ``build/checks_eco``
+                               ``layout/final.odb`` beside it, and the revision's power
+``flat-timing``                ``build/signoff/zbp_top_eco``                                   ``build/flat_eco``
+``check-clock-tree``           ``build/signoff/zbp_top_eco``                                   ``build/flat_eco``
+``check-scan-chains``          the revision's ``6_final.v`` with the partition's inside it,    ``build/scan/zbp_top_eco``
+                               the top alone
+``check-floorplan-top-final``  the revision's ``6_final.odb``
+``check-spares``               the revision's ``6_final.odb`` and ``eco/connections.txt``      ``build/spares_eco``
+``bist-netlist``               the revision's ``6_final.v``, and the revised bench and case    ``build/bist_eco``
+                               files, with IDCODE 0x2B9C0A6B to read through the TAP
+=============================  ==============================================================  ========================
+
+You point the variant elsewhere with ``ECO_RESULTS`` (the flow variant's
+results), ``ECO_SIGNOFF`` (its sign-off folder), ``ECO_TREE`` (the patched
+copy of the tree) and ``ECO_CONNECTIONS``, and each check's own variables
+(``TOP_NETLIST``, ``CURRENT_TOP_IR``, ``FLAT_TOP_OUT``, ``SPARES_TOP_ODB``,
+``BIST_TOP_NETLIST``) still take precedence. The sign-off list of the revised
+top leaves out the partition's floorplan check, since the partition is
+release 1.4's, and the IR maps, which are pictures for the run records. It
+adds ``make bist-netlist``. The scan chain check reads the partition's
+netlist inside the top, and its check of the partition alone stays with
+the base variant.
+
+The IDCODE is 0x1B9C0A6B in release 1.4 and 0x2B9C0A6B in release 1.5, whose
+version field (bits 31 to 28) is 2. ``make bist-netlist`` fails unless every
+run reads its variant's value through the TAP, and the xprop harness prints
+the value that it expects. ``make bist-netlist-faults`` also holds the good
+run to the other variant's IDCODE, which it must fail.
+
+The variant was run on release 1.5's routed database as the flow first
+wrote it, before its sign-off, which is no recorded run, with
+``eco/connections.txt`` and the patched tree in ``build/eco``.
+``make signoff-checks-eco`` ran every check in its list in about 19
+minutes.
+
+=============================  ================================================================  ========
+Check                          Figure                                                            Result
+=============================  ================================================================  ========
+``check-xprop``                0 of 3,381 samples unknown, IDCODE read 0x2B9C0A6B                PASS
+``check-clock-gating``         99.4% of 16,020 flip-flops                                        PASS
+``check-sram-enable``          42 of 42 proof cases, no excess in ``workload`` and ``partial``   PASS
+``check-power``                idle 2.1%, partial 56.8% of full load (estimates)                 PASS
+``check-spares``               1 spare in use (``spare_050_mux2_1_1``), 3,904 free, 5 pins       PASS
+                               moved
+``check-scan-chains``          16,020 flops on 12 chains, every chain shifts                     PASS
+``check-floorplan-top-final``  every item                                                        PASS
+``bist-netlist``               good, ring and partition runs, IDCODE 0x2B9C0A6B in each          PASS
+``flat-timing``                stopped on missing inputs: neither the revision's sign-off        FAIL
+                               folder nor, in the build folder used, the partition's existed
+``check-clock-tree``           stopped on missing inputs, as above                               FAIL
+``check-current-density``      stopped on missing inputs, as above                               FAIL
+=============================  ================================================================  ========
+
+The spare check failed the same database with the net of one ``use`` line
+changed (spare connections: ``spare_050_mux2_1_1/A1 on u_cfg/_195_, listed
+u_cfg/_193_``).
+
 Unknown outputs after reset
 ---------------------------
 
@@ -320,12 +406,15 @@ Target or variable                       What it does
                                          analysis, each of which it must fail
 ``CURRENT_PART_IR``, ``CURRENT_TOP_IR``  the IR folders read, by default
                                          ``build/signoff/zbp_part/ir`` and
-                                         ``build/signoff/zbp_top/ir``
+                                         ``build/signoff/zbp_top/ir``, or
+                                         ``build/signoff/zbp_top_eco/ir`` for the
+                                         top with ``TOP_VARIANT=eco``
 ``CURRENT_PART_ODB``,                    the routed databases, by default ``layout/final.odb``
 ``CURRENT_TOP_ODB``                      beside each IR folder, which is the database that the
                                          analysis read
 ``CURRENT_POWER``                        the full-load figures, by default ``make power``'s
-                                         ``build/checks/power/power.json``
+                                         ``build/checks/power/power.json`` (``build/checks_eco``
+                                         with ``TOP_VARIANT=eco``)
 ``CURRENT_LEF``                          the technology LEF, by default
                                          ``$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef``
 =======================================  ======================================================
@@ -497,7 +586,8 @@ Both checks read the folders of a whole ``signoff run`` of each level, never
 the flow's files, so that they time the netlist and the parasitics that
 sign-off extracted. You choose other folders with ``FLAT_PART_OUT`` (default
 ``build/signoff/zbp_part``) and ``FLAT_TOP_OUT`` (default
-``build/signoff/zbp_top``).
+``build/signoff/zbp_top``, or ``build/signoff/zbp_top_eco`` with
+``TOP_VARIANT=eco``, whose reports go to ``build/flat_eco``).
 
 =============  =========================================================================
 Input          Source
@@ -811,7 +901,8 @@ bist        BIST from idle with a fault in the ring SRAMs, two runs with faults
             in the partitions' SRAMs, BIST in the middle of a pass, and a pass
             after it that must be right
 reset_core  core resets in a BIST run, in a view packet and the image phase,
-            between packets and in a reload
+            between packets and in a reload, and sixteen near a pass start,
+            each followed by the root gate check
 reset_view  view resets in a view packet and between packets
 reset_tap   resets of all three domains in scan mode, then TAP resets in a BIST
             run and inside a scan
@@ -890,26 +981,70 @@ expected register from the rows. The window depends on the time from the
 TAP's update to the first March element, and a change of that time must keep
 it inside those words.
 
+Root gate after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With nothing offered, the core root gate closes 16 core_clk cycles after a
+core reset has passed its two-flop synchronizer. img_in_tready is qualified
+by the gate's clock-on register, which drops one cycle ahead of the gate, so
+the port shows the close. At the end of ``reset_core``, sixteen passes with
+no partition enabled and one row are each cut by a core reset of 40 cycles
+that begins 1 to 16 core cycles after the PASS packet is taken. After each
+reset the bench counts the rising edges of core_clk from the rising edge of
+core_rst_n, with the link and img_in idle, and fails the run unless
+img_in_tready has risen and is low again by the 18th edge. A pass with no
+partition needs no views. A reset of 40 cycles outlasts the 16 idle view_clk
+cycles that keep the view gate open after the PASS packet, whose wake would
+otherwise hold the root gate open too.
+
+The delays step one cycle at a time, so that some reset falls between the
+pass start and the copy of its shadow set to the partitions, which waits for
+the partitions' branch gates to open. On the RTL of commit 4b3fcdf every
+reset gives edge 18. With ``u_cfg.copy_busy`` left out of the reset in a copy
+of the RTL, the resets 7 and 8 cycles after the PASS packet fell between the
+start and the copy, the copy went out after the reset, its wake kept the
+root gate open to edge 27, and the run failed. Which delays fall there
+depends on the view FIFO's crossing, so the sixteen delays leave room on both
+sides.
+
 Mutants
 ~~~~~~~
 
 ``signoff run signoff/NAME.toml --only mutants`` draws 30 mutants over all
 modules and 20 more in control logic at each level, and needs 85% and 70% of
-them caught. The figures below come from two runs at each level on the RTL of
-commit 274b933, which drew the same mutants: one with the bench of that
-commit, and one with the bench of commit a403eba, which added the scan-mode
-and fault tests above.
+them caught. A mutant that a proof shows to change no output is replaced by
+another draw, and one whose proof ends without a verdict within its time
+counts as a survivor.
 
-=========  =================  ====================  =====================  =========
-Level      Bench              Caught, all           Caught, control        Survivors
-=========  =================  ====================  =====================  =========
-zbp_part   274b933            27 of 30 (90.0%)      16 of 20 (80%)         7
-zbp_part   a403eba            29 of 30 (96.7%)      19 of 20 (95%)         2
-zbp_top    274b933            26 of 30 (86.7%)      17 of 20 (85%)         7
-zbp_top    a403eba            28 of 30 (93.3%)      17 of 20 (85%)         5
-=========  =================  ====================  =====================  =========
+The first two rows of each level come from the RTL of commit 274b933, with
+the bench of that commit and with the bench of commit a403eba, which added
+the scan-mode and fault tests above. The other two come from the RTL of
+commit 4b3fcdf, with the bench and cases of that commit and with the root
+gate check of ``reset_core`` added. Each pair of runs drew the same mutants.
 
-These mutants survived the first runs and are caught now:
+=========  =======  ================  ==================  =================  =====================
+Level      RTL      Bench             Caught, all         Caught, control    Survivors
+=========  =======  ================  ==================  =================  =====================
+zbp_part   274b933  274b933           27 of 30 (90.0%)    16 of 20 (80%)     7
+zbp_part   274b933  a403eba           29 of 30 (96.7%)    19 of 20 (95%)     2
+zbp_part   4b3fcdf  4b3fcdf           29 of 30 (96.7%)    19 of 20 (95%)     6, 106
+zbp_part   4b3fcdf  root gate check   29 of 30 (96.7%)    19 of 20 (95%)     6, 106
+zbp_top    274b933  274b933           26 of 30 (86.7%)    17 of 20 (85%)     7
+zbp_top    274b933  a403eba           28 of 30 (93.3%)    17 of 20 (85%)     5
+zbp_top    4b3fcdf  4b3fcdf           27 of 30 (90.0%)    17 of 20 (85%)     0, 18, 26, 93, 99, 106
+zbp_top    4b3fcdf  root gate check   27 of 30 (90.0%)    18 of 20 (90%)     0, 18, 26, 93, 106
+=========  =======  ================  ==================  =================  =====================
+
+Partition mutant 105 is set aside in both runs by sign-off's rule for
+changes that reach only a RAM's idle pins, unused reads, the order of words
+or scan mode. The proof of top mutant 26 is close to its
+time limit. In a first run with the bench of 4b3fcdf it ended with a verdict,
+and mutant 32, drawn in its place, was caught, which gave 28 of 30 (93.3%).
+In a second run with that bench and in two runs with the root gate check it
+ended without one. The table gives the second run, whose draw is that of the
+runs with the check.
+
+These mutants survived earlier runs and are caught now:
 
 =========  ======  ==================================================================  ==========
 Level      Number  Change                                                              Caught in
@@ -921,7 +1056,35 @@ zbp_part   103     the slice 2 March engine never reads                         
 zbp_part   109     the slice 2 March engine ends after the first element               bist
 zbp_top    21      pin of the core reset synchronizer inverted in scan mode            reset_tap
 zbp_top    25      tck input of the view root mux stuck at 0                           reset_tap
+zbp_top    99      ``u_cfg.copy_busy`` not reset                                       reset_core
 =========  ======  ==================================================================  ==========
+
+What the bench can see
+^^^^^^^^^^^^^^^^^^^^^^
+
+The bench watches the ports of ``zbp_top`` only. Sign-off's design check
+fails a bench that reaches inside dut (its item bench/inside), so no run
+names a signal inside the design, and every run builds unchanged on the RTL,
+on the flattened copies that the mutants check simulates and on the netlists
+of gate simulation. The check allows twelve runs, which the bench already
+has, so new checks go into existing runs. A fault that changes only what the
+ports cannot show, such as a clock that runs below the root gate or an SRAM
+pin that the SRAM ignores, is seen by no run.
+
+A trial bench bound monitors to the kit's clock gate cell
+(``sg13g2_slgcp_1``), the two SRAM macros and ``zbp_part``, whose names and
+ports are the same in all those builds. It required the active-set, March
+and branch gates to clock only on rising edges of the bench's clocks, kept
+every gate but the TAP's closed in the idle window, bounded a left-out partition's clock in the
+partial window, forbade a partition's active-set copy between a core reset
+and the next PASS packet, held the SRAM enables to their accesses and to the
+datasheet's one-cycle rule around A_BIST_EN, and required the partition's
+outputs to be 0 as its reset ends. With the changes of partition mutants 6
+and 106 and top mutants 18, 93 and 99 made by hand in copies of the RTL, and
+a core reset added after the partition faults of ``bist``, its runs failed
+on each. Sign-off's design check failed the trial bench itself ("4 places
+where the bench reaches inside the design"), so the monitors are not part of
+the project.
 
 No port shows the survivors below, so no test at the top can catch them.
 
@@ -931,36 +1094,46 @@ Level      Number  Change, and why no port shows it
 zbp_part   6       The clock of the partition's active-set gate is inverted, so the copy
                    of the shadow set lands half a cycle early. The copy reaches a
                    partition at least four cycles after the last u of the old pass and
-                   before the first pair of the new one, so no pixel changes.
+                   before the first pair of the new one, so no pixel changes. The trial
+                   monitors saw the gate's output rise on a falling edge of core_clk.
 zbp_part   106     ``u_io.bist_fail`` is not reset. The top reads a partition's fail bit
                    only after the 16-cycle guard of a new BIST run, when the port
-                   already carries the engines' cleared result. Only a bench of
-                   ``zbp_part`` alone could see it, and none exists.
+                   already carries the engines' cleared result. A bench of ``zbp_part``
+                   alone would see the port at the end of the reset, as the trial
+                   monitors did. Sign-off counts such a bench only as an extra bench,
+                   which it leaves out at a release, and none exists.
 zbp_top    0       ``u_part1`` BIST done is stuck at 1. The ring engines test 2,048 words
                    and the partitions' 512, and the controller waits for all of them, so
                    a partition's done never ends a run.
 zbp_top    18      The branch gate of ``u_part3`` never closes. That costs power only,
                    because the partial sums of a partition that is not enabled are
-                   masked at the adder.
+                   masked at the adder, and the branch gates are no wake source of the
+                   root gate. The trial monitors saw it in the idle window, and in the
+                   partial window, where its clock ran in all 4,095 cycles while a
+                   left-out partition of the unchanged RTL runs in 89, for the
+                   configuration writes of the next pass. On a netlist,
+                   ``make check-power`` fails a probe net inside a partition that toggles
+                   in the idle run.
 zbp_top    26      The enable of the ring March engines' clock gate is stuck at 1, so
                    the engines are clocked outside BIST as before that gate existed.
                    That costs power only: the engines stay idle and their outputs
                    hold, so no bench run can tell it, while the partial-load power
                    check would (1.2 mW in run t4). It survived the mutants runs of
-                   top runs t6, t9, t10 and t12.
+                   top runs t6, t9, t10 and t12, and its proof ended without a verdict
+                   in three of the four runs above.
 zbp_top    93      The BIST write enable of one slice engine in ``u_part2`` is also high
                    outside the March elements. The SRAM ignores its BIST port while
                    A_BIST_EN is 0, and the one added access writes zeros to word 0 in the
                    cycle before the first element writes them. That access breaks the
                    datasheet's one-cycle rule, which the wrapper's assertion catches in
                    every run with BIST, but the mutants are simulated without
-                   assertions.
-zbp_top    99      ``u_cfg.copy_busy`` is not reset. A core reset between a pass start
-                   and its copy leaves a copy that is sent after the reset, which copies
-                   the partitions' reset shadow set onto their reset active set.
+                   assertions. The trial monitors saw the rule broken at the SRAM's pins
+                   in ``bist``, ``reset_core`` and ``reset_tap``.
 zbp_top    106     ``u_ring_march1.element`` is not reset. The engine reads it only in a
                    run and sets it to 0 at each start. In idle it changes only the data
-                   pins of the BIST port, which the SRAM ignores.
+                   pins of the BIST port, which the SRAM ignores. The one run that cuts a
+                   ring engine, ``reset_core``, does so in its second element, where the
+                   kept value gives the same data bit as 0, so no pin changes there.
 =========  ======  ======================================================================
 
 Spare cells
@@ -977,7 +1150,9 @@ the spares out by that name, as the table below shows.
 with ``scripts/check_spares.tcl``. You choose other databases with
 ``SPARES_PART_ODB`` and ``SPARES_TOP_ODB``, whose defaults are
 ``6_final.odb`` in each level's flow results. The target does not build
-them, and a missing database fails the check.
+them, and a missing database fails the check. With ``TOP_VARIANT=eco`` the
+top is the revised one, read with its connection list (see Spares in use
+below).
 
 At each level the check groups the spares into clusters by their number and
 fails when any of these items is missed:
@@ -1011,7 +1186,53 @@ cells, the cluster numbers that hold a clock gate, the functional cell
 farthest from a cluster with its position, and the count and area of the
 decap cells. When both levels are read, it also gives the design's total,
 with the partition counted four times. It exits with 1 on a missed item, and
-with 2 when it cannot read a database.
+with 2 when it cannot read a database or a connection list.
+
+Spares in use
+~~~~~~~~~~~~~
+
+A metal-only change takes spares into use. The check of such a level reads
+the change's connection list as well (``SPARES_TOP_CONNECTIONS``, by default
+``eco/connections.txt`` when ``TOP_VARIANT=eco``, and
+``SPARES_PART_CONNECTIONS`` for the partition), which has one line for each
+connection:
+
+.. code-block:: text
+
+   use   SPARE     PIN  NET  -- what it replaces
+   move  INSTANCE  PIN  NET  -- what it replaces
+
+Names are taken exactly as the database holds them, backslashes included
+(``u_tap/dr\[28\]$_DFF_PN0_``). Blank lines and text from a ``#`` on are
+comments, as for the ECO that applies the list. Any other line without this
+form, a pin listed twice or a list without a connection stops the check
+with status 2.
+
+A spare named in a ``use`` line is in use, and serves the design as a
+functional cell. The check prints the spares in use by master, by cluster
+and in total, apart from the free ones, and adds these items:
+
+=================  ==================================================================
+Item               Passes when
+=================  ==================================================================
+list               every line names an instance and a signal pin that exist, a
+                   ``use`` line a spare and a ``move`` line a cell that is no spare
+spare connections  every listed pin of a spare in use is on its listed net, and
+                   every other pin of that spare is still tied (an input) or open
+                   (an output)
+pin moves          every moved pin is on its listed net
+registers in use   no spare flip-flop or clock gate is in use
+=================  ==================================================================
+
+The free spares are checked as before. A free spare with an input off its
+tie or an output in use fails the inputs or outputs item, so a spare that the
+change connected and the list leaves out fails there. The ratio, contents,
+clock gates and distance items count every spare as before, in use or free,
+and the spares in use are not added to the functional cells, because these
+items judge the clusters that the base layers placed, which a metal-only
+change cannot alter. A spare register or clock gate in use fails, because
+the other checks leave spares out by name and the scan chain check fails a
+spare flop on a chain. Release 1.5's change needs no register.
 
 Spares in the other checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1037,16 +1258,20 @@ Check                      Spares
 =========================  ==============================================================
 
 Any other flop that is on no chain, has a constant or undriven clock, or is
-reached by no clock still fails these checks.
+reached by no clock still fails these checks. A spare in use keeps its name,
+so its power stays in the unit ``spares`` and it is in none of the cell
+counts by kind. The other checks leave out only spare flops and clock gates,
+which the spare check keeps out of use.
 
 Broken inputs
 ~~~~~~~~~~~~~
 
 ``make check-spares-faults`` runs each case below, and passes only when
-every check fails with the expected message. The spare cases change a copy
-of the partition's database through a script in ``tests/faults``. The flat
-timing case reads the sign-off folders (``FLAT_PART_OUT`` and
-``FLAT_TOP_OUT``) at the slow corner in the functional mode. The scan chain
+every check fails with the expected message and the matching connection
+list passes. The spare cases change a copy of the partition's database
+through a script in ``tests/faults``. The flat timing case reads the
+sign-off folders (``FLAT_PART_OUT`` and ``FLAT_TOP_OUT``) at the slow
+corner in the functional mode. The scan chain
 cases ``scan_flop_off_chain`` and ``scan_spare_on_chain`` run with the other
 scan faults in ``make check-scan-faults``.
 
@@ -1058,6 +1283,20 @@ spares_xor_removed        the XOR2 spares of the lowest numbered          conten
 spares_input_open         input A of one spare NAND2 left open            inputs: one input that no tie cell
                                                                           drives
 spares_output_used        a spare inverter drives a functional NAND2      outputs: 1 spare output connected
+spares_list_matching      a spare inverter in use (input A taken off its  passes every item
+                          tie onto a NAND2's input net, output Y onto a
+                          new net ``eco_fault_inverted``, to which that
+                          NAND2's input A moves), with its matching list
+spares_list_use_net       that database, input A listed on its tie net    spare connections: A on the NAND2's
+                                                                          net, listed on the tie net
+spares_list_move_net      the NAND2's input A listed on its old net       pin moves: 0 of 1 on their listed
+                                                                          nets
+spares_list_no_instance   a line for ``spare_999_inv_1_9`` added          list: no instance spare_999_inv_1_9
+spares_list_no_pin        output Y listed as pin Z                        list: no signal pin Z, and spare
+                                                                          connections: Y not listed
+spares_list_unlisted      the line of input A left out                    spare connections: A not listed
+spares_list_register      a spare flip-flop's D listed on its tie net     registers in use: 1
+spares_list_unparsed      the move line without its reason                line 3 is unparsed (status 2)
 floorplan_top_plain_flop  a flop without scan, not named as a spare,      scan flops: 1 plain
                           added to the top
 clock_gating_tied_clock   the clock pins of the first slice's six valid   6 flip-flops of zbp_part have no
@@ -1078,6 +1317,13 @@ of 17,519 functional cells) and the farthest cell 131.0 um from its
 cluster. Release 1.3's top has no spares, so ``make check-spares`` fails
 there on the ratio, the clusters, the clock gates and the distance.
 
+The connection list cases were seen as listed on release 1.4's routed
+partition database, rebuilt from the same sources, which is no recorded
+run. There the script took ``spare_027_inv_1_0`` into use and moved input A
+of ``_371_`` to it. With the matching list every item passed, with 1 of
+1,092 spares in use and 2,510 free inputs tied. The other spare cases failed
+there with the messages above.
+
 On partition run r14 (release 1.4) the check passes every item: 1,419
 spares in 45 clusters, 1,092 without their 327 tie cells, which is 5.21% of
 20,963 functional cells, a clock gate in 12 clusters, 2,511 inputs tied and
@@ -1097,8 +1343,14 @@ What is not checked
 * The spares are known by name only. A cell of the design whose instance
   name began with ``spare_`` would be left out of the other checks, and no
   RTL name does.
-* The spares are not timed. Their inputs are constant and their outputs
-  open, so no path starts or ends at them.
+* The free spares are not timed. Their inputs are constant and their
+  outputs open, so no path starts or ends at them. Spares in use lie on
+  functional paths and are timed as any other cell.
+* The connection list is held against the database, not against the
+  revised RTL. That the connected spares give the revised function is for
+  the equivalence proof of the patched netlist to show.
+* A connection is compared by net name. How a new net is routed is left to
+  sign-off.
 
 Parted nets in the ECO's extraction
 -----------------------------------

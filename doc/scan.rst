@@ -134,7 +134,10 @@ The shift check
 
 ``make check-scan-chains`` checks both levels. It reads each level's final
 netlist, or until routing exists a netlist that it writes from the placed
-database, and for the top also the partition's. It then works in two steps.
+database, and for the top also the partition's. With ``TOP_VARIANT=eco`` it
+checks release 1.5's revised top alone, from the ``6_final.v`` of the flow
+variant ``eco`` with release 1.4's partition inside it (Zelkova-BP design
+checks, The revised top). It then works in two steps.
 
 First it traces every chain through the netlist, from scan_in[k] through buffers,
 inverters, lockup latches and partitions to scan_out[k]. A chain that forks,

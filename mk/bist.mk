@@ -1,17 +1,30 @@
 # Memory BIST through the TAP on the routed netlists
 
-BIST_OUT := $(abspath $(BUILD))/bist
 BIST_THREADS ?= 4
 BIST_TIMEOUT ?= 600
 BIST_PART_NETLIST ?= $(abspath $(BUILD))/zbp_part/results/ihp-sg13g2/zbp_part/base/6_final.v
+
+# The revision's netlist runs the revised bench and cases of the patched tree
+ifeq ($(TOP_VARIANT),eco)
+BIST_OUT := $(abspath $(BUILD))/bist_eco
+BIST_TOP_NETLIST ?= $(ECO_RESULTS)/6_final.v
+BIST_TREE := $(ECO_TREE)
+BIST_BENCH := $(ECO_TREE)/tb/zbp_tb.sv
+BIST_OTHER_IDCODE := 1B9C0A6B
+else
+BIST_OUT := $(abspath $(BUILD))/bist
 BIST_TOP_NETLIST ?= $(abspath $(BUILD))/zbp_top/results/ihp-sg13g2/zbp_top/base/6_final.v
+BIST_TREE := $(CURDIR)
+BIST_BENCH := tb/zbp_tb.sv
+BIST_OTHER_IDCODE := 2B9C0A6B
+endif
 BIST_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BIST_CELL_LIB := $(BIST_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 BIST_SRAM_MODELS := $(addprefix $(BIST_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   RM_IHPSG13_1P_2048x64_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v)
 BIST_OWN_MODELS := $(sort $(wildcard tb/models/*.v))
 BIST_SIM := $(BIST_OUT)/obj/Vbist
-BIST_RUN = python3 scripts/bist_netlist.py --timeout $(BIST_TIMEOUT)
+BIST_RUN = python3 scripts/bist_netlist.py --timeout $(BIST_TIMEOUT) --tree $(BIST_TREE)
 
 .PHONY: bist-netlist bist-netlist-faults bist-force
 
@@ -27,7 +40,7 @@ define bist_build
 	@start=$$(date +%s); \
 	verilator --binary --timing -j $(BIST_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
 	  --timescale 1ns/1ps +define+FUNCTIONAL --top-module zbp_tb -Mdir $(dir $(1)) -o $(notdir $(1)) \
-	  $(BIST_SRAM_MODELS) $(BIST_OUT)/cells.v $(BIST_OWN_MODELS) $(2) $(3) tb/zbp_tb.sv \
+	  $(BIST_SRAM_MODELS) $(BIST_OUT)/cells.v $(BIST_OWN_MODELS) $(2) $(3) $(BIST_BENCH) \
 	  > $(dir $(1))build.log 2>&1 || { tail -30 $(dir $(1))build.log; exit 1; }; \
 	echo "bist: built in $$(( $$(date +%s) - start )) s"
 	@touch $(1)
@@ -46,12 +59,13 @@ $(BIST_OUT)/cells.v: $(BIST_CELL_LIB) $(BIST_OWN_MODELS)
 	  delete $(basename $(notdir $(BIST_OWN_MODELS))); write_verilog -noattr $@"
 
 $(BIST_SIM): $(BIST_OUT)/netlists.want $(wildcard $(BIST_PART_NETLIST) $(BIST_TOP_NETLIST)) $(BIST_OUT)/cells.v \
-  $(BIST_OWN_MODELS) tb/zbp_tb.sv
+  $(BIST_OWN_MODELS) $(BIST_BENCH)
 	$(call bist_build,$@,$(BIST_PART_NETLIST),$(BIST_TOP_NETLIST))
 
 # Good SRAMs, a ring SRAM fault and a partition SRAM fault, each its own run
 bist-netlist: $(BIST_SIM)
-	$(BIST_RUN) --sim $(BIST_SIM) --part $(BIST_PART_NETLIST) --top $(BIST_TOP_NETLIST) --work $(BIST_OUT)/runs
+	$(BIST_RUN) --sim $(BIST_SIM) --part $(BIST_PART_NETLIST) --top $(BIST_TOP_NETLIST) --work $(BIST_OUT)/runs \
+	  --idcode $(TOP_IDCODE)
 
 # Broken netlists, on which the runs must fail
 BIST_FAULTS := $(BIST_OUT)/faults
@@ -69,17 +83,19 @@ $(BIST_LOST_FAIL): $(BIST_OUT)/netlists.want $(wildcard $(BIST_TOP_NETLIST)) scr
 	@mkdir -p $(@D)
 	python3 scripts/bist_fault.py $(BIST_TOP_NETLIST) $@ --instance u_part0 --pin bist_fail --value open
 
-$(BIST_FAULTS)/no_write/obj/Vbist: $(BIST_NO_WRITE) $(BIST_OUT)/cells.v $(BIST_OWN_MODELS) tb/zbp_tb.sv
+$(BIST_FAULTS)/no_write/obj/Vbist: $(BIST_NO_WRITE) $(BIST_OUT)/cells.v $(BIST_OWN_MODELS) $(BIST_BENCH)
 	$(call bist_build,$@,$(BIST_NO_WRITE),$(BIST_TOP_NETLIST))
 
-$(BIST_FAULTS)/lost_fail/obj/Vbist: $(BIST_LOST_FAIL) $(BIST_OUT)/cells.v $(BIST_OWN_MODELS) tb/zbp_tb.sv
+$(BIST_FAULTS)/lost_fail/obj/Vbist: $(BIST_LOST_FAIL) $(BIST_OUT)/cells.v $(BIST_OWN_MODELS) $(BIST_BENCH)
 	$(call bist_build,$@,$(BIST_PART_NETLIST),$(BIST_LOST_FAIL))
 
-# Run one outcome on a broken netlist: name, outcome, part, top, line it must print
+# Run one outcome on a broken input: name, outcome, part, top, line it must print, and the IDCODE and
+# bench when they are not the variant's own and the broken netlist's
 define bist_expect_fail
 	@echo "bist: $(2) on $(1), which must fail"
-	@$(BIST_RUN) --sim $(BIST_FAULTS)/$(1)/obj/Vbist --part $(3) --top $(4) --work $(BIST_FAULTS)/$(1) \
-	  --outcomes $(2) > $(BIST_FAULTS)/$(1)/check.log 2>&1; status=$$?; \
+	@mkdir -p $(BIST_FAULTS)/$(1)
+	@$(BIST_RUN) --sim $(or $(7),$(BIST_FAULTS)/$(1)/obj/Vbist) --part $(3) --top $(4) --work $(BIST_FAULTS)/$(1) \
+	  --outcomes $(2) --idcode $(or $(6),$(TOP_IDCODE)) > $(BIST_FAULTS)/$(1)/check.log 2>&1; status=$$?; \
 	if [ $$status -ne 1 ]; then \
 	  echo "bist: $(2) on $(1) exited with $$status, not 1"; tail -5 $(BIST_FAULTS)/$(1)/check.log; exit 1; fi
 	@grep -q "$(5)" $(BIST_FAULTS)/$(1)/check.log || { \
@@ -88,7 +104,9 @@ define bist_expect_fail
 	@echo "bist: $(2) on $(1) failed as it must: $$(grep -m 1 "$(5)" $(BIST_FAULTS)/$(1)/check.log)"
 endef
 
-bist-netlist-faults: $(BIST_FAULTS)/no_write/obj/Vbist $(BIST_FAULTS)/lost_fail/obj/Vbist
+# Two broken netlists, and the good netlists held to the other variant's IDCODE
+bist-netlist-faults: $(BIST_FAULTS)/no_write/obj/Vbist $(BIST_FAULTS)/lost_fail/obj/Vbist $(BIST_SIM)
 	$(call bist_expect_fail,no_write,good,$(BIST_NO_WRITE),$(BIST_TOP_NETLIST),BIST result: expected 02 got)
 	$(call bist_expect_fail,lost_fail,part,$(BIST_PART_NETLIST),$(BIST_LOST_FAIL),BIST result: expected f6 got)
-	@echo "bist: both broken netlists failed"
+	$(call bist_expect_fail,other_idcode,good,$(BIST_PART_NETLIST),$(BIST_TOP_NETLIST),read through the TAP,$(BIST_OTHER_IDCODE),$(BIST_SIM))
+	@echo "bist: both broken netlists and the other IDCODE failed"

@@ -1,6 +1,18 @@
 # Design checks: unknown outputs, clock gating, SRAM enables, power and supply current density
 
+# Work folder, bench and RTL of each top variant
+# The revision's runs take the patched tree's RTL, bench and cases, and so
+# run in that tree.
+ifeq ($(TOP_VARIANT),eco)
+CHECKS_OUT := $(abspath $(BUILD))/checks_eco
+CHECKS_TREE := $(ECO_TREE)/
+CHECKS_TREE_ARGUMENT := --tree $(ECO_TREE)
+else
 CHECKS_OUT := $(abspath $(BUILD))/checks
+CHECKS_TREE :=
+CHECKS_TREE_ARGUMENT :=
+endif
+CHECKS_BENCH := $(CHECKS_TREE)tb/zbp_tb.sv
 CHECKS_NET := $(CHECKS_OUT)/netlist
 CHECKS_FAULTS := $(CHECKS_OUT)/faults
 CHECKS_THREADS ?= 4
@@ -10,14 +22,20 @@ CHECKS_SRAM_LIBS := $(foreach size,512x64 2048x64,$(CHECKS_KIT)/sg13g2_sram/lib/
 CHECKS_SRAM_MODELS := $(addprefix $(CHECKS_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   RM_IHPSG13_1P_2048x64_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v)
 CHECKS_OWN_MODELS := $(sort $(wildcard tb/models/*.v))
-CHECKS_RTL = $(shell sed -e 's/\#.*//' rtl/files.f)
+CHECKS_RTL = $(addprefix $(CHECKS_TREE),$(shell sed -e 's/\#.*//' $(CHECKS_TREE)rtl/files.f 2>/dev/null))
 
 # Netlist or database of each level: the latest stage unless given
+# The revision has no earlier stage of its own to stand in, so the eco
+# variant takes its final database or nothing.
 CHECKS_STAGES := 6_final.odb 5_route.odb 4_cts.odb 3_place.odb 2_floorplan.odb 1_2_yosys.v
 CHECKS_PART_RESULTS := $(abspath $(BUILD))/zbp_part/results/ihp-sg13g2/zbp_part/base
 CHECKS_TOP_RESULTS := $(abspath $(BUILD))/zbp_top/results/ihp-sg13g2/zbp_top/base
 PART_NETLIST ?= $(firstword $(wildcard $(addprefix $(CHECKS_PART_RESULTS)/,$(CHECKS_STAGES))))
+ifeq ($(TOP_VARIANT),eco)
+TOP_NETLIST ?= $(wildcard $(ECO_RESULTS)/6_final.odb)
+else
 TOP_NETLIST ?= $(firstword $(wildcard $(addprefix $(CHECKS_TOP_RESULTS)/,$(CHECKS_STAGES))))
+endif
 PART_ABSTRACT_LEF ?= $(abspath $(BUILD))/zbp_part/abstract/zbp_part.lef
 CHECKS_SOURCE_zbp_part = $(if $(PART_NETLIST),$(abspath $(PART_NETLIST)))
 CHECKS_SOURCE_zbp_top = $(if $(TOP_NETLIST),$(abspath $(TOP_NETLIST)))
@@ -53,7 +71,8 @@ $(CHECKS_NET)/%.odb: $(CHECKS_NET)/%.v ;
 
 # Unknown control outputs after reset (Icarus, kit models)
 check-xprop: $(CHECKS_PART) $(CHECKS_TOP)
-	python3 scripts/check_xprop.py --part $(CHECKS_PART) --top $(CHECKS_TOP) --work $(CHECKS_OUT)/xprop
+	python3 scripts/check_xprop.py --part $(CHECKS_PART) --top $(CHECKS_TOP) --work $(CHECKS_OUT)/xprop \
+	  --idcode $(TOP_IDCODE)
 
 # Flip-flops behind clock gates, by level
 check-clock-gating: $(CHECKS_PART) $(CHECKS_TOP)
@@ -65,18 +84,19 @@ define checks_count_sim
 	@echo "checks: building the enable counters on the RTL"
 	@verilator --binary --timing -j $(CHECKS_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  +define+FUNCTIONAL --top-module zbp_sram_count -Mdir $(@D) -o $(@F) \
-	  $(CHECKS_SRAM_MODELS) $(CHECKS_OWN_MODELS) $(1) tb/zbp_tb.sv scripts/check_sram_enable.sv \
+	  $(CHECKS_SRAM_MODELS) $(CHECKS_OWN_MODELS) $(1) $(CHECKS_BENCH) scripts/check_sram_enable.sv \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 endef
 
 CHECKS_COUNT_SIM := $(CHECKS_OUT)/sram_enable/obj/Vcount
 
-$(CHECKS_COUNT_SIM): $(CHECKS_RTL) rtl/files.f tb/zbp_tb.sv $(CHECKS_OWN_MODELS) scripts/check_sram_enable.sv
+$(CHECKS_COUNT_SIM): $(CHECKS_RTL) $(CHECKS_TREE)rtl/files.f $(CHECKS_BENCH) $(CHECKS_OWN_MODELS) \
+  scripts/check_sram_enable.sv
 	$(call checks_count_sim,$(CHECKS_RTL))
 
 check-sram-enable: $(CHECKS_PART) $(CHECKS_TOP) $(CHECKS_COUNT_SIM)
 	python3 scripts/check_sram_enable.py --part $(CHECKS_PART) --top $(CHECKS_TOP) \
-	  --sim $(CHECKS_COUNT_SIM) --run workload --run partial --work $(CHECKS_OUT)/sram_enable
+	  --sim $(CHECKS_COUNT_SIM) --run workload --run partial --work $(CHECKS_OUT)/sram_enable $(CHECKS_TREE_ARGUMENT)
 
 # Power from the bench's runs on the netlists. The cells are modelled from
 # their Liberty functions, and the clock gate by its own model in tb/models.
@@ -89,19 +109,20 @@ $(CHECKS_POWER)/cells.v: $(CHECKS_CELL_LIB) $(CHECKS_OWN_MODELS)
 	yosys -q -p "read_liberty -ignore_miss_func $(CHECKS_CELL_LIB); delete $(CHECKS_OWN_CELLS); \
 	  write_verilog -noattr $@"
 
-$(CHECKS_POWER_SIM): $(CHECKS_POWER)/cells.v $(CHECKS_OWN_MODELS) $(CHECKS_PART) $(CHECKS_TOP) tb/zbp_tb.sv \
+$(CHECKS_POWER_SIM): $(CHECKS_POWER)/cells.v $(CHECKS_OWN_MODELS) $(CHECKS_PART) $(CHECKS_TOP) $(CHECKS_BENCH) \
   scripts/power_bench.sv
 	@echo "checks: building the bench on the netlists with activity tracing"
 	@verilator --binary --timing -j $(CHECKS_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --trace-saif +define+FUNCTIONAL --top-module zbp_power_tb -Mdir $(@D) -o $(@F) \
 	  $(CHECKS_SRAM_MODELS) $(CHECKS_POWER)/cells.v $(CHECKS_OWN_MODELS) $(CHECKS_PART) $(CHECKS_TOP) \
-	  tb/zbp_tb.sv scripts/power_bench.sv > $(CHECKS_POWER)/build.log 2>&1 \
+	  $(CHECKS_BENCH) scripts/power_bench.sv > $(CHECKS_POWER)/build.log 2>&1 \
 	  || { tail -30 $(CHECKS_POWER)/build.log; exit 1; }
 
 $(CHECKS_POWER)/power.json: $(CHECKS_POWER_SIM) $(CHECKS_NET)/zbp_part.odb $(CHECKS_NET)/zbp_top.odb \
-  scripts/power_run.py scripts/power_report.tcl scripts/power_table.py $(addprefix tests/cases/,workload.hex idle.hex partial.hex)
+  scripts/power_run.py scripts/power_report.tcl scripts/power_table.py \
+  $(addprefix $(CHECKS_TREE)tests/cases/,workload.hex idle.hex partial.hex)
 	python3 scripts/power_run.py --sim $(CHECKS_POWER_SIM) --part $(CHECKS_NET)/zbp_part.odb \
-	  --top $(CHECKS_NET)/zbp_top.odb --work $(CHECKS_POWER)
+	  --top $(CHECKS_NET)/zbp_top.odb --work $(CHECKS_POWER) $(CHECKS_TREE_ARGUMENT)
 
 power: $(CHECKS_POWER)/power.json
 
@@ -110,7 +131,11 @@ check-power: power
 
 # Supply current density of sign-off's IR analysis at 1.25 times full load
 CURRENT_PART_IR ?= $(BUILD)/signoff/zbp_part/ir
+ifeq ($(TOP_VARIANT),eco)
+CURRENT_TOP_IR ?= $(ECO_SIGNOFF)/ir
+else
 CURRENT_TOP_IR ?= $(BUILD)/signoff/zbp_top/ir
+endif
 CURRENT_PART_ODB ?=
 CURRENT_TOP_ODB ?=
 CURRENT_POWER ?= $(CHECKS_POWER)/power.json
@@ -161,13 +186,14 @@ $(CHECKS_FAULTS)/zbp_part_men_high.v: $(CHECKS_PART) tests/faults/sram_enable_me
 CHECKS_FAULT_WRAPPER := $(CHECKS_FAULTS)/zbp_sram_512x64.sv
 CHECKS_FAULT_COUNT_SIM := $(CHECKS_FAULTS)/count/Vcount
 
-$(CHECKS_FAULT_WRAPPER): rtl/zbp_sram_512x64.sv tests/faults/sram_enable_men_high.sed
+$(CHECKS_FAULT_WRAPPER): $(CHECKS_TREE)rtl/zbp_sram_512x64.sv tests/faults/sram_enable_men_high.sed
 	@mkdir -p $(@D)
 	sed -f tests/faults/sram_enable_men_high.sed $< > $@
 	@! cmp -s $< $@ || { echo "checks: tests/faults/sram_enable_men_high.sed changed nothing"; rm $@; exit 1; }
 
-$(CHECKS_FAULT_COUNT_SIM): $(CHECKS_FAULT_WRAPPER) $(CHECKS_RTL) tb/zbp_tb.sv $(CHECKS_OWN_MODELS) scripts/check_sram_enable.sv
-	$(call checks_count_sim,$(subst rtl/zbp_sram_512x64.sv,$(CHECKS_FAULT_WRAPPER),$(CHECKS_RTL)))
+$(CHECKS_FAULT_COUNT_SIM): $(CHECKS_FAULT_WRAPPER) $(CHECKS_RTL) $(CHECKS_BENCH) $(CHECKS_OWN_MODELS) \
+  scripts/check_sram_enable.sv
+	$(call checks_count_sim,$(patsubst %rtl/zbp_sram_512x64.sv,$(CHECKS_FAULT_WRAPPER),$(CHECKS_RTL)))
 
 CHECKS_FAULT_XPROP = python3 scripts/check_xprop.py --part $(CHECKS_PART) \
   --top $(CHECKS_FAULTS)/zbp_top_floating.v --work $(CHECKS_FAULTS)/xprop
@@ -176,7 +202,7 @@ CHECKS_FAULT_GATING = python3 scripts/check_clock_gating.py --part $(CHECKS_FAUL
 CHECKS_FAULT_CONE = python3 scripts/check_sram_enable.py --part $(CHECKS_FAULTS)/zbp_part_men_high.v \
   --top $(CHECKS_TOP) --work $(CHECKS_FAULTS)/sram_enable
 CHECKS_FAULT_COUNT = python3 scripts/check_sram_enable.py --sim $(CHECKS_FAULT_COUNT_SIM) --run workload \
-  --work $(CHECKS_FAULTS)/sram_count
+  --work $(CHECKS_FAULTS)/sram_count $(CHECKS_TREE_ARGUMENT)
 CHECKS_FAULT_POWER = python3 scripts/power_check.py tests/faults/power_idle_clock.json
 CHECKS_FAULT_PROBE = python3 scripts/power_check.py tests/faults/power_probe_clock.json
 

@@ -55,13 +55,13 @@ def read_netlist(path, level):
     return cells
 
 
-def simulate(binary, outcome, timeout, work):
+def simulate(binary, outcome, timeout, work, tree, idcode):
     case, plusargs, _ = OUTCOMES[outcome]
     log = os.path.join(work, f"{outcome}.log")
     command = [binary, f"+test={case}", "+period_ns=11.76"] + plusargs
     start = time.time()
     try:
-        result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+        result = subprocess.run(command, cwd=tree, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                 text=True, timeout=timeout)
         output, code = result.stdout, result.returncode
     except subprocess.TimeoutExpired as expired:
@@ -78,6 +78,14 @@ def simulate(binary, outcome, timeout, work):
     status = [found.group(1) for found in (re.match(r"bench: STATUS ([0-9a-f]{4})$", line) for line in lines)
               if found]
     problems = [line for line in lines if line.startswith("ERROR") or "BENCH FAIL" in line or "%Error" in line]
+
+    # Every IDCODE that the TAP gave, as the bench printed it or reported a mismatch
+    idcodes = []
+    for line in lines:
+        found = re.match(r"bench: IDCODE ([0-9a-fxz]{8})\b", line) or \
+            re.search(r"IDCODE[^:]*: expected \S+ got ([0-9a-fxz]{8})", line)
+        if found:
+            idcodes.append(found.group(1))
     if code is None:
         reason = f"did not end within {timeout} s"
     elif problems:
@@ -86,12 +94,16 @@ def simulate(binary, outcome, timeout, work):
         reason = f"the simulation exited with {code}"
     elif not verdict or verdict[-1] != "BENCH PASS":
         reason = "the bench ended without BENCH PASS"
+    elif not idcodes:
+        reason = "no IDCODE read through the TAP"
+    elif set(idcodes) != {idcode}:
+        reason = f"IDCODE {', '.join(sorted(set(idcodes) - {idcode}))} read through the TAP, {idcode} expected"
     elif not shows_outcome(outcome, results):
         reason = f"BIST results {' '.join(f'{value:02x}' for value in results) or 'none'} show no {OUTCOMES[outcome][2]}"
     else:
         reason = None
     return {"outcome": outcome, "command": " ".join([os.path.basename(binary)] + command[1:]), "log": log,
-            "seconds": seconds, "results": results, "status": status, "reason": reason}
+            "seconds": seconds, "results": results, "status": status, "idcodes": idcodes, "reason": reason}
 
 
 def main():
@@ -102,11 +114,18 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--outcomes", default="good,ring,part")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
+    parser.add_argument("--tree", default=ROOT, help="checkout whose tests/cases the bench reads")
+    parser.add_argument("--idcode", required=True, help="IDCODE that every run must read through the TAP, in hex")
     args = parser.parse_args()
 
     def body():
         os.makedirs(args.work, exist_ok=True)
         binary = common.need_file(os.path.abspath(args.sim), "simulation")
+        idcode = args.idcode.lower().removeprefix("0x")
+        if not re.fullmatch(r"[0-9a-f]{8}", idcode):
+            raise common.CheckError(f"IDCODE {args.idcode} is not eight hex digits")
+        tree = os.path.abspath(args.tree)
+        common.need_file(os.path.join(tree, "tests", "cases", "bist.hex"), "bench case")
         outcomes = args.outcomes.split(",")
         unknown = [outcome for outcome in outcomes if outcome not in OUTCOMES]
         if unknown:
@@ -128,17 +147,21 @@ def main():
 
         # Run the outcomes side by side, one thread each
         print(f"{NAME}: running {', '.join(outcomes)} with {binary}, at most {args.timeout} s each")
+        print(f"{NAME}: cases from {tree}/tests/cases, IDCODE {idcode} expected")
+        work = os.path.abspath(args.work)
         with concurrent.futures.ThreadPoolExecutor(max_workers=len(outcomes)) as pool:
-            runs = list(pool.map(lambda outcome: simulate(binary, outcome, args.timeout, args.work), outcomes))
+            runs = list(pool.map(lambda outcome: simulate(binary, outcome, args.timeout, work, tree, idcode),
+                                 outcomes))
 
         # Report each run's TAP readouts and verdict
         passed = True
         for run in runs:
             results = " ".join(f"{value:02x}" for value in run["results"]) or "none"
             status = " ".join(run["status"]) or "none"
+            idcodes = " ".join(sorted(set(run["idcodes"]))) or "none"
             verdict = "pass" if run["reason"] is None else "FAIL"
             print(f"{NAME}: {run['outcome']:<4} {verdict}  {run['seconds']:6.1f} s  {run['command']}")
-            print(f"{NAME}: {run['outcome']:<4} MBIST {results}, STATUS {status}")
+            print(f"{NAME}: {run['outcome']:<4} MBIST {results}, STATUS {status}, IDCODE {idcodes}")
             if run["reason"] is not None:
                 print(f"{NAME}: {run['outcome']:<4} {run['reason']}, log {run['log']}")
                 passed = False

@@ -1,9 +1,11 @@
 # Spare cell check of the routed levels
 #
 # Run in openroad with the environment:
-#   SPARES_PART_ODB   routed database of zbp_part
-#   SPARES_TOP_ODB    routed database of zbp_top
-#   SPARES_LEVELS     levels to check, default "zbp_part zbp_top"
+#   SPARES_PART_ODB           routed database of zbp_part
+#   SPARES_TOP_ODB            routed database of zbp_top
+#   SPARES_LEVELS             levels to check, default "zbp_part zbp_top"
+#   SPARES_PART_CONNECTIONS   connection list of an ECO on zbp_part, if any
+#   SPARES_TOP_CONNECTIONS    connection list of an ECO on zbp_top, if any
 
 set failures 0
 set ratio_limit 1.5
@@ -49,6 +51,58 @@ proc spare_kind {master} {
   return ""
 }
 
+# Return 1 when a spare input is on a net that a tie cell alone drives, with no port
+proc is_tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  set drivers {}
+  foreach other [$net getITerms] {
+    if {[[$other getMTerm] getIoType] ne "INPUT"} {
+      lappend drivers [[$other getInst] getMaster]
+    }
+  }
+  return [expr {[llength $drivers] == 1 && [string match sg13g2_tie* [[lindex $drivers 0] getName]]}]
+}
+
+# Return 1 when a spare output is open
+proc is_open {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net eq "NULL" || ([llength [$net getITerms]] <= 1 && ![llength [$net getBTerms]])}]
+}
+
+# Read a connection list into {line kind instance pin net} entries
+# A line is "use SPARE PIN NET -- reason" or "move INSTANCE PIN NET -- reason",
+# and text from a # on is a comment, as the ECO's own reader takes it.
+proc read_connections {path} {
+  if {![file readable $path]} {
+    stop "no connection list $path"
+  }
+  set file [open $path]
+  set entries {}
+  set seen [dict create]
+  set number 0
+  while {[gets $file line] >= 0} {
+    incr number
+    set text [string trim [lindex [split $line "#"] 0]]
+    if {$text eq ""} continue
+    if {![regexp {^(use|move)\s+(\S+)\s+(\S+)\s+(\S+)\s+--\s+\S} $text -> kind name pin net]} {
+      stop "$path line $number is unparsed: $line"
+    }
+    if {[dict exists $seen $name/$pin]} {
+      stop "$path line $number lists $name/$pin again, first on line [dict get $seen $name/$pin]"
+    }
+    dict set seen $name/$pin $number
+    lappend entries [list $number $kind $name $pin $net]
+  }
+  close $file
+  if {![llength $entries]} {
+    stop "$path lists no connection"
+  }
+  return $entries
+}
+
 # Return the signal pins of an instance with the given direction
 proc signal_iterms {inst direction} {
   set found {}
@@ -62,7 +116,7 @@ proc signal_iterms {inst direction} {
   return $found
 }
 
-proc check_level {level path} {
+proc check_level {level path connections} {
   global ratio_limit distance_limit required gate_master design_spares dbu_per_micron
 
   # Read the database
@@ -125,6 +179,115 @@ proc check_level {level path} {
     [format "%d spares (tie cells left out) for %d functional cells, %.2f%%, at least %.1f%%" \
       $logic [llength $functional] $ratio $ratio_limit]
 
+  # Check the connection list against the database
+  # A spare named in a use line is in use, and only its listed pins may
+  # leave their tie net or drive a load. A move line names a cell that is
+  # no spare, whose pin must be on the listed net.
+  set used [dict create]
+  if {[llength $connections]} {
+    set unknown {}
+    set misplaced {}
+    set moved_wrong {}
+    set moves 0
+    foreach entry $connections {
+      lassign $entry number kind name pin net_name
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        lappend unknown "line $number: no instance $name"
+        continue
+      }
+      set spare [string match spare_* $name]
+      if {($kind eq "use") != $spare} {
+        lappend unknown "line $number: $kind names [expr {$spare ? "a spare" : "no spare"}], $name"
+        continue
+      }
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        lappend unknown "line $number: no signal pin $pin on $name ([[$inst getMaster] getName])"
+        continue
+      }
+      set net [$iterm getNet]
+      set actual [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+      set wrong [expr {$actual ne $net_name}]
+      if {$kind eq "use"} {
+        dict set used $name $pin 1
+        if {$wrong} {
+          lappend misplaced "line $number: $name/$pin on $actual, listed $net_name"
+        }
+      } else {
+        incr moves
+        if {$wrong} {
+          lappend moved_wrong "line $number: $name/$pin on $actual, listed $net_name"
+        }
+      }
+    }
+    result [expr {![llength $unknown]}] $level list \
+      "[expr {[llength $connections] - [llength $unknown]}] of [llength $connections] lines name an existing\
+      instance of their kind and its pin[examples $unknown]"
+
+    # Count the spares in use by master and by cluster
+    set in_use [dict create]
+    set by_cluster [dict create]
+    set used_logic 0
+    foreach name [lsort [dict keys $used]] {
+      set master_name [[[$block findInst $name] getMaster] getName]
+      dict incr in_use $master_name
+      if {![string match sg13g2_tie* $master_name]} {
+        incr used_logic
+      }
+      if {![regexp {^spare_(\d+)_(.*)$} $name -> number rest]} {
+        set number none
+        set rest $name
+      }
+      dict lappend by_cluster $number $rest
+    }
+    foreach master_name [lsort [dict keys $in_use]] {
+      puts [format "check_spares: %-8s in use %-18s %5d of %d" $level $master_name \
+        [dict get $in_use $master_name] [dict get $masters $master_name]]
+    }
+    foreach number [lsort [dict keys $by_cluster]] {
+      puts [format "check_spares: %-8s in use cluster %-10s %s" $level $number \
+        [join [dict get $by_cluster $number] ", "]]
+    }
+    puts [format "check_spares: %-8s in use %-18s %5d of %d spares (tie cells left out), %d free" $level total \
+      $used_logic $logic [expr {$logic - $used_logic}]]
+
+    # Check that every other pin of a spare in use stays tied or open
+    set spare_pins 0
+    foreach name [dict keys $used] {
+      set inst [$block findInst $name]
+      if {[string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+      foreach iterm [concat [signal_iterms $inst INPUT] [signal_iterms $inst OUTPUT]] {
+        set pin [[$iterm getMTerm] getName]
+        if {[dict exists $used $name $pin]} {
+          incr spare_pins
+          continue
+        }
+        set input [expr {[[$iterm getMTerm] getIoType] eq "INPUT"}]
+        if {$input ? ![is_tied $iterm] : ![is_open $iterm]} {
+          set net [$iterm getNet]
+          lappend misplaced "$name/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not listed"
+        }
+      }
+    }
+    result [expr {![llength $misplaced]}] $level "spare connections" \
+      "$spare_pins listed pins of [dict size $used] spares in use, [llength $misplaced] not as\
+      listed[examples $misplaced]"
+    result [expr {![llength $moved_wrong]}] $level "pin moves" \
+      "[expr {$moves - [llength $moved_wrong]}] of $moves moved pins on their listed nets[examples $moved_wrong]"
+
+    # Keep registers and clock gates out of use, since the other checks leave spares out by name
+    set sequential {}
+    foreach name [dict keys $used] {
+      set master_name [[[$block findInst $name] getMaster] getName]
+      if {$master_name eq $gate_master || [spare_kind $master_name] eq "sdfrbpq_1"} {
+        lappend sequential $name
+      }
+    }
+    result [expr {![llength $sequential]}] $level "registers in use" \
+      "[llength $sequential] spare registers or clock gates in use[examples $sequential]"
+  }
+
   # Group the spares into clusters by number
   set clusters [dict create]
   set unplaced {}
@@ -181,32 +344,21 @@ proc check_level {level path} {
   result [expr {[llength $gated] > 0}] $level "clock gates" \
     "[llength $gated] clusters hold a $gate_master[examples $gated]"
 
-  # Check that every input is tied and every output is open
+  # Check that every input of a free spare is tied and every output open
   set loose_inputs {}
   set driven_outputs {}
   set tied 0
   foreach inst $spares {
-    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]] || [dict exists $used [$inst getName]]} continue
     foreach iterm [signal_iterms $inst INPUT] {
-      set net [$iterm getNet]
-      set drivers {}
-      if {$net ne "NULL"} {
-        foreach other [$net getITerms] {
-          if {[[$other getMTerm] getIoType] ne "INPUT"} {
-            lappend drivers [[$other getInst] getMaster]
-          }
-        }
-      }
-      if {$net eq "NULL" || [llength [$net getBTerms]] || [llength $drivers] != 1
-          || ![string match sg13g2_tie* [[lindex $drivers 0] getName]]} {
-        lappend loose_inputs "[$inst getName]/[[$iterm getMTerm] getName]"
-      } else {
+      if {[is_tied $iterm]} {
         incr tied
+      } else {
+        lappend loose_inputs "[$inst getName]/[[$iterm getMTerm] getName]"
       }
     }
     foreach iterm [signal_iterms $inst OUTPUT] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+      if {![is_open $iterm]} {
         lappend driven_outputs "[$inst getName]/[[$iterm getMTerm] getName]"
       }
     }
@@ -251,6 +403,10 @@ proc check_level {level path} {
   puts [format "check_spares: %-8s decap %d cells, %.0f um2" $level $decap_count $decap_area]
   puts [format "check_spares: %-8s figure spares %d in %d clusters, %.2f%% of %d functional cells,\
     farthest cell %.1f um" $level $logic [dict size $clusters] $ratio [llength $functional] $farthest]
+  if {[llength $connections]} {
+    puts [format "check_spares: %-8s figure in use %d spares, %d free, %d pins moved" $level $used_logic \
+      [expr {$logic - $used_logic}] $moves]
+  }
 }
 
 # Check each level
@@ -264,7 +420,15 @@ foreach level $levels {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     stop "$variable is not set"
   }
-  check_level $level $::env($variable)
+  set list_variable [dict get {zbp_part SPARES_PART_CONNECTIONS zbp_top SPARES_TOP_CONNECTIONS} $level]
+  set connections {}
+  if {[info exists ::env($list_variable)] && $::env($list_variable) ne ""} {
+    set connections [read_connections $::env($list_variable)]
+    set uses [llength [lsearch -all -index 1 $connections use]]
+    puts "check_spares: $level connection list $::env($list_variable), $uses use and\
+      [expr {[llength $connections] - $uses}] move lines"
+  }
+  check_level $level $::env($variable) $connections
 }
 foreach level {zbp_part zbp_top} {
   if {$level ni $levels} {

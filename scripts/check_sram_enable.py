@@ -169,13 +169,14 @@ def sram_key(path):
     raise common.CheckError(f"unknown SRAM instance {path}")
 
 
-def count_run(binary, run, case_path, work):
+def count_run(binary, run, case_path, work, tree):
     expected, views, passes = expected_accesses(case_path)
     print(f"{NAME}: run {run}: {views} views, {len(passes)} passes "
           + ", ".join(f"{record['rows']} rows at enable {record['enable']:X}" for record in passes))
     log = os.path.join(work, f"count_{run}.log")
     start = time.time()
-    output = common.run([common.need_file(binary, "simulation"), f"+test={run}", "+period_ns=11.76"], log=log)
+    output = common.run([os.path.abspath(common.need_file(binary, "simulation")), f"+test={run}", "+period_ns=11.76"],
+                        log=log, cwd=tree)
     print(f"{NAME}: run {run} simulated in {time.time() - start:.0f} s on the RTL, log {log}")
     if "BENCH PASS" not in output or "BENCH FAIL" in output:
         raise common.CheckError(f"the bench did not pass run {run}, log {log}")
@@ -213,7 +214,8 @@ def main():
     parser.add_argument("--top", help="prepared netlist of zbp_top")
     parser.add_argument("--sim", help="bench with the enable counters, built on the RTL")
     parser.add_argument("--run", action="append", default=[], help="bench run to count")
-    parser.add_argument("--cases", default="tests/cases")
+    parser.add_argument("--tree", default=".", help="checkout whose tests/cases the bench reads")
+    parser.add_argument("--cases", help="case files for the derivation; default the tree's tests/cases")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
@@ -229,8 +231,12 @@ def main():
                 passed &= proved
                 total += count * (4 if level == "zbp_part" else 1)
             print(f"{NAME}: cone proofs cover {total} SRAM instances")
+        cases = args.cases or os.path.join(args.tree, "tests", "cases")
+        if args.run:
+            print(f"{NAME}: bench cases from {os.path.abspath(cases)}")
         for run in args.run:
-            passed &= count_run(args.sim, run, os.path.join(args.cases, f"{run}.hex"), args.work)
+            passed &= count_run(args.sim, run, os.path.join(cases, f"{run}.hex"), os.path.abspath(args.work),
+                                args.tree)
         if not (args.part or args.top or args.run):
             raise common.CheckError("nothing to check: give netlists or a run")
         return passed

@@ -20,6 +20,7 @@ def main():
     parser.add_argument("--top", required=True, help="prepared netlist of zbp_top")
     parser.add_argument("--harness", default=os.path.join(HERE, "check_xprop.sv"))
     parser.add_argument("--work", required=True)
+    parser.add_argument("--idcode", default="1B9C0A6B", help="IDCODE that the harness prints as expected, in hex")
     args = parser.parse_args()
 
     def body():
@@ -37,8 +38,10 @@ def main():
         binary = os.path.join(args.work, "xprop.vvp")
         compile_log = os.path.join(args.work, "compile.log")
         start = time.time()
-        output = common.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "zbp_xprop", "-o", binary] + sources,
-                            log=compile_log)
+        if not re.fullmatch(r"[0-9A-Fa-f]{8}", args.idcode):
+            raise common.CheckError(f"IDCODE {args.idcode} is not eight hex digits")
+        output = common.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "zbp_xprop", "-o", binary,
+                             f"-Pzbp_xprop.IDCODE=32'h{args.idcode}"] + sources, log=compile_log)
         lines = output.splitlines()
         specify = sum("ifnone with an edge-sensitive path is not supported" in line for line in lines)
         others = [line for line in lines if line.strip() and "ifnone with an edge-sensitive" not in line

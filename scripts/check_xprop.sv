@@ -4,7 +4,7 @@
 
 module zbp_xprop;
 
-  localparam logic [31:0] IDCODE = 32'h1B9C0A6B;
+  parameter logic [31:0] IDCODE = 32'h1B9C0A6B;
 
   logic        core_clk = 1'b0;
   logic        view_clk = 1'b0;

@@ -39,9 +39,9 @@ def is_spare(instance):
     return re.split(r"[/.]", instance)[-1].startswith("spare_")
 
 
-def run(command, log=None, env=None):
+def run(command, log=None, env=None, cwd=None):
     """Run a tool; its output goes to log, and a non-zero exit is an error."""
-    result = subprocess.run(command, env=env, stdout=subprocess.PIPE,
+    result = subprocess.run(command, env=env, cwd=cwd, stdout=subprocess.PIPE,
                             stderr=subprocess.STDOUT, text=True)
     if log:
         with open(log, "w") as handle:

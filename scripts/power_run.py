@@ -52,21 +52,21 @@ RUNS = {
 }
 
 
-def simulate(binary, case, extra, log):
+def simulate(binary, case, extra, log, tree):
     start = time.time()
-    output = common.run([binary, f"+test={case}", "+period_ns=11.76"] + extra, log=log)
+    output = common.run([binary, f"+test={case}", "+period_ns=11.76"] + extra, log=log, cwd=tree)
     errors = [line for line in output.splitlines() if line.startswith("ERROR") or "BENCH FAIL" in line]
     if errors:
         raise common.CheckError(f"the bench failed run {case} on the netlist: {errors[0]}, log {log}")
     return output, time.time() - start
 
 
-def window(binary, run, work):
+def window(binary, run, work, tree):
     """The window of a run: from its FIGURE lines, or the first pass's image words."""
     case, figures = RUNS[run]
     if figures is None:
         return case, ["+from_beat=0", f"+to_beat={PASS_WORDS}"], "the first pass's image phase"
-    output, seconds = simulate(binary, case, [], os.path.join(work, f"{run}_whole.log"))
+    output, seconds = simulate(binary, case, [], os.path.join(work, f"{run}_whole.log"), tree)
     if "BENCH PASS" not in output:
         raise common.CheckError(f"run {case} did not end with BENCH PASS on the netlist")
     found = {}
@@ -109,11 +109,11 @@ def rewrite_saif(path, start_ps):
     return length, count
 
 
-def activity(binary, run, work):
-    case, plusargs, label = window(binary, run, work)
+def activity(binary, run, work, tree):
+    case, plusargs, label = window(binary, run, work, tree)
     saif = os.path.join(work, f"{run}.saif")
     log = os.path.join(work, f"{run}.log")
-    output, seconds = simulate(binary, case, plusargs + [f"+saif={saif}"], log)
+    output, seconds = simulate(binary, case, plusargs + [f"+saif={saif}"], log, tree)
     opened = re.search(r"power: window opens at ([\d.]+) ns", output)
     closed = re.search(r"power: window closes at ([\d.]+) ns", output)
     if not (opened and closed):
@@ -303,6 +303,7 @@ def main():
     parser.add_argument("--top", required=True, help="prepared database of zbp_top")
     parser.add_argument("--work", required=True)
     parser.add_argument("--runs", default="full,idle,partial")
+    parser.add_argument("--tree", default=".", help="checkout whose tests/cases the bench reads")
     parser.add_argument("--reuse", help="power.json of an earlier run on the same netlists: take its runs' "
                         "activity files and windows in place of simulating again")
     args = parser.parse_args()
@@ -321,6 +322,7 @@ def main():
             sources[level] = common.source_of(database)
             print(f"{NAME}: {level} read from {sources[level]}")
         names = args.runs.split(",")
+        print(f"{NAME}: bench cases from {os.path.join(os.path.abspath(args.tree), 'tests', 'cases')}")
 
         # Activity of each run, side by side, or that of an earlier run
         if args.reuse:
@@ -336,7 +338,8 @@ def main():
                 print(f"{NAME}: {run}: activity taken from {data['saif']} ({args.reuse})")
         else:
             with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
-                futures = {run: pool.submit(activity, binary, run, args.work) for run in names}
+                futures = {run: pool.submit(activity, os.path.abspath(binary), run, os.path.abspath(args.work),
+                                            args.tree) for run in names}
                 runs = {run: futures[run].result() for run in names}
 
         # Power of each level from that activity
