@@ -163,3 +163,9 @@ eco-timing: $(TOP_STAMPS)/eco_final.done
 .PHONY: views-eco
 views-eco:
 	$(MAKE) --no-print-directory views VIEWS_TOP_DIR=$(ECO_RESULTS)
+
+# Nets and layers that the ECO changed, from the two final DEFs, for the run record
+.PHONY: eco-layers
+eco-layers: $(TOP_STAMPS)/eco_final.done
+	python3 scripts/eco_layers.py $(TOP_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+	  --list $(ECO_RESULTS)/6_0_changed.txt | tee $(ECO_RESULTS)/6_0_layers.txt
