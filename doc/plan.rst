@@ -480,6 +480,43 @@ the design holds 8,273 spares. On the routed databases of release 1.4
 134.8 um from a cluster in the partition and 133.7 um in the top, against
 150 um.
 
+
+Metal-only revision
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 changes the top's function on release 1.4's base layers: table
+writes are held instead of dropped, and the IDCODE's version becomes 2
+(Zelkova-BP interface, Revisions). The frozen tree, ``rtl/``, the model,
+the flow scripts and the constraints stay as released, so ``make`` rebuilds
+release 1.4, and ``make base-figures`` compares the rebuilt top's cells,
+wires and DEF digest with ``runs/zbp_top_base_figures.txt``. The change to
+the RTL, the model and the bench is ``eco/release_1_5.patch``, which ``make
+eco-tree`` applies to a copy of the tree in ``build/eco``.
+
+The change needs one spare and four pin moves, written by hand on release
+1.4's netlist in ``eco/connections.txt``. In ``zbp_cfg`` a table address
+never meets the other hold terms, so release 1.4's ready is 1 there, and
+the revised ready is a multiplexer: the old ready for every other address
+and "no pass pending and no reload running" for a table address. A spare
+``sg13g2_mux2_1`` (``spare_050_mux2_1_1``, 21 um from the gates it reads)
+takes the old ready, ``u_cfg/_195_`` and ``u_cfg/_193_``, and drives the one
+load of ``cfg_wr_ready``, the parser's take gate, 300 um to the west. The
+write enables and STATUS bit 1 inside ``zbp_cfg`` read the unchanged
+internal terms, which equal the revised ones. IDCODE bit 28 must now capture
+0 and bit 29 capture 1. Bit 28's capture gate (an a21o that loads a 1) and
+bit 29's (a nor2b that loads a 0) trade their shift inputs, and the two
+flip-flops trade gates. No register is needed.
+
+``make eco-final`` applies the list to a copy of the routed top, proves the
+patched netlist equal to the revised RTL with sign-off's equiv and rtl, and
+only then reconnects the list inside an incremental global route whose
+guides stay on Metal2 to Metal5, routes in detail and writes the flow
+variant ``eco``. The stage stops on any antenna that jumpers cannot mend
+(diodes are new cells) and on any change of the cell count.
+``signoff/zbp_top_eco.toml`` signs it off with the top's locked limits and a
+frozen table that keeps the ports, pins, outline, base layers, clock tree
+and the supply grid's layers (TopMetal1, TopMetal2 and their vias).
+
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

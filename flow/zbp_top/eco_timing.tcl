@@ -20,5 +20,3 @@ foreach name [lsort -unique $nets] {
   report_checks -path_delay max -through [get_nets $name] -format full_clock_expanded -fields {slew cap fanout} -digits 3
   report_checks -path_delay min -through [get_nets $name] -digits 3
 }
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
