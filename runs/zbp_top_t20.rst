@@ -70,6 +70,16 @@ global route still gives the touched nets guides on Metal2 to Metal5 only::
   Total wire length on LAYER TopMetal1 = 31 um.
   [INFO FLW-1124] 155 nets with changed wires, listed in 6_0_rerouted.txt
 
+.. image:: zbp_top_t20_eco.png
+   :width: 100%
+
+The picture (``flow/zbp_top/eco_picture.py`` on the second trial's final
+database, the window x 2,060 to 2,700 um and y 600 to 790 um of the south
+band) marks the ECO's cells in red: the parser's take gate on the left, the
+spare mux beside ``zbp_cfg``'s gates in the middle and the TAP's capture
+gates and flops on the right. The listed nets are blue and the other
+rerouted nets teal.
+
 No antenna violation was found after the global route or the detailed
 route, so no jumper was needed. The 399 violations appear on the first
 pass whenever the router starts a new session on the routed top, and
