@@ -107,29 +107,13 @@ run reads its variant's value through the TAP, and the xprop harness prints
 the value that it expects. ``make bist-netlist-faults`` also holds the good
 run to the other variant's IDCODE, which it must fail.
 
-The variant was run on release 1.5's routed database as the flow first
-wrote it, before its sign-off, which is no recorded run, with
-``eco/connections.txt`` and the patched tree in ``build/eco``.
-``make signoff-checks-eco`` ran every check in its list in about 19
-minutes.
-
-=============================  ================================================================  ========
-Check                          Figure                                                            Result
-=============================  ================================================================  ========
-``check-xprop``                0 of 3,381 samples unknown, IDCODE read 0x2B9C0A6B                PASS
-``check-clock-gating``         99.4% of 16,020 flip-flops                                        PASS
-``check-sram-enable``          42 of 42 proof cases, no excess in ``workload`` and ``partial``   PASS
-``check-power``                idle 2.1%, partial 56.8% of full load (estimates)                 PASS
-``check-spares``               1 spare in use (``spare_050_mux2_1_1``), 3,904 free, 5 pins       PASS
-                               moved
-``check-scan-chains``          16,020 flops on 12 chains, every chain shifts                     PASS
-``check-floorplan-top-final``  every item                                                        PASS
-``bist-netlist``               good, ring and partition runs, IDCODE 0x2B9C0A6B in each          PASS
-``flat-timing``                stopped on missing inputs: neither the revision's sign-off        FAIL
-                               folder nor, in the build folder used, the partition's existed
-``check-clock-tree``           stopped on missing inputs, as above                               FAIL
-``check-current-density``      stopped on missing inputs, as above                               FAIL
-=============================  ================================================================  ========
+In release 1.5's ``make signoff`` (run t21) ``make signoff-checks-eco`` ran
+every check in its list on the revised top, and every one passed; the
+figures are in ``runs/zbp_top_t21.rst`` (Own checks). Before that, on the
+same routed database as the flow first wrote it in run t20, the checks that
+need no sign-off folder passed with the same figures, while flat timing,
+the flat clock tree and current density stopped on their missing inputs,
+as they must.
 
 The spare check failed the same database with the net of one ``use`` line
 changed (spare connections: ``spare_050_mux2_1_1/A1 on u_cfg/_195_, listed
@@ -1033,7 +1017,16 @@ zbp_top    274b933  274b933           26 of 30 (86.7%)    17 of 20 (85%)     7
 zbp_top    274b933  a403eba           28 of 30 (93.3%)    17 of 20 (85%)     5
 zbp_top    4b3fcdf  4b3fcdf           27 of 30 (90.0%)    17 of 20 (85%)     0, 18, 26, 93, 99, 106
 zbp_top    4b3fcdf  root gate check   27 of 30 (90.0%)    18 of 20 (90%)     0, 18, 26, 93, 106
+zbp_top    1.5      1.5               27 of 30 (90.0%)    18 of 20 (90%)     0, 18, 32, 93, 106
 =========  =======  ================  ==================  =================  =====================
+
+The last row is sign-off's mutants check of ``zbp_top_eco`` in release
+1.5's ``make signoff`` (run t21, commit 3bc0067), on the revised RTL and
+bench of the patched tree. Its draw differs from the others, since the
+revised ``zbp_cfg`` changes the RTL that mutants are drawn from. Its
+survivors 0, 18, 93 and 106 are the same changes as the top's survivors
+above, its mutant 26 was proved to change no output, and its mutant 32 is a
+change of its own draw (below).
 
 Partition mutant 105 is set aside in both runs by sign-off's rule for
 changes that reach only a RAM's idle pins, unused reads, the order of words
@@ -1121,6 +1114,15 @@ zbp_top    26      The enable of the ring March engines' clock gate is stuck at 
                    check would (1.2 mW in run t4). It survived the mutants runs of
                    top runs t6, t9, t10 and t12, and its proof ended without a verdict
                    in three of the four runs above.
+zbp_top    32      In release 1.5's draw only: ``u_ring_march2`` enters each March element
+                   after the first with its phase at 1, so the first word of the element
+                   skips the element's first operation. Only a fault in that one word
+                   and that one operation could show it, and the bench can force no
+                   fault there. The engine ends a few cycles early, but the BIST
+                   controller waits for the other three ring engines, which run the
+                   full length, so done and the status come in the same cycle. This
+                   rests on reading ``rtl/zbp_march.sv`` (the RUN state); no trial bench
+                   was written for it.
 zbp_top    93      The BIST write enable of one slice engine in ``u_part2`` is also high
                    outside the March elements. The SRAM ignores its BIST port while
                    A_BIST_EN is 0, and the one added access writes zeros to word 0 in the

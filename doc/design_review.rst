@@ -494,3 +494,132 @@ found four gaps in the layout (T1 to T4).
        and 292; the ECO's own worst hold +0.10 ns with no mend cell needed,
        and sign-off's hold +0.084 ns in run t19. ``make check-scan-chains``
        passes on t19's routed netlists, all 12 chains.
+
+Release 1.5 review
+------------------
+
+Reading release 1.4 (runs r16 and t19) against the requirements found three
+open items (U1 to U3). The plan for release 1.5, a metal-only revision of
+the top, was then read once against the requirements, the specification,
+the RTL that it touches, run t19's record and sign-off's notes on frozen
+designs, and five faults were fixed in it before any ECO run (E1 to E5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The IR drop shares in the sign-off limits (0.5% and 1.1%) were set
+       as if sign-off's workload drew full load. It draws 1/1.25 of it, so
+       the shares could pass 2.5% at 1.25 times full load against the
+       requirement's 2%.
+     - medium
+     - The limits hold 0.4% in a partition and 0.88% in the top at
+       sign-off's power, 1.28% together, which is 2% at 1.25 times full
+       load (plan, IR drop).
+     - Sign-off's ir at both levels with the new limits: Runs r17 and r18: the partition's ir passes at 0.072% against
+       0.4%. Runs t20 and t21: the revised top's ir passes at 0.601%
+       against 0.88%. The ir_shares row is gone from ``signoff/pending``.
+   * - U2
+     - The plan's split of the flat clock budget is missed at the slow
+       corner (the partition's mean insertion 1.474 ns against 1.4 ns, the
+       top's own spread 0.363 ns against 0.30 ns), while the flat figures
+       (4.726 ns, 0.365 ns) meet 5.1 and 0.7 ns.
+     - low
+     - Stays open while the clock tree is frozen. The top's early sinks
+       are traced as an analysis in release 1.5's record, and the trees
+       are to be rebuilt to their shares at the next full layout.
+     - Run t21's record (Clock shares) traces the top's early sinks: the
+       ring SRAMs' planned 0.3 ns lead and the image input unit's delay
+       ring and FIFO (1,680 flops from 4.363 ns), against the rebinner's
+       latest at 4.725 ns. ``signoff/pending`` lists it as clock_shares.
+   * - U3
+     - Eight mutants survive (partition 6 and 106, top 0, 18, 26, 93, 99
+       and 106), listed as seen at no port, with no new test because the
+       bench was locked. Top 99 is visible with a core reset between a
+       pass start and its copy, and top 18 and 26 are power faults that
+       requirements 6 and 8 make functional.
+     - medium
+     - A better test for each that a bench can see, and a written reason,
+       after an attempt, for each that none can (``doc/checks.rst``,
+       Mutants).
+     - ``--only mutants`` at both levels before and after
+       (``doc/checks.rst``, Mutants): top 99 is caught by ``reset_core``'s
+       root gate check, and the other survivors are listed with the trial
+       that saw them and the reason no port does.
+   * - E1
+     - The frozen table listed the layers that change. Sign-off fails
+       every listed layer whose wires change, so each rerouted net would
+       fail it, and nothing would hold the supply grid's layers.
+     - high
+     - ``layers`` lists what must stay: TopMetal1, TopMetal2, TopVia1 and
+       TopVia2. nets_rerouted reports the rest
+       (``signoff/zbp_top_eco.toml``).
+     - Runs t20 and t21: sign-off's frozen passes with TopMetal1,
+       TopMetal2, TopVia1 and TopVia2 unchanged and 145 nets rerouted.
+       Run t20's first trial, with the router held to Metal5, changed
+       TopMetal1 and was set aside.
+   * - E2
+     - The top's ECO repairs antennas with repair_antennas, which inserts
+       diodes. Release 1.4's ECO needed diodes on 11 nets, and the new
+       nets could reach spare inputs up to 150 um away. A diode is a new
+       cell, so base_layers would fail.
+     - high
+     - ``flow/zbp_top/revision.tcl`` checks antennas on the new global
+       routes, repairs them with jumpers only (``repair_antennas
+       -jumper_only``) and stops on any antenna left after detailed
+       routing, and on any change of the cell count.
+     - Runs t20 and t21: no antenna on the new global or detailed
+       routes, so no jumper was needed; sign-off's antenna passes and
+       frozen gives cells_added 0.
+   * - E3
+     - The connection list was to come from a comparison of the old and
+       new syntheses. Synthesis remaps the changed units and renames their
+       gates and nets, and part of the change is pin moves on existing
+       cells, which a spare list does not express.
+     - high
+     - ``eco/connections.txt`` is written by hand on release 1.4's
+       netlist: one spare ``sg13g2_mux2_1`` drives the parser's ready from
+       the old ready or from no-pass-and-no-reload by the table address,
+       and four pin moves swap the capture gates of IDCODE bits 28 and 29.
+       Inside ``zbp_cfg`` the write enables and the set term of STATUS bit
+       1 stay as they are, because a table address never meets the other
+       hold terms. ``make eco-route`` proves the patched netlist equal to
+       the revised RTL with sign-off's equiv and rtl before any wire is
+       touched, and stops if either fails.
+     - Runs t20 and t21: the proof passed before routing (equiv 16 s,
+       rtl 147 s in t21), and sign-off's equiv and rtl pass on the ECO's
+       netlist. A list without the IDCODE moves failed equiv on
+       ``u_tap.dr[28]`` and ``u_tap.dr[29]`` (run t20).
+   * - E4
+     - The locked bench held the IDCODE as a constant, so the revised RTL
+       failed it, and the revision's behaviour had no bench run.
+     - medium
+     - The revised bench and model, written from the revised
+       specification by another engineer than the RTL patch, are part of
+       ``eco/release_1_5.patch``. The config run gains the held-write
+       sequence (held while pending, while a reload runs and at the
+       reload's last cycle, STATUS bit 1 set and cleared, core and view
+       reset and BIST start with a write held, writes and a PASS queued
+       behind it, IDCODE 0x2B9C0A6B), since sign-off allows twelve runs.
+     - ``make eco-test`` in CI; sign-off's bench, coverage, gatesim and
+       mutants on ``zbp_top_eco`` in run t21. The new ``config`` fails on
+       release 1.4's RTL. In run t20 the sign-off bench read release 1.4's
+       cases from the project's root, and ``+cases`` fixed it.
+   * - E5
+     - The spare check failed on any spare whose output was connected or
+       whose input was off its tie, and read the base database, so on the
+       revised top it either failed or checked release 1.4's layout.
+     - medium
+     - With ``TOP_VARIANT=eco`` the spare check reads the ECO's database
+       and its connection list: the listed spares count as in use, by type
+       and cluster, and the free ones are checked as before.
+     - ``make signoff-checks-eco`` in release 1.5's ``make signoff``
+       (run t21): check-spares passes with ``spare_050_mux2_1_1`` in use and
+       3,904 spares free. ``make check-spares-faults`` fails each of seven
+       broken connection lists.

@@ -34,6 +34,8 @@ r13    detailed route (4)         +0.953     0         +0.015     0         1   
 r14    sign-off, PASS, clean (5)  +1.080     0         +0.060     0         0      798,417 (58.6%)     ``zbp_part_r14.rst``
 r15    sign-off, PASS, clean (6)  +1.080     0         +0.060     0         0      798,417 (58.6%)     ``zbp_part_r15.rst``
 r16    sign-off, PASS, clean (7)  +1.080     0         +0.060     0         0      798,417 (58.6%)     ``zbp_part_r16.rst``
+r17    sign-off, PASS, clean (8)  +1.080     0         +0.060     0         0      798,417 (58.6%)     ``zbp_part_r17.rst``
+r18    sign-off, PASS, clean (9)  +1.080     0         +0.060     0         0      798,417 (58.6%)     ``zbp_part_r18.rst``
 =====  =========================  =========  ========  =========  ========  =====  ==================  ============================
 
 The cell area includes the three SRAMs (450,307 um2) and is given over the
@@ -55,7 +57,10 @@ clone of commit b937994; its cell area takes in the 1,419 spares. (6) r15 is
 the partition of release 1.4, one ``make signoff`` from a clean clone of
 commit b685f31, and equals r14. (7) r16 is the partition of release 1.4
 as signed off, one ``make signoff`` from a clean clone of commit ad9d823,
-and equals r15.
+and equals r15. (8) r17 is the partition of the build of run t20, in the
+project's checkout, the first sign-off under the 0.4% IR limit, and equals
+r16. (9) r18 is the partition of release 1.5, one ``make signoff`` from a
+clean clone of commit 3bc0067, and equals r16.
 
 zbp_top
 -------
@@ -118,6 +123,8 @@ t16    ECO, stopped (11)          +0.78 (flow)     n/a       +0.10 (ECO)       0
 t17    sign-off FAIL, clean (12)  +0.669           0         +0.087            0         0 (0)  ``zbp_top_t17.rst``
 t18    parasitics trial (13)      +0.668           0         +0.084            0         0      ``zbp_top_t18.rst``
 t19    PASS, clean (14)           +0.668           0         +0.084            0         0 (0)  ``zbp_top_t19.rst``
+t20    ECO trials, FAIL (15)      +0.669           0         +0.084            0         0 (0)  ``zbp_top_t20.rst``
+t21    ECO, PASS, clean (16)      +0.669           0         +0.084            0         0 (0)  ``zbp_top_t21.rst``
 =====  =========================  ===============  ========  ================  ========  =====  ============================
 
 The DRC column gives the router's violations and, in parentheses, the kit
@@ -151,3 +158,9 @@ every sign-off check passes but parasitics, whose extraction parts one spare tie
 slack, routing and electrical checks only: all four pass.
 (14) t19 is the top of release 1.4 as signed off, one ``make signoff`` from a clean clone of commit
 ad9d823, with the ECO's tie mend: every sign-off check and every own check passes.
+(15) t20 rebuilt release 1.4 in the project's checkout and tried release 1.5's ECO on it: the
+first route, held to Metal5, changed a TopMetal1 wire; the second, on the full range, passed
+frozen, but sign-off's bench read release 1.4's cases, which failed four checks.
+(16) t21 is release 1.5's revised top, ``zbp_top_eco``, one ``make signoff`` from a clean clone of
+commit 3bc0067: release 1.4's top rebuilt unchanged, the ECO, every sign-off check and every own
+check passing.

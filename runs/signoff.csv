@@ -41,3 +41,25 @@ zbp_top,setup_slack_ns,0.668372
 zbp_top,synth_cells,27858
 zbp_top,timed_endpoints,65190
 zbp_top,wire_length_um,3.49999e+06
+zbp_top_eco,bench_cycles,297435
+zbp_top_eco,bench_idle_end_ns,169786
+zbp_top_eco,bench_idle_start_ns,146266
+zbp_top_eco,bench_partial_end_ns,268123
+zbp_top_eco,bench_partial_start_ns,219966
+zbp_top_eco,bench_pass_angles,12
+zbp_top_eco,bench_reload_cycles,6154
+zbp_top_eco,bench_row_cycles,256
+zbp_top_eco,cell_area_um2,964005
+zbp_top_eco,core_area_um2,1.27654e+07
+zbp_top_eco,die_area_um2,1.3712e+07
+zbp_top_eco,excepted_endpoints,6718
+zbp_top_eco,exceptions,25
+zbp_top_eco,hold_slack_ns,0.083612
+zbp_top_eco,max_delays_ns,93.52
+zbp_top_eco,period_ns,11.76
+zbp_top_eco,power_mw,118.49
+zbp_top_eco,reload_cycles_per_12_angles,6154
+zbp_top_eco,setup_slack_ns,0.669237
+zbp_top_eco,synth_cells,27934
+zbp_top_eco,timed_endpoints,65190
+zbp_top_eco,wire_length_um,3.50013e+06
