@@ -49,7 +49,7 @@ TOP_GRT_IN := $(TOP_STAMPS)/cts.sum $(TOP_BACKEND) flow/common/fastroute.tcl flo
   flow/common/balance.tcl $(PART_VIEWS)/$(PART_NAME)_slow.lib
 TOP_ROUTE_IN := $(TOP_STAMPS)/grt.sum $(TOP_BACKEND) flow/common/decap.tcl flow/common/decap_gap.tcl \
   flow/common/after_drt.tcl
-TOP_ECO_IN := $(TOP_STAMPS)/route.sum $(TOP_BACKEND) $(TOP_SDC) flow/common/eco.tcl flow/common/eco_antennas.tcl flow/common/eco_antenna_route.tcl flow/common/eco_tie_mend.tcl scripts/spef_parted.py flow/common/eco_route_args.tcl flow/zbp_top/eco.tcl \
+TOP_ECO_IN := $(TOP_STAMPS)/route.sum $(TOP_BACKEND) $(TOP_SDC) flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_antennas.tcl flow/common/eco_antenna_route.tcl flow/common/eco_tie_mend.tcl scripts/spef_parted.py flow/common/eco_route_args.tcl flow/zbp_top/eco.tcl \
   flow/zbp_top/clock_sinks.tcl flow/common/balance.tcl flow/common/decap_gap.tcl \
   $(PART_VIEWS)/$(PART_NAME)_slow.lib $(PART_VIEWS)/$(PART_NAME)_fast.lib
 TOP_FINAL_IN := $(TOP_STAMPS)/eco.sum $(TOP_BACKEND) $(PART_VIEWS)/$(PART_NAME)_typ.lib
@@ -161,13 +161,16 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum
 
 # ECO on the routed database, then fill cells
 # flow/zbp_top/eco.tcl balances the clocks and repairs timing on extracted
-# wires and routes what it changed. The flow's run target hides the script's
+# wires, and flow/common/eco_route.tcl routes the result in a session of its
+# own. The flow's run target hides the script's
 # status, so the stage checks that the script wrote its database.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum
 	@echo "$(TOP_NAME): clock and timing ECO on the routed database"
-	rm -f $(TOP_RESULTS)/5_2_route.odb
+	rm -f $(TOP_RESULTS)/5_2_eco_placed.odb $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/zbp_top/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco
-	@test -f $(TOP_RESULTS)/5_2_route.odb || { echo "$(TOP_NAME): the ECO wrote no database, log 5_2_eco.log"; exit 1; }
+	@test -f $(TOP_RESULTS)/5_2_eco_placed.odb || { echo "$(TOP_NAME): the ECO wrote no database, log 5_2_eco.log"; exit 1; }
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_route.tcl) RUN_LOG_NAME_STEM=5_2_eco_route
+	@test -f $(TOP_RESULTS)/5_2_route.odb || { echo "$(TOP_NAME): the ECO's routing wrote no database, log 5_2_eco_route.log"; exit 1; }
 	@for round in 1 2 3 4; do \
 	  status=$(TOP_RESULTS)/5_2_eco_antennas_$$round.txt; rm -f $$status; \
 	  ZBP_ANTENNA_STATUS=$$status ZBP_ANTENNA_ROUND=$$round $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_antennas.tcl) \

@@ -57,16 +57,24 @@ proc split_clock_net {net limit} {
 # matches them in the SPEF.
 set ::clock_splits 0
 set limit $::env(ZBP_CLOCK_FANOUT)
+# A clone adds a load to the net above it, which may have been split
+# already or have stood at the limit: in the derivative's top on run r2's
+# partition views, clknet_0_u_ring_ctrl/clk_din kept 9 loads after one pass.
+# The passes repeat until none clones a buffer.
 set copies 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    incr copies [split_clock_net $net $limit]
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set cloned 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      incr cloned [split_clock_net $net $limit]
+    }
   }
+  incr copies $cloned
+  if {$cloned == 0} break
 }
-utl::info FLW 972 "$copies clock buffers cloned to keep every clock net within $limit loads"
+utl::info FLW 972 "$copies clock buffers cloned in $pass passes to keep every clock net within $limit loads"
 
 # Stop if a clock net still breaks the limit
-# A clone adds a load to the net above it.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : 1}}]]

@@ -50,14 +50,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Keep new wires off the layers that carry the power straps, as the global
-# routing stage does
-source $::env(FASTROUTE_TCL)
-foreach layer {TopMetal1 TopMetal2} {
-  catch {set_global_routing_layer_adjustment $layer 1.0}
-}
-global_route -start_incremental
-
 # Balance the clocks once on the extracted wires
 # The chains' new nets have no parasitics, so the balance takes one round
 # and counts ZBP_DELAY_STEP a buffer, which the legalized chains exceed.
@@ -139,12 +131,7 @@ source $::env(ZBP_COMMON)/decap_gap.tcl
 zbp_decap_gap
 global_connect
 
-# Route every signal net again, on its global route
-# Routing only the changed nets, the router stopped on the extended wire
-# ends of its own pin access to the SRAM and partition pins (DRT-1010, a
-# non-orthogonal wire, on 19 nets in the first trial of this ECO), and with
-# those nets' wires removed as well it met 330,000 violations in its first
-# pass. Every signal net is routed again from its guide instead.
+# Take the wires off every signal net, which the routing session routes again
 foreach entry $held {
   lassign $entry inst status
   $inst setPlacementStatus $status
@@ -163,38 +150,15 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 968 "$added cells added; $rerouted signal nets to route again"
 
-# Allow a few overflowing routing cells
-# The derivative's top left a local overflow after the antenna repair's
-# reroute (GRT-0232, run t2), where the global routing stage had removed it
-# in its extra iterations. Detailed routing clears such a spot, and the
-# routing check of sign-off judges the result.
-global_route -end_incremental -allow_congestion -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
-
-# Add diodes on the global routes before detailed routing, as the global
-# routing stage does (flow/common/after_grt.tcl)
-# Every signal net is routed again from its guide, so the diodes that the
-# routing stage added for the old wires no longer answer for the new ones:
-# in trial run t16 the ECO's detailed routing left 24 antenna violations,
-# each of which then cost a round of repair and routing.
-if {![info exists ::env(ZBP_ECO_GRT_ANTENNAS)] || $::env(ZBP_ECO_GRT_ANTENNAS)} {
-  repair_antennas -iterations 5 -ratio_margin 30
-}
-check_placement -verbose
-global_connect
-
-# Route with the flow's arguments
-# Antennas left after it are repaired a round at a time, the repair and the
-# routing each in a session of its own (flow/common/eco_antennas.tcl and
-# eco_antenna_route.tcl): in trial run t15, detailed routing after
-# repair_antennas on the routed database in this session stopped on DRT-0297
-# (inst ANTENNA_102 not found in db), where the router updates its own copy
-# of the design from the database's changes, and in t16 the routing in the
-# repair's own session stopped on DRT-0106. A new session reads the
-# database whole.
-source $::env(ZBP_COMMON)/eco_route_args.tcl
-detailed_route {*}[zbp_eco_route_args]
-if {![design_is_routed]} {
-  utl::error FLW 969 "the ECO left unrouted nets"
-}
-orfs_write_db [file join $::env(RESULTS_DIR) 5_2_route.odb]
-orfs_write_sdc [file join $::env(RESULTS_DIR) 5_2_route.sdc]
+# Write the edited database; flow/common/eco_route.tcl routes it
+# The routing runs in a session of its own. In trial B of run t2, where this
+# session had destroyed cells (the decap beside new cells, in
+# flow/common/decap_gap.tcl) and then routed globally and in detail, the
+# database that it wrote held the ids of live cells in its list of free
+# ids: the next cells created in it (the diodes of an antenna round) took
+# the place of u_cfg/_319_ and four other live cells, and the database then
+# could not be read again. Databases written before the routing held no
+# such id when 60,000 cells were created in them, and neither did one that
+# a fresh session routed globally and in detail.
+orfs_write_db [file join $::env(RESULTS_DIR) 5_2_eco_placed.odb]
+orfs_write_sdc [file join $::env(RESULTS_DIR) 5_2_eco_placed.sdc]

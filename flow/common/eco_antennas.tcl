@@ -24,7 +24,22 @@ if {$::env(ZBP_ANTENNA_ROUND) > 3} {
   close $file
   exit
 }
+# Stop if a new diode took the id of a live cell
+# In trial B of run t2, the ECO's database held live cells' ids in its list
+# of free ids, and the diodes took the place of five live cells; the
+# database written after them could not be read again.
+set block [ord::get_db_block]
+array set live {}
+foreach inst [$block getInsts] {
+  set live([$inst getId]) [$inst getName]
+}
 repair_antennas
+foreach inst [$block getInsts] {
+  set id [$inst getId]
+  if {[info exists live($id)] && $live($id) ne [$inst getName]} {
+    utl::error FLW 989 "[$inst getName] took the database id of the live cell $live($id)"
+  }
+}
 check_placement -verbose
 global_connect
 orfs_write_db [file join $::env(RESULTS_DIR) 5_2_antennas.odb]
