@@ -38,14 +38,21 @@ report_worst_slack -min
 
 # Hold every cell where it stands
 # Only the cells that the balance and the repair add or resize are
-# legalized, next to the routed ones.
+# legalized, next to the routed ones. The list keeps names, not handles:
+# the repair and the decap gap destroy cells, and setting the placement
+# status through the handle of a destroyed cell wrote into the database's
+# list of free ids. In the derivative's top (run t3's first ECO, and trial B
+# of run t2) that list then held the ids of five live cells (u_cfg/_325_
+# twice, u_cfg/_319_, u_rebin/_14645_, DECAP_40056), and the next cells
+# created took their places: the antenna round's diodes in trial B, whose
+# database could not be read again, and the fill cells after it.
 set held {}
 array set before {}
 foreach inst [[ord::get_db_block] getInsts] {
   set before([$inst getName]) 1
   set status [$inst getPlacementStatus]
   if {$status in {PLACED FIRM}} {
-    lappend held [list $inst $status [[$inst getMaster] getName] [$inst getLocation]]
+    lappend held [list [$inst getName] $status [[$inst getMaster] getName]]
     $inst setPlacementStatus LOCKED
   }
 }
@@ -117,9 +124,14 @@ zbp_hold_mend
 
 # Legalize the new and the resized cells
 # A resized cell may overlap its neighbours.
+proc zbp_held_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  return [expr {$inst eq "NULL" ? "" : $inst}]
+}
 foreach entry $held {
-  lassign $entry inst status master
-  if {[[$inst getMaster] getName] ne $master} {
+  lassign $entry name status master
+  set inst [zbp_held_inst $name]
+  if {$inst ne "" && [[$inst getMaster] getName] ne $master} {
     $inst setPlacementStatus PLACED
   }
 }
@@ -133,8 +145,11 @@ global_connect
 
 # Take the wires off every signal net, which the routing session routes again
 foreach entry $held {
-  lassign $entry inst status
-  $inst setPlacementStatus $status
+  lassign $entry name status
+  set inst [zbp_held_inst $name]
+  if {$inst ne ""} {
+    $inst setPlacementStatus $status
+  }
 }
 set added 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -151,14 +166,7 @@ foreach net [[ord::get_db_block] getNets] {
 utl::info FLW 968 "$added cells added; $rerouted signal nets to route again"
 
 # Write the edited database; flow/common/eco_route.tcl routes it
-# The routing runs in a session of its own. In trial B of run t2, where this
-# session had destroyed cells (the decap beside new cells, in
-# flow/common/decap_gap.tcl) and then routed globally and in detail, the
-# database that it wrote held the ids of live cells in its list of free
-# ids: the next cells created in it (the diodes of an antenna round) took
-# the place of u_cfg/_319_ and four other live cells, and the database then
-# could not be read again. Databases written before the routing held no
-# such id when 60,000 cells were created in them, and neither did one that
-# a fresh session routed globally and in detail.
+# The routing runs in a session of its own, which reads the edited database
+# whole, as the antenna and tie mend rounds do, and can be run again alone.
 orfs_write_db [file join $::env(RESULTS_DIR) 5_2_eco_placed.odb]
 orfs_write_sdc [file join $::env(RESULTS_DIR) 5_2_eco_placed.sdc]
