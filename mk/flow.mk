@@ -220,3 +220,14 @@ PART_FLOORPLAN_SETTINGS := $(PART_FLOW)/config.mk $(call part_file,layout.mk) fl
 check-floorplan-part: place-part
 	FLOORPLAN_ODB=$(PART_PLACED_ODB) FLOORPLAN_SETTINGS="$(PART_FLOORPLAN_SETTINGS)" \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Restart of detailed routing on the routed partition with nothing changed
+# (design review finding V2); it fails when the first pass finds a violation.
+.PHONY: drt-restart-part
+drt-restart-part: $(PART_STAMPS)/route.done
+	@status=$(PART_WORK)/drt_restart.txt; rm -f $$status; \
+	ZBP_RESTART_STATUS=$$status $(PART_ORFS) run RUN_SCRIPT=$(abspath flow/common/drt_restart.tcl) \
+	  RUN_LOG_NAME_STEM=drt_restart > /dev/null || { echo "$(PART_NAME): the restart stopped"; exit 1; }; \
+	test -f $$status || { echo "$(PART_NAME): the restart wrote no count"; exit 1; }; \
+	count=$$(cat $$status); echo "$(PART_NAME): restart of detailed routing: $$count violations in its first pass"; \
+	test "$$count" = 0
