@@ -57,6 +57,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Keep new wires off the layers that carry the power straps, as the global
+# routing stage does, and route globally from here on only what changes
+# Run t3's first ECO routed every net globally again in the routing
+# session: the global routes of unchanged nets moved, four routing cells
+# overflowed by the view FIFO and the rebinner, and sign-off then read setup
+# -1.770 ns on u_rebin/delta0_5[16] and clock pin slews of 282 ps in the view
+# FIFO, where this session's repair had left +0.56 ns. The unchanged nets
+# keep their guides this way.
+source $::env(FASTROUTE_TCL)
+foreach layer {TopMetal1 TopMetal2} {
+  catch {set_global_routing_layer_adjustment $layer 1.0}
+}
+global_route -start_incremental
+
 # Balance the clocks once on the extracted wires
 # The chains' new nets have no parasitics, so the balance takes one round
 # and counts ZBP_DELAY_STEP a buffer, which the legalized chains exceed.
@@ -143,7 +157,13 @@ source $::env(ZBP_COMMON)/decap_gap.tcl
 zbp_decap_gap
 global_connect
 
-# Take the wires off every signal net, which the routing session routes again
+# Take the wires off every signal net, which the routing session routes
+# again in detail on its global route
+# Routing only the changed nets, the router stopped on the extended wire
+# ends of its own pin access to the SRAM and partition pins (DRT-1010, a
+# non-orthogonal wire, on 19 nets in the first trial of this ECO), and with
+# those nets' wires removed as well it met 330,000 violations in its first
+# pass.
 foreach entry $held {
   lassign $entry name status
   set inst [zbp_held_inst $name]
@@ -164,6 +184,14 @@ foreach net [[ord::get_db_block] getNets] {
   incr rerouted
 }
 utl::info FLW 968 "$added cells added; $rerouted signal nets to route again"
+
+# Global routes of the changed nets
+# Allow a few overflowing routing cells: detailed routing clears such a spot,
+# and the routing check of sign-off judges the result. The derivative's top
+# showed one (GRT-0232) in run t2, where the global routing stage had
+# removed it in its extra iterations.
+global_route -end_incremental -allow_congestion -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
+check_placement -verbose
 
 # Write the edited database; flow/common/eco_route.tcl routes it
 # The routing runs in a session of its own, which reads the edited database
