@@ -27,18 +27,18 @@ zbp_part_a4,bench_partial_start_ns,273050
 zbp_part_a4,bench_pass_angles,16
 zbp_part_a4,bench_reload_cycles,8202
 zbp_part_a4,bench_row_cycles,256
-zbp_part_a4,cell_area_um2,459344
+zbp_part_a4,cell_area_um2,459030
 zbp_part_a4,core_area_um2,1.81322e+06
 zbp_part_a4,die_area_um2,1.87467e+06
 zbp_part_a4,excepted_endpoints,0
 zbp_part_a4,exceptions,7
-zbp_part_a4,hold_slack_ns,0.042624
+zbp_part_a4,hold_slack_ns,0.070815
 zbp_part_a4,period_ns,11.76
-zbp_part_a4,power_mw,32.5684
-zbp_part_a4,setup_slack_ns,1.4527
+zbp_part_a4,power_mw,32.0888
+zbp_part_a4,setup_slack_ns,1.44005
 zbp_part_a4,synth_cells,20155
 zbp_part_a4,timed_endpoints,23536
-zbp_part_a4,wire_length_um,1.27366e+06
+zbp_part_a4,wire_length_um,1.2686e+06
 zbp_top,bench_cycles,297435
 zbp_top,bench_idle_end_ns,169786
 zbp_top,bench_idle_start_ns,146266

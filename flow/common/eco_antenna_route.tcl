@@ -9,6 +9,7 @@ load_design 5_2_antennas.odb 5_2_antennas.sdc
 source $::env(ZBP_COMMON)/eco_route_args.tcl
 set status $::env(ZBP_ANTENNA_STATUS)
 file delete $status
+zbp_restart_rules_off
 detailed_route {*}[zbp_eco_route_args]
 if {![design_is_routed]} {
   utl::error FLW 984 "the antenna round left unrouted nets"

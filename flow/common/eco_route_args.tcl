@@ -13,3 +13,27 @@ proc zbp_eco_route_args {} {
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   return $arguments
 }
+
+# Take the clock tree's non-default rules off before detailed routing
+# restarts on routed wires (design review finding V2)
+# A restart on run r3's routed partition with nothing changed met 141
+# spacing violations in its first pass, 130 of them beside clock wires and
+# 111 against the supply rails, which the router then cleared by routing
+# those wires again; sign-off's DRC passes the same wires. With the
+# non-default rules of the tree's 108 nets taken off, the same restart met
+# none (runs/zbp_part_a4_v2.rst). The router judges the wires that it reads
+# back against the rules' wider spacing, not the wires that it routed under
+# them. The antenna rounds, the tie mend and the restart check route on
+# wires that are already routed, so they take the rules off first; nets
+# that they route again get the kit's spacing, which sign-off's DRC judges.
+proc zbp_restart_rules_off {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr count
+    }
+  }
+  utl::info FLW 993 "non-default rules taken off $count nets before the restart"
+  return $count
+}

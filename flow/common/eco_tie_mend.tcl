@@ -114,6 +114,7 @@ foreach net [lsort -unique $rerouted] {
   }
 }
 source $::env(ZBP_COMMON)/eco_route_args.tcl
+zbp_restart_rules_off
 detailed_route {*}[zbp_eco_route_args]
 if {![design_is_routed]} {
   utl::error FLW 826 "the tie mend left unrouted nets"
