@@ -29,9 +29,9 @@ flat_levels = --top $(TOP_NAME) --top-out $(FLAT_TOP_OUT) --block $(PART_NAME) -
 endif
 
 # Shares of the core clock's flat budget, in ns, as the plan splits it
-# The derivative's skew split is not yet in the plan, so its skews are reported only.
+# (doc/plan.rst, Clock insertion and skew, and the derivative's Clock budget)
 ifeq ($(PRODUCT),a4)
-FLAT_SHARES ?= root=0.4 trunk=2.9 part=1.6
+FLAT_SHARES ?= root=0.4 trunk=2.9 part=1.6 top_skew=0.30 part_skew=0.30
 else
 FLAT_SHARES ?= top=3.3 part=1.4 top_skew=0.30 part_skew=0.30
 endif

@@ -13,7 +13,7 @@ derivative, `zbp_top_a4` with four `zbp_part_a4` (four angles and four SRAMs
 each, 108,624 cells and 20 SRAMs), which has 1.31 times the throughput for a
 scan geometry whose passes fit the ring.
 
-![zbp_top_a4 routed, run t2 (the derivative's first pass): the ring SRAMs at the south-west corner, the four zbp_part_a4 along the north edge, the top's cells in the south band and the spare clusters in green](runs/zbp_top_a4_routed.png)
+![zbp_top_a4 routed, run t4 (the derivative's first pass with the top's ECO): the ring SRAMs and their logic in the west, the four zbp_part_a4 along the north edge, the top's cells in the south band and the spare clusters in green](runs/zbp_top_a4_routed_t4.png)
 
 The specification is `doc/interface.rst` (ports, packets, registers and
 arithmetic, with a table of what differs between the products) and
@@ -47,30 +47,47 @@ merged RTL.
 **The derivative has been through its first full pass and its RTL is
 frozen** (`doc/plan.rst`, RTL freeze of the derivative), with both outlines
 stated: 968.16 x 1,936.32 um for `zbp_part_a4` and 5,741.76 x 2,870.88 um
-for `zbp_top_a4`. Its partition signs off (run r1, SIGNOFF PASS, 28 checks, and run r2 with the clock tree of trial c1, SIGNOFF PASS, 29 checks, mean insertion 1.634 ns against the 1.6 ns share).
-Its top does not yet: run t2 took it to GDS without the top's ECO, whose
-global route did not finish, and sign-off fails slack, electrical, clocks and
-parasitics, which that ECO repairs on the 12-angle product. What is open is
-listed in `signoff/pending` and in the run records `runs/zbp_part_a4_r1.rst`,
-`runs/zbp_part_a4_c1.rst` and `runs/zbp_top_a4_t2.rst`.
+for `zbp_top_a4`. Its partition signs off: run r3 (a rebuild of run r2 from
+committed files, every figure equal) gives SIGNOFF PASS, 28 checks, with a
+mean clock insertion of 1.634 ns against the 1.6 ns share. Its top went to
+GDS with the top's ECO for the first time in run t4, and does not sign off:
+slack (setup -4.946 ns in the rebinner), electrical and clocks fail, because
+the ECO's legalization moved resized cells up to 156 um where the decap
+fills the rows, and the ECO did not time its result after that. Every own
+check ran on r3 and t4; scan, spares, X propagation, clock gating, SRAM
+enables, power (184.9 mW full load, idle 2.0%, partial 55.5%), BIST on the
+netlist and the floorplans pass, and flat timing fails with sign-off's
+misses. What is open is listed in `signoff/pending` and in the run records
+`runs/zbp_part_a4_r3.rst` and `runs/zbp_top_a4_t4.rst`.
+
+Design review finding V2 is closed: the detailed router's restart on routed
+wires met 141 spacing violations that came from the clock tree's
+non-default rules, and the restarts now take those rules off
+(`runs/zbp_part_a4_v2.rst`).
+
+Sign-off takes a hardened block as clean only from a report that lists the
+block's GDS among its inputs, and a report lists only files inside the
+project's folder: run both levels' sign-off with the build folder at
+`build/` (a link to a cache folder may stand there), not with
+`-D build=` a folder elsewhere.
 
 ## Targets
 
 The 12-angle column gives release 1.5 (runs r18 and t21), the signed-off
-state. The derivative's column gives its first pass (runs r1 and t2) and is
-not signed off. Power figures are estimates at the typical corner, with SRAM
+state. The derivative's column gives its first pass with the top's ECO
+(runs r3 and t4) and is not signed off. Power figures are estimates at the typical corner, with SRAM
 power from the SRAMs' typical-only Liberty.
 
 | Requirement | Target | 12-angle, release 1.5 | 16-angle derivative, first pass |
 |---|---|---|---|
-| 1. Core clock, slow corner, 0.35 ns uncertainty, 5% OCV | 11.76 ns | zbp_part setup +1.080 ns, hold +0.060 ns; zbp_top_eco setup +0.669 ns, hold +0.084 ns; flat +0.446 and +0.010 ns | zbp_part_a4 setup +1.453 ns, hold +0.043 ns; zbp_top_a4 zbp_top_a4 setup -1.436 ns on 10 endpoints and shift hold -0.394 ns, not met: the top's ECO, which repairs them, did not finish (run t2) |
+| 1. Core clock, slow corner, 0.35 ns uncertainty, 5% OCV | 11.76 ns | zbp_part setup +1.080 ns, hold +0.060 ns; zbp_top_eco setup +0.669 ns, hold +0.084 ns; flat +0.446 and +0.010 ns | zbp_part_a4 setup +1.440 ns, hold +0.071 ns; zbp_top_a4 setup -4.946 ns on 27 endpoints, hold -0.666 ns on 14; flat -5.152 and -0.709 ns; not met: the ECO's legalization moved resized cells up to 156 um (run t4) |
 | 2. Modes, full scan, BIST on the netlist | all three timed; every flop on a chain; BIST on the netlist | all met | all three modes timed; 12 chains shift on the routed netlists; `make bist-netlist` passes on 20 SRAMs and reads IDCODE 0x1B9C1A6B |
 | 4. Outlines | partition 1:2 at 52%, top 2:1, channels at most 40 um | 841.92 x 1,683.84 um; 5,236.80 x 2,618.40 um | 968.16 x 1,936.32 um; 5,741.76 x 2,870.88 um; 39.84 um channels |
-| 5. Static IR drop | 0.4% partition, 0.88% top at sign-off's power | 0.072%; 0.601% | 0.065%; passes sign-off's ir against 0.88% (run t2, before the ECO) |
-| 6. Idle power | at most 15% of full load | 2.1% | 1.9% (placed netlists, estimate before routing) |
-| 7. Partial-load power | at most 60% of full load | 56.8% | 55.4% of 187.55 mW (placed netlists, estimate before routing) |
+| 5. Static IR drop | 0.4% partition, 0.88% top at sign-off's power | 0.072%; 0.601% | 0.107%; 0.181% |
+| 6. Idle power | at most 15% of full load | 2.1% | 2.0% |
+| 7. Partial-load power | at most 60% of full load | 56.8% | 55.5% of 184.9 mW |
 | 8. Clock gating; SRAM enables | 90% gated; no enable without access | 99.4%; all proofs hold | 99.4%; every enable proof holds on 20 SRAMs |
-| 9. Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 4.360 to 4.725 ns, 0.365 ns | not measured: the flat check stopped at flat timing, which fails without the ECO (run t2); partition 1.634 ns mean after trial c1 (run r2) against its 1.6 ns share |
+| 9. Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 4.360 to 4.725 ns, 0.365 ns | 4.244 to 5.432 ns, 1.188 ns: not met; the late end is the rebinner's capture words behind a clock net through the ECO's congested routing cells (run t4); partition 1.634 ns mean against its 1.6 ns share |
 | 10. Coordinate to partial sum | at most 11 cycles, equal | 10 cycles, RTL assertion | 10 cycles, the same assertion |
 | Reload | 6,200 cycles per 12 angles | 6,154 | 8,202 for 16 angles (6,152 per 12) |
 | Image row | 256 cycles | 256.00 | 256.00 |
