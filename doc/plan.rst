@@ -915,7 +915,11 @@ levels went to GDS and through sign-off in every mode (runs
 ``zbp_part_a4`` r1 and ``zbp_top_a4`` t2). That pass called for no RTL
 change: placed setup met with 13% of the period to spare at the top and
 more in the partition, and the misses it left (the partition's clock
-insertion and the top's ECO) are layout work. From now on coverage runs in
+insertion and the top's ECO) are layout work. Run t4, the first top to go
+through its ECO, called for none either: its setup misses come from the
+ECO's legalization, its hold misses are at view FIFO flops' scan data inputs, and its slew
+misses are long view FIFO nets from placement (``runs/zbp_top_a4_t4.rst``).
+From now on coverage runs in
 CI at all four levels, and any RTL change needs a reason from a report, a
 review or a failing test.
 

@@ -88,20 +88,32 @@ u_rebin/_16473_ 119 um, u_rebin/place19674 115 um). The worst path::
 
 where _15353_ drives the a21oi that the legalization moved 133 um away.
 The ECO's repair timed its changes before the legalization, which holds
-every unchanged cell and the 33,679 decap cells in place: the resized
-cells found no free site nearby in the rebinner, where the decap fills the
-rows, and were moved to the nearest free ones. The ECO reads no timing
-after the legalization, so it did not see this. The view FIFO's slew
-misses are on the new crossing delay cells' input nets (the nand4 at
-u_view_fifo/_1371_, 390 um of wire to fifo_delay_528182): those nets
-did not exist when the wires were extracted, so the ECO timed them without
-parasitics. Run t2, without the ECO, already had 2.686 ns on the same
-kind of net (u_view_fifo/fifo_data[15]), so the long view FIFO nets come
-from placement. Two changes follow for the next run and were not made in
-this one: the ECO takes the decap off the rows around each cell that it
-resizes or adds before it legalizes, and it times the legalized database
-on estimated wires for the new nets before it writes it; the view FIFO's
-long nets get a buffer in the placement's repair.
+every unchanged cell in place, and it reads no timing after the
+legalization, so it did not see this. Around u_rebin/_15544_ (an a21oi_1
+made an a21oi_2) the routed database shows why the cells went so far: the
+cell ends 0.04 um short of a hard placement blockage under a TopMetal1
+stripe (``flow/zbp_top/strap_blockages.tcl``; a VDD and a VSS stripe of
+10 um each, 4 um apart); of the 42.4 um of its row within 20 um on either
+side, about 16 um lie under the two blockages and 25.9 um are covered by
+cells, so no site is free nearby, and every neighbour is held.
+A probe in a scratch copy of the ECO (its session up to the legalization,
+4 threads) took the decap off the rows within 12 um and two rows of each of
+the 391 cells to be legalized (725 decap cells): the largest moves stayed
+145, 133 and 119 um, and 190 of the 391 cells, new ones among them, moved
+more than 20 um. The decap is therefore not what blocks them: the
+rebinner's rows are full. The view FIFO's slew misses are on the new
+crossing delay cells' input nets (the nand4 at u_view_fifo/_1371_, 390 um
+of wire to fifo_delay_528182): those nets did not exist when the wires were
+extracted, so the ECO timed them without parasitics, and the delay cells
+themselves were among the cells moved far. Run t2, without the ECO, already
+had 2.686 ns on the same kind of net (u_view_fifo/fifo_data[15]), so the
+long view FIFO nets come from placement. Three changes follow for the next
+run, and none was made in this one: the ECO legalizes with the neighbours
+of each changed cell free to move (it routes every signal net again
+anyway) and times the legalized database on estimated wires for the new
+nets before it writes it; the top's placement leaves room in the rebinner
+beside the stripes; the view FIFO's long nets get a buffer in the
+placement's repair.
 
 **Why lvs stopped.** Sign-off takes a hardened block as clean only from an
 earlier run whose report lists the SHA-256 of that very GDS among its

@@ -52,8 +52,9 @@ committed files, every figure equal) gives SIGNOFF PASS, 28 checks, with a
 mean clock insertion of 1.634 ns against the 1.6 ns share. Its top went to
 GDS with the top's ECO for the first time in run t4, and does not sign off:
 slack (setup -4.946 ns in the rebinner), electrical and clocks fail, because
-the ECO's legalization moved resized cells up to 156 um where the decap
-fills the rows, and the ECO did not time its result after that. Every own
+the ECO's legalization moved resized and new cells up to 156 um from rows
+that are full between the TopMetal1 stripes' blockages, and the ECO did not
+time its result after that. Every own
 check ran on r3 and t4; scan, spares, X propagation, clock gating, SRAM
 enables, power (184.9 mW full load, idle 2.0%, partial 55.5%), BIST on the
 netlist and the floorplans pass, and flat timing fails with sign-off's
@@ -80,7 +81,7 @@ power from the SRAMs' typical-only Liberty.
 
 | Requirement | Target | 12-angle, release 1.5 | 16-angle derivative, first pass |
 |---|---|---|---|
-| 1. Core clock, slow corner, 0.35 ns uncertainty, 5% OCV | 11.76 ns | zbp_part setup +1.080 ns, hold +0.060 ns; zbp_top_eco setup +0.669 ns, hold +0.084 ns; flat +0.446 and +0.010 ns | zbp_part_a4 setup +1.440 ns, hold +0.071 ns; zbp_top_a4 setup -4.946 ns on 27 endpoints, hold -0.666 ns on 14; flat -5.152 and -0.709 ns; not met: the ECO's legalization moved resized cells up to 156 um (run t4) |
+| 1. Core clock, slow corner, 0.35 ns uncertainty, 5% OCV | 11.76 ns | zbp_part setup +1.080 ns, hold +0.060 ns; zbp_top_eco setup +0.669 ns, hold +0.084 ns; flat +0.446 and +0.010 ns | zbp_part_a4 setup +1.440 ns, hold +0.071 ns; zbp_top_a4 setup -4.946 ns on 27 endpoints, hold -0.666 ns on 14; flat -5.152 and -0.709 ns; not met: the ECO's legalization moved resized cells up to 156 um out of full rows (run t4) |
 | 2. Modes, full scan, BIST on the netlist | all three timed; every flop on a chain; BIST on the netlist | all met | all three modes timed; 12 chains shift on the routed netlists; `make bist-netlist` passes on 20 SRAMs and reads IDCODE 0x1B9C1A6B |
 | 4. Outlines | partition 1:2 at 52%, top 2:1, channels at most 40 um | 841.92 x 1,683.84 um; 5,236.80 x 2,618.40 um | 968.16 x 1,936.32 um; 5,741.76 x 2,870.88 um; 39.84 um channels |
 | 5. Static IR drop | 0.4% partition, 0.88% top at sign-off's power | 0.072%; 0.601% | 0.107%; 0.181% |
@@ -116,6 +117,7 @@ derivative.
 | `make bist-netlist` | memory BIST through the TAP on the final routed netlists |
 | `make checks` | the own design checks on the latest netlists, supply current density and the spare cells |
 | `make flat-timing`, `make check-clock-tree`, `make check-clock-shares` | flat timing, insertion and the budget's split across the hierarchy, from both sign-off folders |
+| `make drt-restart-part` | restarts detailed routing on the routed partition with nothing changed, and fails on any violation in its first pass (design review finding V2) |
 | `make signoff-product` | one product's levels to GDS, their sign-off, views and own checks |
 | `make signoff` | `make signoff-product` for the derivative, then for the 12-angle product |
 | `make release RELEASE=1.5` | rebuilds a release from its commit in `build/release` |
