@@ -100,19 +100,30 @@ A probe in a scratch copy of the ECO (its session up to the legalization,
 4 threads) took the decap off the rows within 12 um and two rows of each of
 the 391 cells to be legalized (725 decap cells): the largest moves stayed
 145, 133 and 119 um, and 190 of the 391 cells, new ones among them, moved
-more than 20 um. The decap is therefore not what blocks them: the
-rebinner's rows are full. The view FIFO's slew misses are on the new
+more than 20 um. A second probe freed the 2,553 held cells within 15 um
+and two rows of those 391 instead: the largest moves of the changed cells
+were still 111, 105 and 104 um (159 over 20 um), and the freed neighbours
+moved up to 134 um. Neither the decap nor the held neighbours are what
+blocks them: the rows are full. In the routed database (a script that
+sums cell, row and blockage areas in 200 um squares), logic covers 114.5%
+of the row area outside the blockages in the square around
+u_rebin/_15544_ (x 945 to 1,145 um, y 630 to 830 um; the sum takes each
+blockage's whole overlap with the square, rows or not, so the figure is
+high), 90.3% in the square by the view FIFO's delay cells (x 1,250 to
+1,450 um, y 700 to 900 um), and 3.5% in a square of the east of the band
+(x 3,000 to 3,200 um, y 300 to 500 um), where decap takes 13.6%. The top's logic is packed against the
+ring and the rebinner and leaves the east of its band nearly empty. The view FIFO's slew misses are on the new
 crossing delay cells' input nets (the nand4 at u_view_fifo/_1371_, 390 um
 of wire to fifo_delay_528182): those nets did not exist when the wires were
 extracted, so the ECO timed them without parasitics, and the delay cells
 themselves were among the cells moved far. Run t2, without the ECO, already
 had 2.686 ns on the same kind of net (u_view_fifo/fifo_data[15]), so the
 long view FIFO nets come from placement. Three changes follow for the next
-run, and none was made in this one: the ECO legalizes with the neighbours
-of each changed cell free to move (it routes every signal net again
-anyway) and times the legalized database on estimated wires for the new
-nets before it writes it; the top's placement leaves room in the rebinner
-beside the stripes; the view FIFO's long nets get a buffer in the
+run, and none was made in this one: the top's placement leaves room by
+the ring and the rebinner (a lower placement density there, or padding on
+their cells), since no ECO legalization can find sites in full rows; the
+ECO times the legalized database, on estimated wires for the new nets,
+before it writes it; the view FIFO's long nets get a buffer in the
 placement's repair.
 
 **Why lvs stopped.** Sign-off takes a hardened block as clean only from an
@@ -174,3 +185,20 @@ supply taps (``make ir-maps IR_PART_RUN=r3 IR_TOP_RUN=t4``):
 
 .. image:: zbp_part_a4_ir_r3.png
    :height: 400
+
+Partition sign-off in build/, and the top's lvs
+-----------------------------------------------
+
+The partition's sign-off was run again from ``build/`` (a link to the same
+folder as r3's) with ``signoff run signoff/zbp_part_a4.toml -j 4 --record``:
+``SIGNOFF PASS zbp_part_a4: 28 passed``, with the same figures, and its
+report now lists ``build/zbp_part_a4/results/ihp-sg13g2/zbp_part_a4/base/6_final.gds``
+among its inputs. The top's lvs and levels were then run alone from
+``build/`` (``--only lvs,levels``, into a folder of their own)::
+
+  PASS  lvs          11 of 11 items passed, 1021 s
+          note: black boxes, not checked inside: zbp_part_a4 (passed in build/signoff/zbp_part_a4/report.json)
+  PASS  levels       1 of 1 items passed, 0 s
+
+So the top's lvs passes on t4's GDS with the partition taken as clean, and
+the error of the whole run above is the build folder's, not the layout's.
