@@ -202,3 +202,17 @@ among its inputs. The top's lvs and levels were then run alone from
 
 So the top's lvs passes on t4's GDS with the partition taken as clean, and
 the error of the whole run above is the build folder's, not the layout's.
+
+Current density
+---------------
+
+``make check-current-density PRODUCT=a4`` needs the top's sign-off report
+beside its IR folder, which the whole run writes only at its end (its drc
+was still running). Sign-off's power and ir were therefore run alone from
+``build/`` into a folder of their own (``--only power,ir``: ir PASS, power
+148.09 mW at sign-off's workload), and the check read that folder
+(``CURRENT_TOP_IR=...``): PASS at 1.25 times full load (184.9 mW), with
+the partition's currents scaled by 1.607 and the top's own by 1.25 x
+1.053. The worst ratio to the technology LEF's limit is 0.270 on the top's
+VSS Metal1 rails, 0.264 on VDD, and 0.218 in the partition's VDD Metal1.
+
