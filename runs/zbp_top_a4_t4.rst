@@ -164,7 +164,7 @@ Check                          Result
 =============================  ======================================================================
 flat-timing                    FAIL; setup -5.152 ns on 27 endpoints (func and bist, slow), hold -0.709 ns on 15 (slow) and -0.309 ns on 28 (fast), in every mode
 check-clock-tree               FAIL; core_clk at the slow corner from 4.244 to 5.432 ns (1.188 ns of skew, against 5.1 and 0.7 ns), 0.757 ns of skew at the typical corner; the fast corner passes (1.833 to 2.326 ns)
-check-clock-shares             FAIL; root mux and gate 0.522 ns (share 0.4), inside a partition 1.739 ns at the latest (share 1.6, 1.597 to 1.629 ns on the mean), the top's sinks and the partitions' means 1.188 ns of skew (share 0.30); trunk to the partitions' clock pins 2.856 to 2.953 ns (share 2.9) and a partition's skew 0.221 ns (share 0.30) are within their shares
+check-clock-shares             FAIL; root mux and gate 0.522 ns (share 0.4), inside a partition 1.739 ns at the latest (share 1.6, 1.597 to 1.629 ns on the mean), the top's sinks and the partitions' means 1.188 ns of skew (share 0.30); the trunk, 2.432 ns (share 2.9; the partitions' clock pins at 2.856 to 2.953 ns), and a partition's skew, 0.221 ns (share 0.30), are within their shares
 =============================  ======================================================================
 
 The flat tree's latest sinks are the rebinner's capture words
