@@ -72,7 +72,8 @@ mode:
 and passed lock, design, size, structure, antenna, placement, bench,
 crossings, equiv, grid, parasitics, corners, coverage, constrained,
 exceptions, sdc, macros, power, gatesim, routing, ir, rtl and mutants.
-(DRC and levels: see the end of this record.)
+(drc had not ended when this record was written, and levels was run
+apart: see the end of this record.)
 
 **Why setup and slew fail.** Every failing path runs through cells that the
 ECO resized and that its legalization then moved far from where they
@@ -215,4 +216,18 @@ was still running). Sign-off's power and ir were therefore run alone from
 the partition's currents scaled by 1.607 and the top's own by 1.25 x
 1.053. The worst ratio to the technology LEF's limit is 0.270 on the top's
 VSS Metal1 rails, 0.264 on VDD, and 0.218 in the partition's VDD Metal1.
+
+DRC
+---
+
+The whole run's drc had not ended when this record was written: at 2 hours
+40 minutes, one of its extra decks (``extra5``, flat on one thread) was
+still running, so that run wrote no verdict line, no ``report.json`` and
+no figures to ``runs/signoff.csv``. Its back-end deck had already written
+its report, and that report holds 16,384 markers of one rule,
+``metal1_pin_Offgrid``, all in the top cell, against none in the
+partition's own drc. Sign-off had not judged them when the run was left;
+whether they count, and where they come from, is open. The partitions'
+origins in the top (1,689.60 / 2,697.60 / 3,705.60 / 4,713.60 um by
+872.22 um, R0) are on the 5 nm grid.
 
