@@ -54,7 +54,9 @@ GDS with the top's ECO for the first time in run t4, and does not sign off:
 slack (setup -4.946 ns in the rebinner), electrical and clocks fail, because
 the ECO's legalization moved resized and new cells up to 156 um out of
 rows that the placement left full by the ring and the rebinner, and the ECO
-did not time its result after that. Every own
+did not time its result after that. Its drc had not ended when the run was left,
+and its back-end deck reported 16,384 off-grid Metal1 pin markers that are
+not yet traced. Every own
 check ran on r3 and t4; scan, spares, X propagation, clock gating, SRAM
 enables, power (184.9 mW full load, idle 2.0%, partial 55.5%), BIST on the
 netlist and the floorplans pass, and flat timing fails with sign-off's
