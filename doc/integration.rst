@@ -474,10 +474,10 @@ after reset), so that is the order that has been simulated on the netlist.
 
 After a core or view reset, power-on included, the parser discards link words
 up to the next tlast, because it cannot know whether the reset cut a packet.
-The sender must therefore complete any packet that the reset interrupted and
-then send one NULL packet (a single word 0x00000000 with tlast) before any
-other traffic. A VIEW packet cut by a reset commits no slot, and discarded
-words never set STATUS.bad_packet (Zelkova-BP interface, Resets).
+The view link sender must therefore see both core_rst_n and view_rst_n. It
+holds view_tvalid at 0 while either is low, then completes the packet that
+the reset cut, if any, and sends one NULL packet (a single word 0x00000000
+with tlast) before any other traffic (Zelkova-BP interface, Resets).
 
 Configuration
 -------------
@@ -502,7 +502,8 @@ reset you bring the design up as follows:
    bits of ENABLE. A shadow-set write stalls the link while a pass is pending and
    takes effect once that pass has copied the set.
 4. Send the views as VIEW packets (header 0x10000000 and 256 sample words).
-   After a core reset or a BIST run the first view goes to slot 0.
+   After a core reset or a BIST run the next view committed goes to slot 0,
+   and a view that a BIST run cuts is lost (see Memory BIST).
 5. Send a PASS packet with the release count R in bits [6:0] (for example
    0x30000004 releases four slots when the reload ends).
 6. Stream ROWS x 256 words into img_in and take the same number from img_out.
@@ -519,7 +520,9 @@ Test access port
 ----------------
 
 The TAP follows the IEEE 1149.1 state machine on tck, tms, tdi and tdo, and
-tdo changes on the falling edge of tck. The instruction register has 4 bits
+tdo changes on the falling edge of tck. tdo has no output enable and drives 0
+outside Shift-IR and Shift-DR, so you provide the enable in the chip
+wherever tdo must be high impedance. The instruction register has 4 bits
 and captures 0101. After trst_n, or five tck cycles with tms at 1, the TAP is
 in Test-Logic-Reset with IDCODE selected. There is no boundary-scan register,
 so EXTEST and SAMPLE are not provided.
@@ -602,10 +605,12 @@ angles a pass, F up to 52) and then gains nothing over the 12-angle product.
 Memory BIST
 -----------
 
-BIST tests all 16 SRAMs at once through their BIST ports with March C- on
-all-zero and all-one words. core_clk must run throughout, and a run takes
-about 20,500 core_clk cycles, or about 241 us at 85 MHz. You run it through
-the TAP:
+BIST tests all SRAMs at once (16 in the 12-angle product, 20 in the
+derivative) through their BIST ports with March C- on all-zero and all-one
+words. core_clk must run throughout. In both products done rises 20,530 to
+20,532 core_clk cycles (about 241.5 us at 85 MHz) after the TAP enters
+Update-DR, with tck at 20 MHz (Zelkova-BP interface, Memory BIST). You run it
+through the TAP:
 
 1. Reset the TAP with trst_n or five tck cycles with tms at 1.
 2. Shift 1000 into the instruction register (MBIST).
@@ -625,8 +630,11 @@ between transfers and waits until the partition pipelines are empty. It
 overwrites the ring and the angle rows, so afterwards the ring is empty and
 the next view goes to slot 0. Traffic then goes on where it stopped, and a
 pass that was in progress completes with its full number of words, whose
-values are undefined. The bist mode times the ring SRAMs on their BIST
-ports, as during a run.
+values are undefined. A VIEW packet that the run cut is lost without a
+STATUS bit, so to know the slots you stop the view link between packets
+before the start and keep it idle until done reads 1 (Zelkova-BP interface,
+Memory BIST). The bist mode times the ring SRAMs on their BIST ports, as
+during a run.
 
 Scan test
 ---------

@@ -59,7 +59,8 @@ img_out_tready                in     core_clk
 tck                           in               test clock, 20 MHz
 trst_n                        in     async     TAP reset, active low
 tms, tdi                      in     tck       IEEE 1149.1
-tdo                           out    tck       IEEE 1149.1, changes on the falling edge of tck
+tdo                           out    tck       IEEE 1149.1, changes on the falling edge of tck,
+                                               0 outside Shift-IR and Shift-DR (no output enable)
 scan_mode                     in     static    1 in scan test
 scan_en                       in     tck       scan shift enable
 scan_in[11:0]                 in     tck       scan chain inputs
@@ -79,15 +80,15 @@ carries ``view_tlast``. Bits [31:28] of the header give the type.
 Type    Name    Words   Header fields
 ======  ======  ======  ============================================================
 0       NULL    1       none; the packet is ignored
-1       VIEW    257     none (bits [27:0] are ignored); 256 sample words follow
+1       VIEW    257     none; 256 sample words follow
 2       CONFIG  2       [11:0] register address; one data word follows
 3       PASS    1       [6:0] release count R (0 to 64; larger values count as 64)
 others  --      --      bad packet
 ======  ======  ======  ============================================================
 
-A VIEW packet carries the 512 channels of one view as signed 16-bit samples.
-Sample word n (0 to 255) holds channel 2n in bits [15:0] and channel 2n+1 in
-bits [31:16].
+Header bits outside the fields listed are ignored. A VIEW packet carries the
+512 channels of one view as signed 16-bit samples. Sample word n (0 to 255)
+holds channel 2n in bits [15:0] and channel 2n+1 in bits [31:16].
 
 A packet is accepted only when its tlast falls on its last word. A packet
 whose tlast comes early, or does not come on its last word, is dropped and
@@ -95,6 +96,11 @@ sets STATUS.bad_packet. After a packet that is too long, the words up to the
 next tlast are discarded. A packet with an unknown type is discarded up to its
 tlast and sets STATUS.bad_packet. A dropped CONFIG or PASS packet has no
 effect, and a dropped VIEW packet commits no slot.
+
+A packet whose header or CONFIG data word already shows the wrong length (a
+VIEW or CONFIG header with tlast, or a NULL or PASS header or CONFIG data
+word without it) is dropped at once. It never waits for room in the ring, a
+pending pass or a held write.
 
 The ring
 --------
@@ -127,7 +133,7 @@ slots can meet this.
 
 A pass finds its views by slot number (register VBASE below). The sender
 knows the slot of each view from the order of the views it sent since the
-last core reset or BIST run.
+last core reset or BIST run (see Memory BIST).
 
 Configuration registers
 -----------------------
@@ -195,7 +201,9 @@ img_out. The figure pass_angles is A times the number of enabled partitions.
 With every partition enabled, the reload takes at most 6,200 cycles for 12
 angles and 8,266 for 16 angles (6,200 per 12 angles). It is counted from the
 last img_out word of one pass to the first of the next, less the 12 cycles
-from a coordinate to its output word. Beyond one rebinned sample a cycle, the
+from a coordinate to its output word. The bound holds when the next pass is
+already pending, its first img_in words are waiting, img_out_tready is 1 and
+no BIST run comes between the passes. Beyond one rebinned sample a cycle, the
 reload's fill takes less than 56 cycles in both products.
 The reload of a pass can start before the image phase of the previous pass
 has drained its last words, but only after its last coordinate was issued.
@@ -300,7 +308,8 @@ Bit    Name                    Kind     Meaning
 9      bist_busy               level    a BIST run is in progress
 10     bist_done               level    the last BIST run has ended
 11     bist_fail               level    the last BIST run found a fault
-15:12  active_enable           level    ENABLE of the active set
+15:12  active_enable           level    ENABLE of the active set, 0xF after a core
+                                        reset
 =====  ======================  =======  ==============================================
 
 Test access port
@@ -333,18 +342,34 @@ and then tests all SRAMs at once (16 in the 12-angle product, 20 in the
 derivative) through their BIST ports with March C-
 (up w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; up r0) on all-zero and
 all-one words. The engines keep memory enables low in the cycle before and the
-cycle after every change of A_BIST_EN, as the SRAM datasheet requires. A run
-takes about 20,500 core_clk cycles.
+cycle after every change of A_BIST_EN, as the SRAM datasheet requires.
 
-When the run ends, busy falls and done and fail hold the result until the
-next start or a core reset. A core reset during a run stops it at once. The
-memory enables and A_BIST_EN then fall together, which breaks the datasheet's
-one-cycle rule, so the contents of every SRAM are undefined after such a
-reset. The reset empties the ring in any case. The contents of the ring and of the angle rows are
-lost, so the ring is emptied (no slot held, the next view goes to slot 0). The
-parser and sequencer then go on where they stopped. A pass that was in
+The ring SRAMs' 2,048 words set the length of a run in both products: 10 x
+2,048 March cycles, plus 50 to 52 cycles to take the request, halt, drain and
+report. With tck at 20 MHz, done rises 20,530 to 20,532 core_clk cycles after
+the rising edge of tck that enters Update-DR, and the MBIST register captures
+it within two further tck cycles. Every BIST run of the RTL bench that ended
+without scan_mode raised during it (runs bist, config, reset_core and
+reset_tap of both products) fell within this range.
+
+When the run ends, busy falls, and done and fail hold the result until the
+next start or a core reset. The run has overwritten the ring and the angle
+rows, so the ring is emptied (no slot held, the next view goes to slot 0).
+The parser and sequencer then go on where they stopped. A pass that was in
 progress completes with its full number of words, but their values are
 undefined.
+
+A VIEW packet whose header the parser took before the halt is lost with the
+ring, and no STATUS bit shows it. A VIEW packet still waiting at its header
+goes to slot 0. A pass pending at the start runs after the run, and any
+release after the run frees only views committed after it. To know the
+slots, stop the link between packets before the start and keep it idle until
+done reads 1. Every view sent before the start is then lost.
+
+A core reset during a run stops it at once. The memory enables and
+A_BIST_EN then fall together, which breaks the datasheet's one-cycle rule,
+so the contents of every SRAM are undefined after such a reset. The reset
+also empties the ring and ends every pass (see Resets).
 
 Resets
 ------
@@ -370,11 +395,13 @@ trst_n         Resets the TAP only. A BIST run in progress goes on, and its resu
 
 After a core or view reset, power-on included, the parser discards words up
 to the next tlast, because it cannot know whether the reset cut a packet.
-Discarded words never set STATUS.bad_packet. The sender must
-therefore complete any packet that the reset interrupted and then send one
-NULL packet before other traffic. Either that NULL packet or the rest of the
-interrupted packet ends the discarding, and the NULL packet is otherwise
-ignored. A VIEW packet cut by a reset commits no slot.
+Discarded words never set STATUS.bad_packet. The sender must therefore hold
+view_tvalid at 0 while core_rst_n or view_rst_n is low, so that it can
+withdraw a word that the reset left untaken. After the reset it completes the
+packet that the reset cut, if any, and then sends one NULL packet before
+other traffic. Either that NULL packet or the rest of the cut packet ends the
+discarding, and the NULL packet is otherwise ignored. A VIEW packet cut by a
+reset commits no slot.
 
 Where requests meet
 -------------------
