@@ -45,6 +45,7 @@ module zbp_mbist (
   state_t     state;
   logic       request;
   logic       new_request;
+  logic       after_reset;
   logic [4:0] wait_count;
   logic [3:0] ring_seen;
   logic [3:0] part_seen;
@@ -54,16 +55,27 @@ module zbp_mbist (
 
   // Bring the TAP's request to the core on the ungated clock, so that it can
   // open the root gate
+  // The core reset leaves this synchronizer alone, because the TAP holds its
+  // request through a core reset until it sees the answer. The first cycle
+  // after the reset answers a request that is already high, without a run.
   zbp_sync #(
     .WIDTH(1)
   ) u_req_sync (
     .clk  (clk_free),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d    (bist_req),
     .q    (request)
   );
 
-  assign new_request = request && !bist_ack;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      after_reset <= 1'b1;
+    end else begin
+      after_reset <= 1'b0;
+    end
+  end
+
+  assign new_request = request && !bist_ack && !after_reset;
   assign bist_wake   = (request != bist_ack) || (state != IDLE);
   assign all_seen    = (ring_seen == 4'hF) && (part_seen == 4'hF);
 
@@ -114,6 +126,8 @@ module zbp_mbist (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_ack <= 1'b0;
+    end else if (after_reset) begin
+      bist_ack <= request;
     end else if (request && !bist_ack) begin
       bist_ack <= (state != IDLE);
     end else if (!request) begin

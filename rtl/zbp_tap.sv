@@ -162,10 +162,13 @@ module zbp_tap #(
   assign ack_sync = bist_sync[8];
 
   // Capture and shift the selected data register
+  // Busy shows a request only until the core answers it. After a core reset
+  // the core answers a stale request without a run, and its own busy then
+  // stays low.
   always_comb begin
     case (ir)
       IR_IDCODE: dr_capture = IDCODE;
-      IR_MBIST:  dr_capture = {24'd0, bist_sync[7:1], bist_sync[0] | bist_req};
+      IR_MBIST:  dr_capture = {24'd0, bist_sync[7:1], bist_sync[0] | (bist_req & !ack_sync)};
       IR_STATUS: dr_capture = {16'd0, status_sync};
       default:   dr_capture = '0;
     endcase
