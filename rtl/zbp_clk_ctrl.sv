@@ -10,7 +10,9 @@ module zbp_clk_ctrl (
   input  logic       view_rst_n,
   input  logic       view_tvalid,
   input  logic       view_wake,
+  input  logic       view_flush_wake,
   input  logic       view_pending,
+  input  logic       core_flush_wake,
   input  logic       img_in_tvalid,
   input  logic       img_busy,
   input  logic       pass_busy,
@@ -55,7 +57,7 @@ module zbp_clk_ctrl (
   );
 
   // View root gate
-  assign view_any = view_tvalid | view_wake;
+  assign view_any = view_tvalid | view_wake | view_flush_wake;
 
   always_ff @(posedge clk_view or negedge view_rst_n) begin
     if (!view_rst_n) begin
@@ -95,7 +97,7 @@ module zbp_clk_ctrl (
   );
 
   // Core root gate
-  assign core_wake = view_active | view_pending | img_in_tvalid | img_busy | pass_busy | cfg_wake | bist_wake;
+  assign core_wake = view_active | view_pending | core_flush_wake | img_in_tvalid | img_busy | pass_busy | cfg_wake | bist_wake;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -53,7 +53,9 @@
 
   // View path
   logic        view_wake;
-  logic        wr_rst_n;
+  logic        view_flush_wake;
+  logic        core_flush_wake;
+  logic        wr_hold;
   logic        wr_valid;
   logic [31:0] wr_data;
   logic        wr_last;
@@ -170,29 +172,31 @@
 
   // Clock roots and gates
   zbp_clk_ctrl u_clk_ctrl (
-    .core_clk      (core_clk),
-    .view_clk      (view_clk),
-    .tck           (tck),
-    .scan_mode     (scan_mode),
-    .scan_en       (scan_en),
-    .core_rst_n    (core_rst_sync_n),
-    .view_rst_n    (view_rst_sync_n),
-    .view_tvalid   (view_tvalid),
-    .view_wake     (view_wake),
-    .view_pending  (fifo_valid),
-    .img_in_tvalid (img_in_tvalid),
-    .img_busy      (img_in_busy | img_out_busy),
-    .pass_busy     (pass_busy),
-    .cfg_wake      (cfg_wake),
-    .bist_wake     (bist_wake),
-    .part_active   (part_active),
-    .clk_core      (clk_core),
-    .clk_core_gated(clk_core_gated),
-    .clk_part      (clk_part),
-    .clk_view      (clk_view),
-    .clk_view_gated(clk_view_gated),
-    .clock_on_core (clock_on_core),
-    .clock_on_view (clock_on_view)
+    .core_clk       (core_clk),
+    .view_clk       (view_clk),
+    .tck            (tck),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .core_rst_n     (core_rst_sync_n),
+    .view_rst_n     (view_rst_sync_n),
+    .view_tvalid    (view_tvalid),
+    .view_wake      (view_wake),
+    .view_flush_wake(view_flush_wake),
+    .view_pending   (fifo_valid),
+    .core_flush_wake(core_flush_wake),
+    .img_in_tvalid  (img_in_tvalid),
+    .img_busy       (img_in_busy | img_out_busy),
+    .pass_busy      (pass_busy),
+    .cfg_wake       (cfg_wake),
+    .bist_wake      (bist_wake),
+    .part_active    (part_active),
+    .clk_core       (clk_core),
+    .clk_core_gated (clk_core_gated),
+    .clk_part       (clk_part),
+    .clk_view       (clk_view),
+    .clk_view_gated (clk_view_gated),
+    .clock_on_core  (clock_on_core),
+    .clock_on_view  (clock_on_view)
   );
 
   // Reset synchronizers
@@ -221,9 +225,11 @@
   zbp_view_rx u_view_rx (
     .clk_view_free (clk_view),
     .clk_view_gated(clk_view_gated),
-    .rst_n         (wr_rst_n),
+    .rst_n         (view_rst_sync_n),
+    .core_rst_n    (core_rst_n),
     .scan_en       (scan_en),
     .clock_on_view (clock_on_view),
+    .hold          (wr_hold),
     .view_tdata    (view_tdata),
     .view_tvalid   (view_tvalid),
     .view_tlast    (view_tlast),
@@ -240,11 +246,13 @@
     .clk_view_gated(clk_view_gated),
     .clk_core_free (clk_core),
     .clk_core_gated(clk_core_gated),
-    .view_rst_n    (view_rst_n),
-    .core_rst_n    (core_rst_n),
+    .view_rst_n    (view_rst_sync_n),
+    .core_rst_n    (core_rst_sync_n),
     .scan_mode     (scan_mode),
     .scan_en       (scan_en),
-    .wr_rst_n      (wr_rst_n),
+    .wr_hold       (wr_hold),
+    .view_wake     (view_flush_wake),
+    .core_wake     (core_flush_wake),
     .wr_valid      (wr_valid),
     .wr_data       (wr_data),
     .wr_last       (wr_last),

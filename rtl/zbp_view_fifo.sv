@@ -9,7 +9,9 @@ module zbp_view_fifo (
   input  logic        core_rst_n,
   input  logic        scan_mode,
   input  logic        scan_en,
-  output logic        wr_rst_n,
+  output logic        wr_hold,
+  output logic        view_wake,
+  output logic        core_wake,
   input  logic        wr_valid,
   input  logic [31:0] wr_data,
   input  logic        wr_last,
@@ -37,10 +39,26 @@ module zbp_view_fifo (
     return binary ^ (binary >> 1);
   endfunction
 
-  logic        both_rst_n;
-  logic        rd_rst_n;
+  typedef enum logic [1:0] {
+    IDLE,
+    REQUEST,
+    CLEAR,
+    RELEASE
+  } flush_t;
+
+  flush_t      flush_state;
+  logic        core_request;
+  logic        core_request_view;
+  logic        view_request;
+  logic        view_answer;
+  logic        view_request_core;
+  logic        view_answer_core;
+  logic        wr_clear;
+  logic        rd_clear;
+  logic        rd_hold;
   logic [4:0]  wr_gray;
   logic [4:0]  wr_binary;
+  logic [4:0]  wr_gray_sync;
   logic [4:0]  wr_gray_core;
   logic [4:0]  rd_gray;
   logic [4:0]  rd_binary;
@@ -52,35 +70,94 @@ module zbp_view_fifo (
   logic        clk_write;
   logic        clk_out;
 
-  // Reset both sides on either reset pin
-  assign both_rst_n = view_rst_n & core_rst_n;
+  // Flush handshake
+  // A reset clears only its own side. The other side learns of it through a
+  // synchronizer on its free-running clock and flushes on its own clock, and
+  // each side stays closed until the other has cleared its pointer. Scan mode
+  // bypasses the handshake, because there both sides leave reset with their
+  // pins (review R4).
+  always_ff @(posedge clk_view_free or negedge view_rst_n) begin
+    if (!view_rst_n) begin
+      view_request <= 1'b1;
+      view_answer  <= 1'b0;
+    end else begin
+      if (core_request_view) begin
+        view_request <= 1'b0;
+      end
+      view_answer <= core_request_view && (wr_gray == '0) && !wr_valid;
+    end
+  end
 
-  zbp_rst_sync u_wr_rst_sync (
-    .clk       (clk_view_free),
-    .rst_n_in  (both_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (wr_rst_n)
+  zbp_sync #(.WIDTH(1)) u_core_request_sync (
+    .clk   (clk_view_free),
+    .rst_n (view_rst_n),
+    .d     (core_request),
+    .q     (core_request_view)
   );
 
-  zbp_rst_sync u_rd_rst_sync (
-    .clk       (clk_core_free),
-    .rst_n_in  (both_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (rd_rst_n)
+  assign wr_clear  = core_request_view && !scan_mode;
+  assign wr_hold   = (view_request || core_request_view || view_answer) && !scan_mode;
+  assign view_wake = core_request_view && ((wr_gray != '0) || wr_valid) && !scan_mode;
+
+  zbp_sync #(.WIDTH(2)) u_view_flush_sync (
+    .clk   (clk_core_free),
+    .rst_n (core_rst_n),
+    .d     ({view_request, view_answer}),
+    .q     ({view_request_core, view_answer_core})
   );
+
+  always_ff @(posedge clk_core_free or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      flush_state  <= REQUEST;
+      core_request <= 1'b1;
+    end else begin
+      case (flush_state)
+        IDLE: begin
+          if (view_request_core) begin
+            flush_state  <= REQUEST;
+            core_request <= 1'b1;
+          end
+        end
+        REQUEST: begin
+          if (view_answer_core) begin
+            flush_state <= CLEAR;
+          end
+        end
+        // Drop the request a cycle after the read pointer is clear, so that
+        // the write side sees the pointer settled before it opens
+        CLEAR: begin
+          if (rd_gray == '0) begin
+            flush_state  <= RELEASE;
+            core_request <= 1'b0;
+          end
+        end
+        default: begin
+          if (!view_answer_core) begin
+            flush_state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign rd_clear  = (flush_state == CLEAR) && !scan_mode;
+  assign rd_hold   = (view_request_core || (flush_state != IDLE)) && !scan_mode;
+  assign core_wake = (view_request_core || ((flush_state == CLEAR) && (rd_gray != '0))) && !scan_mode;
 
   // Step the write pointer
   assign wr_binary = gray_to_binary(wr_gray);
 
   zbp_icg u_icg_write (
     .clk  (clk_view_gated),
-    .en   (wr_valid),
+    .en   (wr_valid | wr_clear),
     .te   (scan_en),
     .gclk (clk_write)
   );
 
-  always_ff @(posedge clk_write or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
+  always_ff @(posedge clk_write or negedge view_rst_n) begin
+    if (!view_rst_n) begin
+      wr_gray <= '0;
+    end else if (wr_clear) begin
       wr_gray <= '0;
     end else begin
       wr_gray <= binary_to_gray(wr_binary + 5'd1);
@@ -109,7 +186,7 @@ module zbp_view_fifo (
   // Room for the word in the receiver and two more
   zbp_sync #(.WIDTH(5)) u_rd_gray_sync (
     .clk   (clk_view_gated),
-    .rst_n (wr_rst_n),
+    .rst_n (view_rst_n),
     .d     (rd_gray),
     .q     (rd_gray_view)
   );
@@ -118,38 +195,50 @@ module zbp_view_fifo (
   assign wr_room = used <= 5'(DEPTH - ROOM);
 
   // Compare the pointers on the read side
+  // A view reset clears the write pointer at once, and the third stage makes
+  // sure that the read side sees the view request no later than that jump.
   zbp_sync #(.WIDTH(5)) u_wr_gray_sync (
     .clk   (clk_core_gated),
-    .rst_n (rd_rst_n),
+    .rst_n (core_rst_n),
     .d     (wr_gray),
-    .q     (wr_gray_core)
+    .q     (wr_gray_sync)
   );
+
+  always_ff @(posedge clk_core_gated or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      wr_gray_core <= '0;
+    end else begin
+      wr_gray_core <= wr_gray_sync;
+    end
+  end
 
   assign rd_binary = gray_to_binary(rd_gray);
   assign empty = wr_gray_core == rd_gray;
-  assign load = !empty & (!fifo_valid | fifo_ready);
+  assign load = !empty & (!fifo_valid | fifo_ready) & !rd_hold;
 
-  // Mark the first cycle after a flush
-  always_ff @(posedge clk_core_gated or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
+  // Mark the cycles of a flush
+  always_ff @(posedge clk_core_gated or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       fifo_valid <= 1'b0;
       fifo_flushed <= 1'b1;
     end else begin
-      fifo_valid <= load | (fifo_valid & !fifo_ready);
-      fifo_flushed <= 1'b0;
+      fifo_valid <= (load | (fifo_valid & !fifo_ready)) & !rd_hold;
+      fifo_flushed <= rd_hold;
     end
   end
 
   // Take the head word into the output register and step the read pointer
   zbp_icg u_icg_out (
     .clk  (clk_core_gated),
-    .en   (load),
+    .en   (load | rd_clear),
     .te   (scan_en),
     .gclk (clk_out)
   );
 
-  always_ff @(posedge clk_out or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
+  always_ff @(posedge clk_out or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rd_gray <= '0;
+    end else if (rd_clear) begin
       rd_gray <= '0;
     end else begin
       rd_gray <= binary_to_gray(rd_binary + 5'd1);

@@ -4,8 +4,10 @@ module zbp_view_rx (
   input  logic        clk_view_free,
   input  logic        clk_view_gated,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        scan_en,
   input  logic        clock_on_view,
+  input  logic        hold,
   input  logic [31:0] view_tdata,
   input  logic        view_tvalid,
   input  logic        view_tlast,
@@ -18,6 +20,7 @@ module zbp_view_rx (
 );
 
   logic ready_q;
+  logic room_open;
   logic accept;
   logic clk_word;
 
@@ -30,9 +33,13 @@ module zbp_view_rx (
     end
   end
 
-  // Offer room only while the gate is open and both sides are out of reset
-  assign view_tready = ready_q & clock_on_view;
-  assign accept = view_tvalid & view_tready;
+  // Offer room only while the gate is open and the FIFO is not held
+  // The port also closes with the core reset pin, which reaches no register
+  // here: a word that the receiver takes before the FIFO holds is flushed,
+  // and the sender offers it again.
+  assign room_open = ready_q & clock_on_view & !hold;
+  assign view_tready = room_open & core_rst_n;
+  assign accept = view_tvalid & room_open;
 
   always_ff @(posedge clk_view_gated or negedge rst_n) begin
     if (!rst_n) begin
