@@ -97,7 +97,8 @@ reason = "scan test: zbp_rst_sync passes each raw reset in scan_mode, so a reset
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "view_rst_n", "trst_n"]
-reason = "each reset is asserted asynchronously and released through a two-flop zbp_rst_sync in every domain it reaches"
+to = ["u_core_rst_sync.stage*", "u_view_rst_sync.stage*", "u_tap_rst_sync.stage*"]
+reason = "each reset is asserted asynchronously and released through the two-flop zbp_rst_sync of its own domain, whose stages take the pin directly; no other register sees a reset pin"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -106,6 +107,11 @@ from = ["u_view_fifo.wr_gray", "u_view_fifo.wr_binary[4]", "u_view_fifo.rd_gray"
         "u_mbist.bist_ack", "u_mbist.busy", "u_mbist.done", "u_mbist.fail", "u_mbist.part_failed",
         "u_mbist.ring_failed", "u_tap.bist_req"]
 reason = "view FIFO Gray pointers (the top bit of the binary write pointer is the Gray pointer's top bit, which synthesis merged), the view gate state, and the BIST request, acknowledge and level status between the core and the TAP, each through a two-flop zbp_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_view_fifo.view_request", "u_view_fifo.view_answer", "u_view_fifo.core_request"]
+reason = "view FIFO flush handshake: the view side's request and answer cross to the core, and the core's request to the view side, each through a two-flop zbp_sync on the free-running clock of the side that takes it, so that a reset of one side flushes the other synchronously"
 
 [[crossing]]
 scheme = "qualified"
