@@ -137,7 +137,9 @@ proc zbp_hold_mend {} {
 zbp_hold_mend
 
 # Legalize the new and the resized cells
-# A resized cell may overlap its neighbours.
+# A resized cell may overlap its neighbours. The legalization takes no
+# padding, so that these cells can use the sites that the placement's
+# padding left free between the held ones.
 proc zbp_held_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
   return [expr {$inst eq "NULL" ? "" : $inst}]
@@ -149,8 +151,36 @@ foreach entry $held {
     $inst setPlacementStatus PLACED
   }
 }
+array set spot {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    set spot([$inst getName]) [$inst getLocation]
+  }
+}
+set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose
+
+# Report how far the legalization moved the new and resized cells
+# A cell moved far from where the repair timed it carries its old delay
+# into the database unseen, so the moves are listed and timed below.
+set moves {}
+foreach name [array names spot] {
+  set inst [zbp_held_inst $name]
+  if {$inst eq ""} continue
+  lassign $spot($name) x0 y0
+  lassign [$inst getLocation] x1 y1
+  lappend moves [list [expr {([zbp_um [expr {abs($x1 - $x0)}]] + [zbp_um [expr {abs($y1 - $y0)}]])}] $name]
+}
+set moves [lsort -real -decreasing -index 0 $moves]
+set far 0
+foreach move $moves {
+  if {[lindex $move 0] > 20.0} {
+    incr far
+  }
+}
+utl::info FLW 970 [format "legalization moved %d cells, %d of them over 20 um, the farthest %s" \
+  [llength $moves] $far [join [lrange $moves 0 4] ", "]]
 
 # Keep the decap apart from the new and moved cells
 source $::env(ZBP_COMMON)/decap_gap.tcl
@@ -192,6 +222,20 @@ utl::info FLW 968 "$added cells added; $rerouted signal nets to route again"
 # removed it in its extra iterations.
 global_route -end_incremental -allow_congestion -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
 check_placement -verbose
+
+# Time the legalized database
+# Every net is first estimated from its global route, and the extracted
+# wires then replace the estimates of the nets that they cover, so only the
+# new nets are timed on estimates.
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  if {[catch {read_spef -corner $corner [file join $::env(RESULTS_DIR) 5_2_eco_$corner.spef]} message]} {
+    utl::warn FLW 937 "the legalized database is timed on global routes alone at the $corner corner: $message"
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 # Write the edited database; flow/common/eco_route.tcl routes it
 # The routing runs in a session of its own, which reads the edited database

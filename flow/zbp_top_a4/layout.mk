@@ -24,11 +24,21 @@ export POST_PDN_TCL = $(ZBP_TOP)/taps.tcl
 # The placer's routability loop counts the tiles over the partitions as full,
 # so it stays off as in zbp_top, and the placed global route judges the
 # congestion instead.
-export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ZBP_TOP)/strap_blockages.tcl
 export POST_GLOBAL_PLACE_TCL = $(ZBP_TOP)/after_gp.tcl
 export POST_DETAIL_PLACE_TCL = $(ZBP_TOP)/after_place.tcl
+
+# Room for the repairs
+# In run t4 the rows by the ring and the rebinner were over 90% full once
+# routed, and the ECO's legalization moved resized cells up to 156 um. At a
+# density of 0.45 the fullest 200 um square there holds 58.6% of its rows
+# at placement, against 69.1% at 0.60 (probe placements of one netlist,
+# scripts/row_fill.tcl). One site is kept free on either side of each cell
+# through the tree and the global route, and the ECO legalizes its cells
+# without that padding.
+export PLACE_DENSITY = 0.45
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Scan chains
 # Each chain runs through one clock gate's flops before the next, as in
