@@ -10,7 +10,6 @@ module zbp_clk_ctrl (
   input  logic       view_rst_n,
   input  logic       view_tvalid,
   input  logic       view_wake,
-  input  logic       view_flush_wake,
   input  logic       view_pending,
   input  logic       core_flush_wake,
   input  logic       img_in_tvalid,
@@ -57,7 +56,7 @@ module zbp_clk_ctrl (
   );
 
   // View root gate
-  assign view_any = view_tvalid | view_wake | view_flush_wake;
+  assign view_any = view_tvalid | view_wake;
 
   always_ff @(posedge clk_view or negedge view_rst_n) begin
     if (!view_rst_n) begin

@@ -53,9 +53,9 @@
 
   // View path
   logic        view_wake;
-  logic        view_flush_wake;
   logic        core_flush_wake;
   logic        wr_hold;
+  logic        core_hold;
   logic        wr_valid;
   logic [31:0] wr_data;
   logic        wr_last;
@@ -181,7 +181,6 @@
     .view_rst_n     (view_rst_sync_n),
     .view_tvalid    (view_tvalid),
     .view_wake      (view_wake),
-    .view_flush_wake(view_flush_wake),
     .view_pending   (fifo_valid),
     .core_flush_wake(core_flush_wake),
     .img_in_tvalid  (img_in_tvalid),
@@ -226,7 +225,7 @@
     .clk_view_free (clk_view),
     .clk_view_gated(clk_view_gated),
     .rst_n         (view_rst_sync_n),
-    .core_rst_n    (core_rst_n),
+    .core_hold     (core_hold),
     .scan_en       (scan_en),
     .clock_on_view (clock_on_view),
     .hold          (wr_hold),
@@ -250,8 +249,9 @@
     .core_rst_n    (core_rst_sync_n),
     .scan_mode     (scan_mode),
     .scan_en       (scan_en),
+    .clock_on_core (clock_on_core),
     .wr_hold       (wr_hold),
-    .view_wake     (view_flush_wake),
+    .core_hold     (core_hold),
     .core_wake     (core_flush_wake),
     .wr_valid      (wr_valid),
     .wr_data       (wr_data),

@@ -9,8 +9,9 @@ module zbp_view_fifo (
   input  logic        core_rst_n,
   input  logic        scan_mode,
   input  logic        scan_en,
+  input  logic        clock_on_core,
   output logic        wr_hold,
-  output logic        view_wake,
+  output logic        core_hold,
   output logic        core_wake,
   input  logic        wr_valid,
   input  logic [31:0] wr_data,
@@ -42,7 +43,7 @@ module zbp_view_fifo (
   typedef enum logic [1:0] {
     IDLE,
     REQUEST,
-    CLEAR,
+    DISCARD,
     RELEASE
   } flush_t;
 
@@ -53,8 +54,7 @@ module zbp_view_fifo (
   logic        view_answer;
   logic        view_request_core;
   logic        view_answer_core;
-  logic        wr_clear;
-  logic        rd_clear;
+  logic        rd_discard;
   logic        rd_hold;
   logic [4:0]  wr_gray;
   logic [4:0]  wr_binary;
@@ -72,10 +72,10 @@ module zbp_view_fifo (
 
   // Flush handshake
   // A reset clears only its own side. The other side learns of it through a
-  // synchronizer on its free-running clock and flushes on its own clock, and
-  // each side stays closed until the other has cleared its pointer. Scan mode
-  // bypasses the handshake, because there both sides leave reset with their
-  // pins (review R4).
+  // synchronizer on its free-running clock, and the read side then discards
+  // the contents by taking the write pointer. Scan mode bypasses the
+  // handshake, because there both sides leave reset with their pins (review
+  // R4).
   always_ff @(posedge clk_view_free or negedge view_rst_n) begin
     if (!view_rst_n) begin
       view_request <= 1'b1;
@@ -84,7 +84,7 @@ module zbp_view_fifo (
       if (core_request_view) begin
         view_request <= 1'b0;
       end
-      view_answer <= core_request_view && (wr_gray == '0) && !wr_valid;
+      view_answer <= core_request_view && !wr_valid;
     end
   end
 
@@ -95,9 +95,7 @@ module zbp_view_fifo (
     .q     (core_request_view)
   );
 
-  assign wr_clear  = core_request_view && !scan_mode;
-  assign wr_hold   = (view_request || core_request_view || view_answer) && !scan_mode;
-  assign view_wake = core_request_view && ((wr_gray != '0) || wr_valid) && !scan_mode;
+  assign wr_hold = (view_request || core_request_view || view_answer) && !scan_mode;
 
   zbp_sync #(.WIDTH(2)) u_view_flush_sync (
     .clk   (clk_core_free),
@@ -120,13 +118,13 @@ module zbp_view_fifo (
         end
         REQUEST: begin
           if (view_answer_core) begin
-            flush_state <= CLEAR;
+            flush_state <= DISCARD;
           end
         end
-        // Drop the request a cycle after the read pointer is clear, so that
-        // the write side sees the pointer settled before it opens
-        CLEAR: begin
-          if (rd_gray == '0) begin
+        // Drop the request a cycle after the read pointer has moved, so that
+        // the write side sees it settled before it opens
+        DISCARD: begin
+          if (rd_gray == wr_gray_core) begin
             flush_state  <= RELEASE;
             core_request <= 1'b0;
           end
@@ -140,24 +138,25 @@ module zbp_view_fifo (
     end
   end
 
-  assign rd_clear  = (flush_state == CLEAR) && !scan_mode;
-  assign rd_hold   = (view_request_core || (flush_state != IDLE)) && !scan_mode;
-  assign core_wake = (view_request_core || ((flush_state == CLEAR) && (rd_gray != '0))) && !scan_mode;
+  assign core_hold  = core_request && !scan_mode;
+  assign rd_discard = (flush_state == DISCARD) && !scan_mode;
+  assign rd_hold    = (view_request_core || (flush_state != IDLE)) && !scan_mode;
+  // Wake the core gate for the pointer only once it is closing, so that a
+  // flush after a core reset leaves the gate's 16 idle cycles as they are
+  assign core_wake  = (view_request_core || (rd_discard && (rd_gray != wr_gray_core) && !clock_on_core)) && !scan_mode;
 
   // Step the write pointer
   assign wr_binary = gray_to_binary(wr_gray);
 
   zbp_icg u_icg_write (
     .clk  (clk_view_gated),
-    .en   (wr_valid | wr_clear),
+    .en   (wr_valid),
     .te   (scan_en),
     .gclk (clk_write)
   );
 
   always_ff @(posedge clk_write or negedge view_rst_n) begin
     if (!view_rst_n) begin
-      wr_gray <= '0;
-    end else if (wr_clear) begin
       wr_gray <= '0;
     end else begin
       wr_gray <= binary_to_gray(wr_binary + 5'd1);
@@ -197,6 +196,8 @@ module zbp_view_fifo (
   // Compare the pointers on the read side
   // A view reset clears the write pointer at once, and the third stage makes
   // sure that the read side sees the view request no later than that jump.
+  // The write side answers a cycle after its last step, so the third stage
+  // has settled when the read side takes the pointer.
   zbp_sync #(.WIDTH(5)) u_wr_gray_sync (
     .clk   (clk_core_gated),
     .rst_n (core_rst_n),
@@ -230,7 +231,7 @@ module zbp_view_fifo (
   // Take the head word into the output register and step the read pointer
   zbp_icg u_icg_out (
     .clk  (clk_core_gated),
-    .en   (load | rd_clear),
+    .en   (load | rd_discard),
     .te   (scan_en),
     .gclk (clk_out)
   );
@@ -238,8 +239,8 @@ module zbp_view_fifo (
   always_ff @(posedge clk_out or negedge core_rst_n) begin
     if (!core_rst_n) begin
       rd_gray <= '0;
-    end else if (rd_clear) begin
-      rd_gray <= '0;
+    end else if (rd_discard) begin
+      rd_gray <= wr_gray_core;
     end else begin
       rd_gray <= binary_to_gray(rd_binary + 5'd1);
     end

@@ -4,7 +4,7 @@ module zbp_view_rx (
   input  logic        clk_view_free,
   input  logic        clk_view_gated,
   input  logic        rst_n,
-  input  logic        core_rst_n,
+  input  logic        core_hold,
   input  logic        scan_en,
   input  logic        clock_on_view,
   input  logic        hold,
@@ -34,11 +34,12 @@ module zbp_view_rx (
   end
 
   // Offer room only while the gate is open and the FIFO is not held
-  // The port also closes with the core reset pin, which reaches no register
-  // here: a word that the receiver takes before the FIFO holds is flushed,
-  // and the sender offers it again.
+  // The port also closes at once with the core side's flush request, which
+  // a core reset sets, and which reaches no register here. A word that the
+  // receiver takes before it holds is discarded, and the sender offers it
+  // again.
   assign room_open = ready_q & clock_on_view & !hold;
-  assign view_tready = room_open & core_rst_n;
+  assign view_tready = room_open & !core_hold;
   assign accept = view_tvalid & room_open;
 
   always_ff @(posedge clk_view_gated or negedge rst_n) begin
