@@ -131,7 +131,11 @@ domain unless named otherwise, and a valid without a ready is never stalled.
 From                   To                  Signals
 =====================  ==================  =================================================================
 zbp_view_fifo          zbp_pkt_parse       fifo_valid, fifo_data[31:0], fifo_last, fifo_ready, fifo_flushed
-                                           (a pulse after each flush: the parser starts discarding)
+                                           (1 while the read side holds for a flush: the parser discards)
+zbp_view_fifo          zbp_view_rx         wr_hold (view domain: no word is taken while the write side holds),
+                                           core_hold (core_request, which closes view_tready alone)
+zbp_view_fifo          zbp_clk_ctrl        core_flush_wake
+zbp_clk_ctrl           zbp_view_fifo       clock_on_core
 zbp_pkt_parse          zbp_cfg             cfg_wr_valid, cfg_wr_addr[11:0], cfg_wr_data[31:0], cfg_wr_ready;
                                            bad_packet (pulse)
 zbp_pkt_parse          zbp_seq             pass_req_valid, pass_req_release[6:0], pass_req_ready
@@ -156,8 +160,8 @@ zbp_img_add            zbp_img_out         sum_valid, sum_data[63:0], sum_last
 zbp_mbist              zbp_pkt_parse,      halt_req; halted (from each)
                        zbp_seq
 zbp_mbist              zbp_ring_ctrl       ring_clear (pulse at the end of a run)
-zbp_tap                zbp_mbist           bist_start (tck domain, level toggle), bist status back through
-                                           zbp_sync
+zbp_tap                zbp_mbist           bist_req (tck domain, held until the answer), bist_ack and the
+                                           BIST status back through zbp_sync
 zbp_clk_ctrl           all                 clk_core_gated, clk_part[3:0], clk_view_gated; clock_on_core,
                                            clock_on_view (always-on qualifiers)
 =====================  ==================  =================================================================
@@ -211,8 +215,14 @@ enable on scan_en. Each gate's enable comes straight from an always-on
 register with no logic between.
 
 Resets are core_rst_n, view_rst_n and trst_n, each asserted asynchronously
-and released through ``zbp_rst_sync``. The partitions take rst_n from the
-top's core reset synchronizer.
+and released through ``zbp_rst_sync`` on its own domain's free-running clock.
+The partitions take rst_n from the top's core reset synchronizer. A reset
+reaches only the registers of its own domain. The view FIFO's write side and
+``zbp_view_rx`` are in the view domain and its read side is in the core
+domain, so a reset of one side reaches the other as a synchronous flush
+(View FIFO flush) and never as a reset. In scan mode the synchronizers pass
+the pins (review R4), both sides of the FIFO leave reset together and the
+flush handshake is bypassed.
 
 ========  =========================  ================================  ==========================================
 Mode      SDC                        Clocks timed                      Case analysis
@@ -224,6 +234,55 @@ bist      constraints/bist.sdc       core_clk, view_clk, tck           scan_mode
 
 The shift mode holds only scan_mode, so that both shift and capture paths
 between the core, view and TAP registers are timed on tck, with hold checked.
+
+View FIFO flush
+~~~~~~~~~~~~~~~
+
+The read side leads each flush through three signals, each of which crosses
+through a ``zbp_sync`` on the free-running clock of the side that takes it.
+
+=============  ===========  ====================================================================
+Signal         From         Meaning
+=============  ===========  ====================================================================
+view_request   write side   set by a view reset, cleared once core_request is seen
+core_request   read side    set by a core reset or a seen view_request, cleared at the release
+view_answer    write side   core_request is seen and no write is due
+=============  ===========  ====================================================================
+
+The read side holds from a view request or a core reset until the flush
+ends. While it holds, fifo_valid is 0, fifo_flushed is 1 and no word is
+loaded. Once it sees view_answer, it discards the contents by taking the
+synchronized write pointer as its read pointer, and it drops core_request a
+cycle later. The write side takes no word while it holds, from a view reset
+or core_request until it has seen core_request fall and dropped view_answer,
+and the read side goes on only after view_answer has fallen. A pointer
+therefore jumps only while the side that reads it holds, except the read
+pointer's reset by a core reset, which the write side meets with view_tready
+already 0 and every word that it takes discarded. The write pointer's
+synchronizer to the core has a third stage, so that the read side sees the
+request of a view reset no later than the write pointer's step to 0, and has
+settled when the read side takes it, because view_answer rises a cycle after
+the last write.
+
+The handshake runs on the free-running clocks. The read pointer's step takes
+one gated edge, which after a core reset, with view_clk running, falls
+within the 16 cycles that the core gate stays open, so a flush after a core
+reset leaves both root gates as they were. The read side wakes the core gate
+only while it sees a view request, or when the gate is closing with the step
+still due. view_tready also falls at once with core_request, which a core
+reset sets, at the port alone. A word that the receiver takes before the
+write side holds is discarded, and the sender offers it again.
+
+BIST request
+~~~~~~~~~~~~
+
+The TAP holds bist_req from the Update-DR that starts a run until it sees
+bist_ack, and the core drops bist_ack once the request has fallen. Only
+trst_n resets bist_req. The core's synchronizer of bist_req is kept out of
+the core reset, and in the first cycle after a core reset the core answers a
+request that is already high without starting a run, so that only an update
+after the reset starts one. The MBIST busy bit reads the TAP's own request
+until the answer arrives, and the core's busy after that.
 
 Clock gating and power
 ----------------------
