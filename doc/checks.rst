@@ -990,8 +990,9 @@ bist        BIST from idle with a fault in the ring SRAMs, two runs with faults
             in the partitions' SRAMs, BIST in the middle of a pass, and a pass
             after it that must be right
 reset_core  core resets in a BIST run, in a view packet and the image phase,
-            between packets and in a reload, and sixteen near a pass start,
-            each followed by the root gate check
+            between packets and in a reload, sixteen near a pass start, each
+            followed by the root gate check, and resets after BIST starts that
+            the TAP has not seen answered
 reset_view  view resets in a view packet and between packets
 reset_tap   resets of all three domains in scan mode, then TAP resets in a BIST
             run and inside a scan
@@ -1102,6 +1103,48 @@ start and the copy, the copy went out after the reset, its wake kept the
 root gate open to edge 27, and the run failed. Which delays fall there
 depends on the view FIFO's crossing, so the sixteen delays leave room on both
 sides.
+
+BIST starts and core resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+IEEE 1149.1 lets tck stop in Run-Test/Idle, so a TAP can start a BIST run and
+then see no answer from the core for as long as tck stays stopped. At the end
+of ``reset_core`` the bench starts BIST, stops tck after the edge that leaves
+Update-DR, and resets the core a number of core cycles after that edge:
+
+==============================  ==========================  ===========================
+Moment                          Reset (cycles after edge)   After the reset
+==============================  ==========================  ===========================
+in the run                      1,500                       a pass, MBIST and STATUS
+before the core takes the       12                          a pass, MBIST and STATUS
+request
+over the first cycles           0, 2, 5 and 24              MBIST
+the same with tck running       4, 7, 10 and 13             MBIST
+after the run has ended         23,000                      a pass, MBIST, STATUS, then
+                                                            a whole BIST run
+==============================  ==========================  ===========================
+
+The resets last 1 to 10 cycles. MBIST must read 0x00 once tck runs again,
+because a request made before a core reset starts no run after it. Each pass
+follows a NULL packet and takes ten views, the geometry table, every angle
+and ROWS 1, with img_in words ready and img_out_tready at 1. It must end
+within its own time of the reset's release plus 2,000 cycles, its own time
+being its link words at one a view_clk cycle, its reload and its image
+phase. A BIST run halts the parser and sequencer for about 20,500 cycles, so
+a pass that one holds misses the bound by far. On the RTL of commit 55056d3
+the passes end 10,254 to 10,255 cycles after the release against a bound of
+12,278 in the 12-angle product, and 12,347 to 12,348 against 14,370 in the
+derivative.
+
+Before the reset after the run, 40 NULL packets go out on the link. They
+stall for more than 12,000 view_clk cycles while the run halts the parser,
+and they must all be taken before the reset, which shows that the run started
+and ended with tck stopped. The BIST run after that reset must show busy and
+then read 0x02. With the core's answer to a request that is already high
+after a reset taken out of ``zbp_mbist`` in a copy of the RTL, or with a run
+allowed to start in the first cycle after the reset, the run failed at its
+first pass, which ended about 30,760 cycles after the release, and MBIST read
+0x02. The run without these resets passed on both copies.
 
 Mutants
 ~~~~~~~

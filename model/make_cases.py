@@ -42,6 +42,12 @@ OP_SCAN_WINDOW = 21
 # Script entries of the power state checks
 OP_ROOT_CLOSE = 40
 
+# Core resets around a BIST start, with tck stopped after the update
+OP_BIST_STRAND = 70
+OP_RESET_WAIT = 71
+OP_BIST_READ = 72
+OP_PASS_SPAN = 73
+
 # Sweep of a table write across the end of a reload
 OP_SWEEP_PASS = 60
 OP_SWEEP_WRITE = 61
@@ -60,6 +66,8 @@ VIEW_CLK_US = 0.016
 CORE_CLK_US = 0.01176
 BIST_US = 20500 * CORE_CLK_US
 TCK_US = 0.05
+LATENCY = 12
+RELOAD_FILL = 56
 
 # Scanners of the runs. The short runs use a coarse view step, so that a
 # pass needs few views, and three fan angles, so that every bit of the
@@ -71,6 +79,7 @@ FINE_BOUND = zbp.FanGeometry(fan_deg=48.0)
 COARSE = zbp.FanGeometry(view_step_deg=5.0)
 COARSE_NARROW = zbp.FanGeometry(source_mm=620.0, fan_deg=44.0, view_step_deg=4.5)
 COARSE_WIDE = zbp.FanGeometry(source_mm=480.0, fan_deg=56.0, view_step_deg=5.5)
+COARSE_SHORT = zbp.FanGeometry(fan_deg=44.0, view_step_deg=5.5)
 
 
 class Case:
@@ -96,6 +105,7 @@ class Case:
         self.view_gap = 0
         self.constant_views = {}
         self.angle_views = {}
+        self.link_words = 0
 
         # The parser discards up to the first tlast after the power-on reset
         self.packet(zbp.null_packet())
@@ -106,6 +116,7 @@ class Case:
         self.script.append((code << 56) | ((flags & 0xFF) << 48) | ((a & 0xFFFF) << 32) | (b & 0xFFFFFFFF))
 
     def link_time(self, words):
+        self.link_words += words
         self.estimate_us += words * VIEW_CLK_US * (1 + self.view_gap / 50)
 
     def word(self, data, last):
@@ -271,6 +282,9 @@ class Case:
     def reset_core(self, delay, length):
         """Core reset after delay core cycles with the link idle, for length cycles; the script goes on."""
         self.op(OP_RESET, RESET_CORE, delay, length)
+        self.core_reset_taken()
+
+    def core_reset_taken(self):
         for record in self.unfinished():
             record.may_be_cut = True
         self.model.epoch += 1
@@ -359,6 +373,42 @@ class Case:
             record.checked_words = self.waited[record.number]
         self.model.bist()
         self.estimate_us += BIST_US + 40.0
+
+    def bist_strand(self, delay=None, length=6, tck_runs=False):
+        """BIST start after which tck stops in Run-Test/Idle, unless tck_runs.
+
+        With a delay, the core is reset for length cycles that many core
+        cycles after the edge that leaves Update-DR. The script goes on at
+        once, and reset_wait() waits until the reset has ended.
+        """
+        reset = delay is not None
+        self.op(OP_BIST_STRAND, int(tck_runs), delay if reset else 0, length if reset else 0)
+        self.model.ring = [None] * zbp.SLOTS
+        self.estimate_us += 3.0
+        if reset:
+            self.core_reset_taken()
+            self.estimate_us += (delay + length) * CORE_CLK_US
+
+    def reset_wait(self, ahead=False):
+        """Wait until the core reset of bist_strand() has ended; with ahead, it must not have begun yet."""
+        self.op(OP_RESET_WAIT, int(ahead), 0, self.model.epoch)
+
+    def bist_read(self, result):
+        """Run tck again and read MBIST once."""
+        self.op(OP_BIST_READ, 0, 0, result)
+        self.estimate_us += 3.0
+
+    def pass_span(self, record, words):
+        """Wait for a pass that follows a core reset, and bound its end from the reset's release.
+
+        The bound is the pass's own time (words link words since the reset,
+        at one a view_clk cycle, its reload and its image phase) and
+        SPAN_MARGIN, which a BIST run of about 20,500 cycles far exceeds.
+        """
+        self.wait_out(record)
+        cycles = (math.ceil(words * VIEW_CLK_US / CORE_CLK_US) + 512 * record.angles + RELOAD_FILL
+                  + record.words + LATENCY)
+        self.op(OP_PASS_SPAN, 0, record.number, cycles + SPAN_MARGIN)
 
     def tap_cut(self):
         self.op(OP_TAP_CUT)
@@ -515,6 +565,67 @@ def resets_at_pass_start(case, delays):
         case.op(OP_ROOT_CLOSE)
         case.estimate_us += 2.0
     case.packet(zbp.null_packet())
+
+
+# Core resets around a BIST start. The TAP raises its request at the edge
+# that leaves Update-DR, and tck stops right after that edge, so the TAP
+# sees no answer from the core before the reset. The moments count core
+# cycles from that edge: in the run, before the core has taken the request,
+# and after the run has ended. Each reset is followed by a pass that must not
+# wait for a BIST run, and MBIST must then read 0. A few resets with no pass
+# after them sweep the first 24 cycles, with tck stopped and with it running.
+SPAN_MARGIN = 2000
+STRAND_DURING = 1500
+STRAND_AT_ONCE = 12
+STRAND_AFTER = 23000
+STRAND_POINTS = ((0, 1), (2, 10), (5, 3), (24, 1))
+RUNNING_POINTS = ((4, 1), (7, 1), (10, 1), (13, 1))
+STRAND_HOLD = 12000
+HOLD_WINDOW = 40
+
+
+def pass_after_reset(case):
+    """A NULL packet, the views, table, angles and ROWS 1 of a pass, and the PASS that releases every view."""
+    words = case.link_words
+    case.packet(zbp.null_packet())
+    side = math.ceil(case.geometry.views_each_side())
+    case.offer(len(case.model.passes) + 1)
+    short_setup(case, spread=1, rows=1)
+    record = case.request(release=2 + 2 * side)
+    case.pass_span(record, case.link_words - words)
+    case.bist_read(0x00)
+    case.status(bist_busy=0, bist_done=0, bist_fail=0, ring_empty=1, pass_pending=0, pass_running=0)
+
+
+def bist_strands(case):
+    case.rescan(COARSE_SHORT)
+
+    # In the run, at once after the update, and over its first 24 cycles
+    for delay in (STRAND_DURING, STRAND_AT_ONCE):
+        case.bist_strand(delay)
+        case.reset_wait()
+        pass_after_reset(case)
+    for delay, length in STRAND_POINTS:
+        case.bist_strand(delay, length)
+        case.reset_wait()
+        case.packet(zbp.null_packet())
+        case.bist_read(0x00)
+    for delay, length in RUNNING_POINTS:
+        case.bist_strand(delay, length, tck_runs=True)
+        case.reset_wait()
+        case.packet(zbp.null_packet())
+        case.bist_read(0x00)
+
+    # After the run, which NULL packets show by stalling until it ends
+    case.bist_strand(STRAND_AFTER)
+    case.hold(STRAND_HOLD)
+    nulls(case, HOLD_WINDOW)
+    case.reset_wait(ahead=True)
+    pass_after_reset(case)
+
+    # The next update starts a whole run
+    case.bist()
+    case.status(bist_busy=0, bist_done=1, bist_fail=0, ring_empty=1)
 
 
 def every_angle_shows(case, *records):
@@ -738,6 +849,9 @@ def case_reset_core(angles_each):
 
     # Core resets between a pass start and its copy
     resets_at_pass_start(case, range(1, 17))
+
+    # Core resets after BIST starts that the TAP has not seen answered
+    bist_strands(case)
     case.end()
     return case
 

@@ -64,6 +64,12 @@ module zbp_tb;
   // Script entries of the power state checks
   localparam logic [7:0] OP_ROOT_CLOSE = 8'd40;
 
+  // Core resets around a BIST start
+  localparam logic [7:0] OP_BIST_STRAND = 8'd70;
+  localparam logic [7:0] OP_RESET_WAIT = 8'd71;
+  localparam logic [7:0] OP_BIST_READ = 8'd72;
+  localparam logic [7:0] OP_PASS_SPAN = 8'd73;
+
   // Sweep of a table write across the end of a reload
   localparam logic [7:0] OP_SWEEP_PASS = 8'd60;
   localparam logic [7:0] OP_SWEEP_WRITE = 8'd61;
@@ -229,9 +235,18 @@ module zbp_tb;
     end
   end
 
+  // tck stops low when tck_on falls, as a TAP controller may leave it in
+  // Run-Test/Idle
+  logic tck_on = 1'b1;
+
   initial begin
     #11.1;
-    forever #25.0 tck = ~tck;
+    forever begin
+      #25.0;
+      if (tck_on || tck) begin
+        tck = ~tck;
+      end
+    end
   end
 
   // Pass descriptors
@@ -344,6 +359,7 @@ module zbp_tb;
   logic started = 1'b0;
   logic monitors_on = 1'b0;
   int   core_resets = 0;
+  longint core_release_cycle = 0;
   int   core_low_edges = 0;
   int   view_low_edges = 0;
   int   core_low_view_edges = 0;
@@ -793,6 +809,43 @@ module zbp_tb;
     tap_busy = 1'b0;
   endtask
 
+  // Start BIST and stop tck in Run-Test/Idle after the edge that leaves
+  // Update-DR, so that the TAP sees no answer from the core until tck runs
+  // again. With a length, reset the core for that many cycles, delay core
+  // cycles after that edge, while the script goes on.
+  task automatic tap_bist_strand(input logic tck_runs, input int delay, input int length);
+    logic [31:0] value;
+    tap_idle();
+    tap_ir(IR_MBIST);
+    tap_dr(8, 32'h01, value);
+    tck_on = tck_runs;
+    $display("bench: BIST started at %0t, tck %s", $time, tck_runs ? "running" : "stopped");
+    if (length != 0) begin
+      fork
+        automatic int cycles = delay;
+        automatic int low = length;
+        begin
+          repeat (cycles) @(posedge core_clk);
+          pulse_core_reset(low);
+        end
+      join_none
+    end
+  endtask
+
+  // Run tck again and read MBIST once
+  task automatic tap_bist_read(input logic [7:0] expected);
+    logic [31:0] value;
+    tck_on = 1'b1;
+    tap_idle();
+    tap_ir(IR_MBIST);
+    tap_dr(8, '0, value);
+    if (value[7:0] != expected) begin
+      error($sformatf("MBIST after the core reset: expected %h got %h", expected, value[7:0]));
+    end else begin
+      $display("bench: MBIST %h", value[7:0]);
+    end
+  endtask
+
   // View link
   int   view_gap_percent = 0;
   int   hold_edges = 0;
@@ -838,6 +891,7 @@ module zbp_tb;
       error($sformatf("link word after idle taken at edge %0d, later than 4", edges));
     end
     view_wake_check = 1'b0;
+
   endtask
 
   task automatic link_idle();
@@ -856,6 +910,7 @@ module zbp_tb;
     repeat (length) @(posedge core_clk);
     #(core_period * 0.61);
     core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
   endtask
 
   task automatic pulse_view_reset(int length);
@@ -1150,6 +1205,18 @@ module zbp_tb;
     end
   endtask
 
+  // Bound a pass from the core reset's release
+  task automatic pass_span_check(input int number, input int limit);
+    longint span;
+    wait_out(number, pass_words(number));
+    span = pass_last_cycle[number] - core_release_cycle;
+    if (span > limit) begin
+      error($sformatf("pass %0d ended %0d core cycles after the core reset, over its %0d", number, span, limit));
+    end else begin
+      $display("bench: pass %0d ended %0d core cycles after the core reset, limit %0d", number, span, limit);
+    end
+  endtask
+
   task automatic run_end();
     link_idle();
     wait_out(pass_count - 1, pass_words(pass_count - 1));
@@ -1330,6 +1397,24 @@ module zbp_tb;
         end
         OP_ROOT_CLOSE: begin
           root_close_check();
+        end
+
+        // Core resets around a BIST start
+        OP_BIST_STRAND: begin
+          tap_bist_strand(flags[0], int'(a), int'(b));
+        end
+        OP_RESET_WAIT: begin
+          if (flags[0] && core_resets >= int'(b)) begin
+            error("the link was still held when the core reset came");
+          end
+          wait (core_resets >= int'(b));
+          wait (core_rst_n);
+        end
+        OP_BIST_READ: begin
+          tap_bist_read(b[7:0]);
+        end
+        OP_PASS_SPAN: begin
+          pass_span_check(int'(a), int'(b));
         end
 
         // Table write sweep
