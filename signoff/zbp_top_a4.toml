@@ -100,13 +100,21 @@ from = ["core_rst_n", "view_rst_n", "trst_n"]
 to = ["u_core_rst_sync.stage*", "u_view_rst_sync.stage*", "u_tap_rst_sync.stage*"]
 reason = "each reset is asserted asynchronously and released through the two-flop zbp_rst_sync of its own domain, whose stages take the pin directly; no other register sees a reset pin"
 
+# view_tready closes at once on a core reset, at the port alone
+[[crossing]]
+scheme = "other"
+from = ["u_view_fifo.core_request"]
+to = ["view_tready"]
+reason = "a core reset sets the view FIFO's core_request asynchronously, which takes view_tready to 0 at once, as the interface asks until the reset has ended in both domains; a word that the sender counts at that edge is a transfer in flight, which a core reset loses, and the port opens again only through the write side's hold, on view_clk"
+
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_view_fifo.wr_gray", "u_view_fifo.wr_binary[4]", "u_view_fifo.rd_gray", "u_clk_ctrl.view_gate_en",
+from = ["u_view_fifo.wr_gray", "u_view_fifo.wr_binary[4]", "u_view_fifo.rd_gray", "u_view_fifo.rd_binary[4]",
+        "u_clk_ctrl.view_gate_en",
         "u_clk_ctrl.clock_on_core", "u_cfg.active_enable", "u_cfg.bist_state", "u_cfg.level", "u_cfg.sticky",
         "u_mbist.bist_ack", "u_mbist.busy", "u_mbist.done", "u_mbist.fail", "u_mbist.part_failed",
         "u_mbist.ring_failed", "u_tap.bist_req"]
-reason = "view FIFO Gray pointers (the top bit of the binary write pointer is the Gray pointer's top bit, which synthesis merged), the view gate state, and the BIST request, acknowledge and level status between the core and the TAP, each through a two-flop zbp_sync"
+reason = "view FIFO Gray pointers (the top bit of each binary pointer is its Gray pointer's top bit, which synthesis merged), the view gate state, and the BIST request, acknowledge and level status between the core and the TAP, each through a two-flop zbp_sync"
 
 [[crossing]]
 scheme = "synchroniser"
