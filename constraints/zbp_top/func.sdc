@@ -74,13 +74,13 @@ set_false_path -hold -to [get_ports scan_out*]
 
 # Reset pins
 # Each reset is asserted asynchronously and released through a two-flop
-# synchronizer (zbp_rst_sync) in every domain that it reaches.
+# synchronizer (zbp_rst_sync) in its own domain.
 set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0.0 -clock view_clk [get_ports view_rst_n]
 set_input_delay 0.0 -clock tck [get_ports trst_n]
-# core_rst_n clears the core synchronizers and both sides of the view FIFO, one core_clk period.
+# core_rst_n clears the core reset synchronizer, one core_clk period.
 set_max_delay 11.76 -ignore_clock_latency -from [get_ports core_rst_n]
-# view_rst_n clears the view synchronizer and both sides of the view FIFO, one core_clk period.
+# view_rst_n clears the view reset synchronizer, within one core_clk period as well.
 set_max_delay 11.76 -ignore_clock_latency -from [get_ports view_rst_n]
 # trst_n clears the TAP synchronizer, one tck period.
 set_max_delay 50.0 -ignore_clock_latency -from [get_ports trst_n]
