@@ -976,7 +976,10 @@ files in ``tests/cases``, which ``make model`` writes from the reference
 model (``model/make_cases.py``). A case holds the link script, the passes it
 requests and every img_out word that they must give. ``make test`` runs the
 twelve runs below, and the ``signoff`` bench, coverage and mutants checks run
-the same list at both levels. All twelve take about 26 s.
+the same list at both levels. Sign-off's bench check on the RTL of commit
+c76aaff, on a machine that was also running layout flows, stayed within its
+40 s for the twelve runs of the 12-angle product and took 45 s for those of
+the derivative, which it notes as slowing its gatesim and mutants checks.
 
 ==========  ======================================================================
 Run         What it drives
@@ -993,7 +996,9 @@ reset_core  core resets in a BIST run, in a view packet and the image phase,
             between packets and in a reload, sixteen near a pass start, each
             followed by the root gate check, and resets after BIST starts that
             the TAP has not seen answered
-reset_view  view resets in a view packet and between packets
+reset_view  view resets where the parser takes the last word of a VIEW packet, a
+            PASS word and a CONFIG data word, then in a view packet and between
+            packets
 reset_tap   resets of all three domains in scan mode, then TAP resets in a BIST
             run and inside a scan
 config      shadow-set writes behind a pending pass, dropped table writes and
@@ -1131,8 +1136,8 @@ and ROWS 1, with img_in words ready and img_out_tready at 1. It must end
 within its own time of the reset's release plus 2,000 cycles, its own time
 being its link words at one a view_clk cycle, its reload and its image
 phase. A BIST run halts the parser and sequencer for about 20,500 cycles, so
-a pass that one holds misses the bound by far. On the RTL of commit 55056d3
-the passes end 10,254 to 10,255 cycles after the release against a bound of
+a pass that one holds misses the bound by far. On the RTL of commit c76aaff
+the passes end 10,255 to 10,256 cycles after the release against a bound of
 12,278 in the 12-angle product, and 12,347 to 12,348 against 14,370 in the
 derivative.
 
@@ -1145,6 +1150,54 @@ after a reset taken out of ``zbp_mbist`` in a copy of the RTL, or with a run
 allowed to start in the first cycle after the reset, the run failed at its
 first pass, which ended about 30,760 cycles after the release, and MBIST read
 0x02. The run without these resets passed on both copies.
+
+View resets at a word's take
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reset_view`` begins with three sweeps of eight view resets each: at the
+last word of a VIEW packet, at a PASS word and at the data word of a CONFIG
+packet. For point n (0 to 7) the bench counts n rising edges of core_clk from
+the view_clk edge that transfers the word, and pulls view_rst_n low 0.8 of a
+core period after the last of them, for two view_clk cycles. The points are
+one core cycle apart, so one of them falls in the cycle in which the parser
+takes the word. Before each point the link is idle for 32 core cycles, so
+that the reset meets no other word. After a NULL packet, STATUS shows
+whether the word was taken whole or everything is as it was:
+
+========================  ======================================  =============================
+Word                      Taken                                   As it was
+========================  ======================================  =============================
+VIEW, into an empty ring  ring_empty 0                            ring_empty 1
+PASS with R = 1, with     ring_empty 1, and the pass on img_out   ring_empty 0, and no pass
+one slot held
+ENABLE, 0x0 and 0x9 in    the next pass's active_enable is the    active_enable is the old value
+turn                      new value
+========================  ======================================  =============================
+
+pass_pending and pass_running must be 0 and the sticky bits must be as the
+model has them. The bench sends a packet that was not taken again, so that the
+design and the model agree from then on. Any other STATUS fails the run, and
+so does a sweep in which the word was always or never taken, or in which a
+reset kept a word out more than one edge after another reset let it in. The
+views are zeros, so every pass of the sweeps returns img_in unchanged. The
+run's first pass then reads views in the slots after the sweeps' nine
+commits, which shows that the ring's count and write slot kept in step.
+
+On the RTL of commit c76aaff every sweep keeps the word out up to 2 edges and
+takes it from 3, in both products. With the read side's flush in
+``zbp_view_fifo`` ending without taking the write pointer as its read
+pointer, or with fifo_flushed left at 0 so that the parser does not discard,
+in a copy of the RTL, the run failed, while the run without the sweeps
+passed. Three changes passed both: the receiver taking words while the flush
+holds the FIFO, because the first word after each view reset came in the
+hold's last cycle at the earliest, when the read side had already discarded
+(seen with a probe in that copy), and the read
+side loading its output register or keeping its word during the flush,
+because the parser discards those words.
+
+The bench has no delays, so every register takes a word at the same instant,
+and no run can show a reset that reaches some registers before a clock edge
+and others after it. Sign-off's crossing check judges those paths.
 
 Mutants
 ~~~~~~~

@@ -48,6 +48,11 @@ OP_RESET_WAIT = 71
 OP_BIST_READ = 72
 OP_PASS_SPAN = 73
 
+# View resets where the parser takes a packet's last word
+OP_RACE = 80
+OP_RACE_CHECK = 81
+OP_RACE_END = 82
+
 # Sweep of a table write across the end of a reload
 OP_SWEEP_PASS = 60
 OP_SWEEP_WRITE = 61
@@ -57,6 +62,10 @@ OP_SWEEP_CHECK = 63
 RESET_CORE = 0
 RESET_VIEW = 1
 RESET_TAP = 2
+
+RACE_VIEW = 0
+RACE_PASS = 1
+RACE_CONFIG = 2
 
 MARK_IDLE_START = 0
 MARK_IDLE_END = 1
@@ -311,17 +320,22 @@ class Case:
 
     # Test access port
 
+    STATUS_NAMES = {
+        "pass_pending": zbp.STATUS_PASS_PENDING,
+        "pass_running": zbp.STATUS_PASS_RUNNING,
+        "ring_full": zbp.STATUS_RING_FULL,
+        "ring_empty": zbp.STATUS_RING_EMPTY,
+        "clock_on": zbp.STATUS_CLOCK_ON,
+        "bist_busy": zbp.STATUS_BIST_BUSY,
+        "bist_done": zbp.STATUS_BIST_DONE,
+        "bist_fail": zbp.STATUS_BIST_FAIL,
+    }
+
+    def status_levels(self, levels):
+        return {self.STATUS_NAMES[name]: int(value) for name, value in levels.items() if name in self.STATUS_NAMES}
+
     def status(self, **levels):
-        names = {
-            "pass_pending": zbp.STATUS_PASS_PENDING,
-            "pass_running": zbp.STATUS_PASS_RUNNING,
-            "ring_full": zbp.STATUS_RING_FULL,
-            "ring_empty": zbp.STATUS_RING_EMPTY,
-            "clock_on": zbp.STATUS_CLOCK_ON,
-            "bist_busy": zbp.STATUS_BIST_BUSY,
-            "bist_done": zbp.STATUS_BIST_DONE,
-            "bist_fail": zbp.STATUS_BIST_FAIL,
-        }
+        names = self.STATUS_NAMES
         sticky = {
             "bad_packet": zbp.STATUS_BAD_PACKET,
             "table_write_held": zbp.STATUS_TABLE_HELD,
@@ -409,6 +423,35 @@ class Case:
         cycles = (math.ceil(words * VIEW_CLK_US / CORE_CLK_US) + 512 * record.angles + RELOAD_FILL
                   + record.words + LATENCY)
         self.op(OP_PASS_SPAN, 0, record.number, cycles + SPAN_MARGIN)
+
+    def race(self, edges, send, kind):
+        """Packet from send() whose last word meets a view reset edges core_clk edges after its transfer.
+
+        The model takes the word. When STATUS shows that the design did not,
+        race_check() has the bench send the packet again, which leaves both
+        in the same state. A NULL packet follows the reset.
+        """
+        self.op(OP_RACE, kind, edges, RACE_LENGTH)
+        words = self.link_words
+        result = send()
+        self.model.view_reset()
+        self.estimate_us += (self.link_words - words) * VIEW_CLK_US
+        self.packet(zbp.null_packet())
+        return result
+
+    def race_check(self, taken, kept):
+        """STATUS levels after a race: taken if the word was taken whole, kept if all is as it was."""
+        values = []
+        for levels in (taken, kept):
+            value, mask = self.model.status(self.status_levels(levels))
+            if "enable" in levels:
+                mask |= 0xF000
+                value |= levels["enable"] << 12
+            values.append(value)
+        if values[0] == values[1]:
+            raise zbp.ModelError("%s: STATUS cannot tell a taken word from a kept one" % self.name)
+        self.op(OP_RACE_CHECK, 0, mask, values[1] << 16 | values[0])
+        self.estimate_us += 3.0
 
     def tap_cut(self):
         self.op(OP_TAP_CUT)
@@ -626,6 +669,52 @@ def bist_strands(case):
     # The next update starts a whole run
     case.bist()
     case.status(bist_busy=0, bist_done=1, bist_fail=0, ring_empty=1)
+
+
+# View resets where the parser takes a packet's last word. The bench sweeps
+# the reset over the core_clk edges after the word's transfer, 0.8 of a
+# cycle past each, and reads from STATUS whether the word was taken. The
+# views are zeros and the ring holds one view at most, so that STATUS tells
+# the outcomes apart and the image is the same in both.
+RACE_EDGES = range(8)
+RACE_LENGTH = 2
+RACE_PASS_WAIT = 600
+RACE_ENABLE = 0x9
+
+
+def view_races(case):
+    case.constant_views[ZERO_VIEW] = 0
+    case.config(zbp.ADDR_ENABLE, 0x0)
+    case.config(zbp.ADDR_ROWS, 1)
+
+    # Last word of a VIEW packet, then the PASS word that releases its slot
+    for edges in RACE_EDGES:
+        case.race(edges, lambda: case.view(ZERO_VIEW), RACE_VIEW)
+        case.race_check(taken=dict(ring_empty=0), kept=dict(ring_empty=1))
+        case.offer(len(case.model.passes) + 1)
+        record = case.race(edges, lambda: case.request(release=1), RACE_PASS)
+        case.wait_core(RACE_PASS_WAIT)
+        case.race_check(taken=dict(ring_empty=1, pass_pending=0, pass_running=0),
+                        kept=dict(ring_empty=0, pass_pending=0, pass_running=0))
+        case.wait_out(record)
+    case.op(OP_RACE_END)
+
+    # Data word of an ENABLE write, which the next pass copies. The enabled
+    # angles read the view of zeros in the one held slot.
+    case.view(ZERO_VIEW)
+    for partition in range(zbp.PARTITIONS):
+        if RACE_ENABLE >> partition & 1:
+            for angle in zbp.partition_angles(partition, case.angles_each):
+                case.config(4 * angle + 3, case.slots[ZERO_VIEW])
+    enable = 0x0
+    for edges in RACE_EDGES:
+        previous, enable = enable, enable ^ RACE_ENABLE
+        case.race(edges, lambda: case.config(zbp.ADDR_ENABLE, enable), RACE_CONFIG)
+        case.offer(len(case.model.passes) + 1)
+        record = case.request()
+        case.wait_out(record)
+        case.race_check(taken=dict(enable=enable, ring_empty=0), kept=dict(enable=previous, ring_empty=0))
+    case.op(OP_RACE_END)
 
 
 def every_angle_shows(case, *records):
@@ -858,10 +947,14 @@ def case_reset_core(angles_each):
 
 def case_reset_view(angles_each):
     case = Case("reset_view", angles_each, COARSE, 0x600)
+
+    # View resets where a word is taken, then a pass on views in the slots
+    # that follow
+    view_races(case)
     short_setup(case, rows=8)
     side = math.ceil(case.geometry.views_each_side())
     first = case.request()
-    case.offer(2)
+    case.offer(first.number + 2)
 
     # View reset inside a view packet, during the image phase
     case.wait_out(first, 600)
@@ -878,7 +971,7 @@ def case_reset_view(angles_each):
     case.reset_view(0, 5)
     case.packet(zbp.null_packet())
     theta = math.radians(33.0)
-    case.angle(0, case.registers(theta), spare - side)
+    case.angle(0, case.registers(theta), case.slots[spare - side])
     case.wait_out(first)
     second = case.request(rows=4)
     case.wait_out(second)

@@ -70,6 +70,15 @@ module zbp_tb;
   localparam logic [7:0] OP_BIST_READ = 8'd72;
   localparam logic [7:0] OP_PASS_SPAN = 8'd73;
 
+  // View resets where the parser takes a packet's last word
+  localparam logic [7:0] OP_RACE = 8'd80;
+  localparam logic [7:0] OP_RACE_CHECK = 8'd81;
+  localparam logic [7:0] OP_RACE_END = 8'd82;
+  localparam int RACE_KINDS = 3;
+  localparam int RACE_PASS = 1;
+  localparam real RACE_PHASE = 0.8;
+  localparam int RACE_SETTLE = 32;
+
   // Sweep of a table write across the end of a reload
   localparam logic [7:0] OP_SWEEP_PASS = 8'd60;
   localparam logic [7:0] OP_SWEEP_WRITE = 8'd61;
@@ -892,6 +901,16 @@ module zbp_tb;
     end
     view_wake_check = 1'b0;
 
+    // Meet an armed packet's last word with a view reset, timed from this
+    // transfer's edge
+    if (race_armed && last) begin
+      race_armed = 1'b0;
+      race_fired = 1'b1;
+      fork
+        race_view_reset();
+        link_idle();
+      join
+    end
   endtask
 
   task automatic link_idle();
@@ -1217,6 +1236,101 @@ module zbp_tb;
     end
   endtask
 
+  // View resets at a word's take
+  // The reset falls RACE_PHASE of a core period after the last of race_edges
+  // core_clk edges, counted from the view_clk edge that transfers the word,
+  // so each sweep point is one core cycle later. STATUS then shows whether
+  // the word was taken, and a packet that was not is sent again.
+  int   race_edges = 0;
+  int   race_length = 0;
+  int   race_kind = 0;
+  logic race_armed = 1'b0;
+  logic race_fired = 1'b0;
+  int   race_first = 0;
+  int   race_end = 0;
+  int   race_out_pass = 0;
+  int   race_points [RACE_KINDS] = '{default: 0};
+  int   race_taken_first [RACE_KINDS] = '{default: -1};
+  int   race_kept_last [RACE_KINDS] = '{default: -1};
+
+  function automatic string race_word(int kind);
+    case (kind)
+      0: return "last word of a VIEW packet";
+      1: return "PASS word";
+      default: return "data word of a CONFIG packet";
+    endcase
+  endfunction
+
+  task automatic race_view_reset();
+    repeat (race_edges) @(posedge core_clk);
+    #(core_period * RACE_PHASE);
+    view_rst_n = 1'b0;
+    repeat (race_length) @(posedge view_clk);
+    #9.3;
+    view_rst_n = 1'b1;
+  endtask
+
+  task automatic race_check(input logic [15:0] mask, input logic [15:0] taken_value,
+                            input logic [15:0] kept_value, output logic kept);
+    logic [31:0] value;
+    logic        pass_seen;
+    string       verdict;
+    tap_idle();
+    tap_ir(IR_STATUS);
+    tap_dr(16, '0, value);
+    kept = 1'b0;
+    verdict = "taken";
+    if ((value[15:0] & mask) == taken_value) begin
+      if (race_taken_first[race_kind] < 0 || race_edges < race_taken_first[race_kind]) begin
+        race_taken_first[race_kind] = race_edges;
+      end
+    end else if ((value[15:0] & mask) == kept_value) begin
+      verdict = "as it was";
+      kept = 1'b1;
+      race_kept_last[race_kind] = race_edges > race_kept_last[race_kind] ? race_edges : race_kept_last[race_kind];
+    end else begin
+      verdict = "neither";
+      error($sformatf("view reset %0d core edges after the %s: STATUS %h under mask %h is neither the word taken (%h) nor as it was (%h)",
+                      race_edges, race_word(race_kind), value[15:0], mask, taken_value, kept_value));
+    end
+
+    // A PASS word that was taken has given its pass on img_out by now
+    if (race_kind == RACE_PASS && verdict != "neither") begin
+      pass_seen = out_pass > race_out_pass || out_word != 0;
+      if (pass_seen == kept) begin
+        error($sformatf("view reset %0d core edges after the PASS word: STATUS shows the word %s, but img_out %s its pass",
+                        race_edges, verdict, pass_seen ? "gave" : "did not give"));
+      end
+    end
+    race_points[race_kind]++;
+    $display("bench: view reset %0d core edges after the %s: %s, STATUS %h", race_edges, race_word(race_kind),
+             verdict, value[15:0]);
+  endtask
+
+  // A sweep must keep the word out at its early points and take it at its
+  // late ones. A clock phase moves the take by one edge at most, so a reset
+  // over one edge later than one that let the word in must not keep it out.
+  task automatic race_sweep_check();
+    for (int kind = 0; kind < RACE_KINDS; kind++) begin
+      if (race_points[kind] == 0) begin
+        continue;
+      end
+      if (race_taken_first[kind] < 0 || race_kept_last[kind] < 0) begin
+        error($sformatf("view resets at the %s: in %0d points the word was %s, so the sweep missed the cycle that takes it",
+                        race_word(kind), race_points[kind], race_taken_first[kind] < 0 ? "never taken" : "always taken"));
+      end else if (race_kept_last[kind] > race_taken_first[kind] + 1) begin
+        error($sformatf("view resets at the %s: one %0d core edges after it kept the word out, one at %0d let it in",
+                        race_word(kind), race_kept_last[kind], race_taken_first[kind]));
+      end else begin
+        $display("bench: view resets at the %s: kept out up to %0d core edges after its transfer, taken from %0d",
+                 race_word(kind), race_kept_last[kind], race_taken_first[kind]);
+      end
+      race_points[kind] = 0;
+      race_taken_first[kind] = -1;
+      race_kept_last[kind] = -1;
+    end
+  endtask
+
   task automatic run_end();
     link_idle();
     wait_out(pass_count - 1, pass_words(pass_count - 1));
@@ -1253,10 +1367,19 @@ module zbp_tb;
     logic [15:0] a;
     logic [31:0] b;
     int          pc;
+    int          replay_return;
+    logic        replaying;
+    logic        kept;
 
     wait (loaded && started);
     pc = script_base;
+    replaying = 1'b0;
     forever begin
+      // Go on after a packet sent again
+      if (replaying && pc == race_end) begin
+        pc = replay_return;
+        replaying = 1'b0;
+      end
       entry = case_mem[pc];
       pc++;
       op = entry[63:56];
@@ -1417,6 +1540,30 @@ module zbp_tb;
           pass_span_check(int'(a), int'(b));
         end
 
+        // View resets at a word's take
+        OP_RACE: begin
+          // Let the parser take every word before the raced packet, so
+          // that the reset meets no other word on its way
+          repeat (RACE_SETTLE) @(posedge core_clk);
+          race_kind = int'(flags);
+          race_edges = int'(a);
+          race_length = int'(b);
+          race_first = pc;
+          race_out_pass = out_pass;
+          race_armed = 1'b1;
+        end
+        OP_RACE_CHECK: begin
+          race_check(a, b[15:0], b[31:16], kept);
+          if (kept) begin
+            replay_return = pc;
+            pc = race_first;
+            replaying = 1'b1;
+          end
+        end
+        OP_RACE_END: begin
+          race_sweep_check();
+        end
+
         // Table write sweep
         OP_SWEEP_PASS: begin
           sweep_pass(b, flags[0]);
@@ -1439,6 +1586,12 @@ module zbp_tb;
           finish_run();
         end
       endcase
+
+      // Mark where the raced packet ends
+      if (race_fired) begin
+        race_end = pc;
+        race_fired = 1'b0;
+      end
     end
   end
 
