@@ -67,8 +67,8 @@ zbp_part_a4
 
 The derivative's partition is timed as ``zbp_part`` above. p1
 gives the flow's setup figure (scan_en free), the worst mode's hold on
-placement parasitics and the overflow of ``make grt-placed-part``. r1 gives
-sign-off's figures on the extracted layout. The cell area includes the four
+placement parasitics and the overflow of ``make grt-placed-part``. r1, r2
+and r3 give sign-off's figures on the extracted layout. The cell area includes the four
 SRAMs (600,410 um2) and is given over the core. (1) r1's first sign-off
 failed only ``record``; the run with ``--record`` passed.
 
@@ -77,7 +77,24 @@ Run    Stage reached              WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC 
 =====  =========================  =========  ========  =========  ========  =====  ==================  ============================
 p1     placement, global route    +0.68      0         -0.53      0         n/a    998,683 (55%)       ``zbp_part_a4_p1.rst``
 r1     sign-off, PASS (1)         +1.453     0         +0.043     0         0 (0)  1,059,754 (58%)     ``zbp_part_a4_r1.rst``
+c1     clock tree trial (2)       +0.03      0         +0.10      0         n/a    n/a                 ``zbp_part_a4_c1.rst``
+r2     sign-off, PASS (3)         +1.440     0         +0.071     n/a       n/a    1,059,440 (58%)     ``zbp_part_a4_c1.rst``
+r3     sign-off, PASS (4)         +1.440     0         +0.071     n/a       0 (0)  1,059,440 (58%)     ``zbp_part_a4_r3.rst``
 =====  =========================  =========  ========  =========  ========  =====  ==================  ============================
+
+(2) c1 rebuilt only the clock tree from r1's placement, in three trials
+(c1.1 to c1.3). The row gives c1.3 after global routing and its hook, with
+the flow's own setup and hold after the repair on global routing
+parasitics, not sign-off's. (3) r2 is a full rebuild from synthesis with
+c1's tree (commit 0e833e0), recorded at the end of the c1 record. Its
+sign-off's drc passed, and the record gives no count of the router's
+violations. Its cell area is r3's, whose record gives every sign-off figure
+of r2 as equal. (4) r3 rebuilt r2 from committed files on a new machine
+(commit 5153688). The restart of detailed routing for design review
+finding V2 (``zbp_part_a4_v2.rst``) is a check on the routed databases of
+r2 and r3, not a layout run, so it has no row. Its first pass found 141
+Metal Spacing violations on r2, and none on r3 once the clock nets'
+non-default rules were taken off.
 
 zbp_top
 -------
@@ -181,3 +198,41 @@ frozen, but sign-off's bench read release 1.4's cases, which failed four checks.
 (16) t21 is release 1.5's revised top, ``zbp_top_eco``, one ``make signoff`` from a clean clone of
 commit 3bc0067: release 1.4's top rebuilt unchanged, the ECO, every sign-off check and every own
 check passing.
+
+zbp_top_a4
+----------
+
+The derivative's top is timed as ``zbp_top`` above. t1 is a placement
+trial on the views that ``make abstract-part-placed PRODUCT=a4`` writes
+from the placed partition, so its figures are estimates, as for zbp_top's p
+runs. Its WNS is the worst of the three modes at the slow corner, its hold
+is read at the fast corner (-0.52 ns at the slow corner), and its overflow
+comes from ``make grt-placed-top``. The cell area leaves out the partitions
+and the ring SRAMs and is given over the core. From t2 on, the top is
+routed on the views of a routed partition, and its row gives sign-off's
+figures as zbp_top's t rows do: setup at the slow corner and hold at the
+worst mode and corner, in func unless named, with the flow's overflow and
+the router's violations. None of these runs is signed off.
+
+=====  =========================  ===============  ========  ================  ========  =====  ==================  ============================
+Run    Stage reached              WNS (ns)         TNS (ns)  Hold (ns)         Overflow  DRC    Cell area (um2)     Record
+=====  =========================  ===============  ========  ================  ========  =====  ==================  ============================
+t1     placement, global route    +1.540           0         -0.22             0         n/a    809,155 (5.2%)      ``zbp_top_a4_t1.rst``
+t2     sign-off FAIL, no ECO (1)  -1.436           n/a       -0.394 (shift)    n/a       n/a    n/a                 ``zbp_top_a4_t2.rst``
+t3     ECO, sign-off FAIL (2)     -1.770           n/a       -0.333            n/a       n/a    n/a                 ``zbp_top_a4_t3.rst``
+t4     ECO, sign-off FAIL (3)     -4.946           n/a       -0.666            0         0      n/a                 ``zbp_top_a4_t4.rst``
+=====  =========================  ===============  ========  ================  ========  =====  ==================  ============================
+
+(1) t2 is built on r1's views. Its ECO did not finish, so sign-off judged
+the routed database without it and failed parasitics, electrical, slack and
+clocks. Its drc and lvs had not reported when the record was written. (2)
+t3 is built on r2's views. The row gives sign-off's figures on its first
+ECO, which routed every net globally again and left four routing cells
+overflowing in the ECO's global route. The run of its second ECO was lost
+with its machine, and no figures of it are recorded. (3) t4 is built on
+r3's views (commit 5153688) with the ECO. Sign-off fails slack, electrical
+and clocks, and its lvs stopped because the partition's report listed no
+GDS. The top's lvs passed when it was run alone from ``build/``. The whole
+run's drc had not ended, and its back-end deck had written 16,384
+``metal1_pin_Offgrid`` markers in the top cell, which sign-off had not
+judged, so the DRC column gives the router's violations only.
