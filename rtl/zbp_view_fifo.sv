@@ -250,4 +250,25 @@ module zbp_view_fifo (
     {fifo_last, fifo_data} <= mem[rd_binary[3:0]];
   end
 
+  // Check that the flush request moves on core_clk only under the write
+  // side's hold, which the timing bound on its path to view_tready rests on
+  // The flag reaches no output and synthesis drops it with the assertion.
+  bit request_check_armed = 1'b0;
+  logic request_last;
+  always @(posedge clk_core_free or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      request_check_armed <= 1'b1;
+      request_last <= 1'b1;
+    end else begin
+      request_last <= core_request;
+    end
+  end
+
+  always @(posedge clk_core_free) begin
+    if (core_rst_n && request_check_armed && !scan_mode && core_request != request_last) begin
+      assert (wr_hold)
+        else $error("view FIFO flush request moved while the write side did not hold");
+    end
+  end
+
 endmodule
