@@ -36,6 +36,7 @@ r15    sign-off, PASS, clean (6)  +1.080     0         +0.060     0         0   
 r16    sign-off, PASS, clean (7)  +1.080     0         +0.060     0         0      798,417 (58.6%)     ``zbp_part_r16.rst``
 r17    sign-off, PASS, clean (8)  +1.080     0         +0.060     0         0      798,417 (58.6%)     ``zbp_part_r17.rst``
 r18    sign-off, PASS, clean (9)  +1.080     0         +0.060     0         0      798,417 (58.6%)     ``zbp_part_r18.rst``
+r19    sign-off, PASS (10)        +1.080     0         +0.060     0         0      798,417 (58.6%)     ``zbp_part_r19.rst``
 =====  =========================  =========  ========  =========  ========  =====  ==================  ============================
 
 The cell area includes the three SRAMs (450,307 um2) and is given over the
@@ -60,7 +61,9 @@ as signed off, one ``make signoff`` from a clean clone of commit ad9d823,
 and equals r15. (8) r17 is the partition of the build of run t20, in the
 project's checkout, the first sign-off under the 0.4% IR limit, and equals
 r16. (9) r18 is the partition of release 1.5, one ``make signoff`` from a
-clean clone of commit 3bc0067, and equals r16.
+clean clone of commit 3bc0067, and equals r16. (10) r19 is the first
+partition from main's RTL, on a new machine (commit 411dbad), and equals
+r18.
 
 zbp_part_a4
 -----------
@@ -80,6 +83,7 @@ r1     sign-off, PASS (1)         +1.453     0         +0.043     0         0 (0
 c1     clock tree trial (2)       +0.03      0         +0.10      0         n/a    n/a                 ``zbp_part_a4_c1.rst``
 r2     sign-off, PASS (3)         +1.440     0         +0.071     n/a       n/a    1,059,440 (58%)     ``zbp_part_a4_c1.rst``
 r3     sign-off, PASS (4)         +1.440     0         +0.071     n/a       0 (0)  1,059,440 (58%)     ``zbp_part_a4_r3.rst``
+r4     sign-off, PASS (5)         +1.440     0         +0.071     0         0 (0)  1,059,440 (58%)     ``zbp_part_a4_r4.rst``
 =====  =========================  =========  ========  =========  ========  =====  ==================  ============================
 
 (2) c1 rebuilt only the clock tree from r1's placement, in three trials
@@ -94,7 +98,8 @@ of r2 as equal. (4) r3 rebuilt r2 from committed files on a new machine
 finding V2 (``zbp_part_a4_v2.rst``) is a check on the routed databases of
 r2 and r3, not a layout run, so it has no row. Its first pass found 141
 Metal Spacing violations on r2, and none on r3 once the clock nets'
-non-default rules were taken off.
+non-default rules were taken off. (5) r4 rebuilt r3 on a new machine
+(commit 411dbad), signed off from ``build/``, and equals r3.
 
 zbp_top
 -------

@@ -1,9 +1,9 @@
 name,figure,value
-zbp_part,bench_cycles,297435
-zbp_part,bench_idle_end_ns,169786
-zbp_part,bench_idle_start_ns,146266
-zbp_part,bench_partial_end_ns,268123
-zbp_part,bench_partial_start_ns,219966
+zbp_part,bench_cycles,297442
+zbp_part,bench_idle_end_ns,169880
+zbp_part,bench_idle_start_ns,146360
+zbp_part,bench_partial_end_ns,268217
+zbp_part,bench_partial_start_ns,220060
 zbp_part,bench_pass_angles,12
 zbp_part,bench_reload_cycles,6154
 zbp_part,bench_row_cycles,256
@@ -14,16 +14,16 @@ zbp_part,excepted_endpoints,0
 zbp_part,exceptions,7
 zbp_part,hold_slack_ns,0.060146
 zbp_part,period_ns,11.76
-zbp_part,power_mw,25.1216
+zbp_part,power_mw,25.1204
 zbp_part,setup_slack_ns,1.07964
 zbp_part,synth_cells,15129
 zbp_part,timed_endpoints,17980
 zbp_part,wire_length_um,1.02992e+06
-zbp_part_a4,bench_cycles,301574
-zbp_part_a4,bench_idle_end_ns,194376
-zbp_part_a4,bench_idle_start_ns,170856
-zbp_part_a4,bench_partial_end_ns,321208
-zbp_part_a4,bench_partial_start_ns,273050
+zbp_part_a4,bench_cycles,301582
+zbp_part_a4,bench_idle_end_ns,194470
+zbp_part_a4,bench_idle_start_ns,170950
+zbp_part_a4,bench_partial_end_ns,321302
+zbp_part_a4,bench_partial_start_ns,273144
 zbp_part_a4,bench_pass_angles,16
 zbp_part_a4,bench_reload_cycles,8202
 zbp_part_a4,bench_row_cycles,256
@@ -34,7 +34,7 @@ zbp_part_a4,excepted_endpoints,0
 zbp_part_a4,exceptions,7
 zbp_part_a4,hold_slack_ns,0.070815
 zbp_part_a4,period_ns,11.76
-zbp_part_a4,power_mw,32.0888
+zbp_part_a4,power_mw,32.0871
 zbp_part_a4,setup_slack_ns,1.44005
 zbp_part_a4,synth_cells,20155
 zbp_part_a4,timed_endpoints,23536
