@@ -98,11 +98,12 @@ set_false_path -hold -from [get_ports {core_rst_n view_rst_n trst_n}]
 set_max_delay 11.76 -ignore_clock_latency -from [get_clocks view_clk] -to [get_clocks core_clk]
 # View FIFO read pointer into the view side
 set_max_delay 11.76 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks view_clk]
-# The view FIFO's flush request closes view_tready at once when a core reset
-# sets it. It changes on core_clk only while the write side holds, with
-# view_tready already 0 (assertion in zbp_view_fifo), so its clocked path
-# is bounded by one view_clk period beyond the port's budget.
-set_max_delay 23.2 -ignore_clock_latency -from [get_cells {u_view_fifo/core_request$*}] -to [get_ports view_tready]
+# The view FIFO's flush request, the only core_clk register ahead of
+# view_tready, closes the port at once when a core reset sets it. It changes
+# on core_clk only while the write side holds, with view_tready already 0
+# (assertion in zbp_view_fifo), so its clocked path is bounded by one
+# view_clk period beyond the port's budget.
+set_max_delay 23.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_ports view_tready]
 # BIST request from the TAP into the core
 set_max_delay 11.76 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
 # STATUS, BIST status and acknowledge into the TAP
