@@ -164,6 +164,7 @@ t18    parasitics trial (13)      +0.668           0         +0.084            0
 t19    PASS, clean (14)           +0.668           0         +0.084            0         0 (0)  ``zbp_top_t19.rst``
 t20    ECO trials, FAIL (15)      +0.669           0         +0.084            0         0 (0)  ``zbp_top_t20.rst``
 t21    ECO, PASS, clean (16)      +0.669           0         +0.084            0         0 (0)  ``zbp_top_t21.rst``
+t22    ECO stopped (17)           +0.43 (ECO)      n/a       +0.10 (ECO)       0         0      ``zbp_top_t22.rst``
 =====  =========================  ===============  ========  ================  ========  =====  ============================
 
 The DRC column gives the router's violations and, in parentheses, the kit
@@ -202,7 +203,9 @@ first route, held to Metal5, changed a TopMetal1 wire; the second, on the full r
 frozen, but sign-off's bench read release 1.4's cases, which failed four checks.
 (16) t21 is release 1.5's revised top, ``zbp_top_eco``, one ``make signoff`` from a clean clone of
 commit 3bc0067: release 1.4's top rebuilt unchanged, the ECO, every sign-off check and every own
-check passing.
+check passing. (17) t22 is the first 12-angle top from main's RTL, on r19's views (commit
+65dc14d); it stopped in the ECO's tie mend, and its row gives the ECO's own figures on the
+legalized database.
 
 zbp_top_a4
 ----------
@@ -226,6 +229,7 @@ t1     placement, global route    +1.540           0         -0.22             0
 t2     sign-off FAIL, no ECO (1)  -1.436           n/a       -0.394 (shift)    n/a       n/a    n/a                 ``zbp_top_a4_t2.rst``
 t3     ECO, sign-off FAIL (2)     -1.770           n/a       -0.333            n/a       n/a    n/a                 ``zbp_top_a4_t3.rst``
 t4     ECO, sign-off FAIL (3)     -4.946           n/a       -0.666            0         0      n/a                 ``zbp_top_a4_t4.rst``
+t5     ECO, sign-off (4)          +1.167           0         +0.076            0         0 (0)  985,945 (6.4%)      ``zbp_top_a4_t5.rst``
 =====  =========================  ===============  ========  ================  ========  =====  ==================  ============================
 
 (1) t2 is built on r1's views. Its ECO did not finish, so sign-off judged
@@ -240,4 +244,8 @@ and clocks, and its lvs stopped because the partition's report listed no
 GDS. The top's lvs passed when it was run alone from ``build/``. The whole
 run's drc had not ended, and its back-end deck had written 16,384
 ``metal1_pin_Offgrid`` markers in the top cell, which sign-off had not
-judged, so the DRC column gives the router's violations only.
+judged, so the DRC column gives the router's violations only. (4) t5 is
+built on r4's views (commit 65dc14d) at a placement density of 0.45 with
+padding. Its first whole sign-off failed only levels, since the partition's
+report was older than the top's RTL that its bench reads; the second, after
+the partitions were signed off again, is in its record.

@@ -61,6 +61,28 @@ zbp_top,setup_slack_ns,0.668372
 zbp_top,synth_cells,27858
 zbp_top,timed_endpoints,65190
 zbp_top,wire_length_um,3.49999e+06
+zbp_top_a4,bench_cycles,301582
+zbp_top_a4,bench_idle_end_ns,194470
+zbp_top_a4,bench_idle_start_ns,170950
+zbp_top_a4,bench_partial_end_ns,321302
+zbp_top_a4,bench_partial_start_ns,273144
+zbp_top_a4,bench_pass_angles,16
+zbp_top_a4,bench_reload_cycles,8202
+zbp_top_a4,bench_row_cycles,256
+zbp_top_a4,cell_area_um2,985945
+zbp_top_a4,core_area_um2,1.54489e+07
+zbp_top_a4,die_area_um2,1.64839e+07
+zbp_top_a4,excepted_endpoints,6802
+zbp_top_a4,exceptions,26
+zbp_top_a4,hold_slack_ns,0.075979
+zbp_top_a4,max_delays_ns,116.72
+zbp_top_a4,period_ns,11.76
+zbp_top_a4,power_mw,147.378
+zbp_top_a4,reload_cycles_per_12_angles,6151.5
+zbp_top_a4,setup_slack_ns,1.16656
+zbp_top_a4,synth_cells,28021
+zbp_top_a4,timed_endpoints,65811
+zbp_top_a4,wire_length_um,3.82855e+06
 zbp_top_eco,bench_cycles,297435
 zbp_top_eco,bench_idle_end_ns,169786
 zbp_top_eco,bench_idle_start_ns,146266
