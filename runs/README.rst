@@ -229,7 +229,7 @@ t1     placement, global route    +1.540           0         -0.22             0
 t2     sign-off FAIL, no ECO (1)  -1.436           n/a       -0.394 (shift)    n/a       n/a    n/a                 ``zbp_top_a4_t2.rst``
 t3     ECO, sign-off FAIL (2)     -1.770           n/a       -0.333            n/a       n/a    n/a                 ``zbp_top_a4_t3.rst``
 t4     ECO, sign-off FAIL (3)     -4.946           n/a       -0.666            0         0      n/a                 ``zbp_top_a4_t4.rst``
-t5     ECO, sign-off (4)          +1.167           0         +0.076            0         0 (0)  985,945 (6.4%)      ``zbp_top_a4_t5.rst``
+t5     ECO, PASS (4)              +1.167           0         +0.076            0         0 (0)  985,945 (6.4%)      ``zbp_top_a4_t5.rst``
 =====  =========================  ===============  ========  ================  ========  =====  ==================  ============================
 
 (1) t2 is built on r1's views. Its ECO did not finish, so sign-off judged
@@ -248,4 +248,5 @@ judged, so the DRC column gives the router's violations only. (4) t5 is
 built on r4's views (commit 65dc14d) at a placement density of 0.45 with
 padding. Its first whole sign-off failed only levels, since the partition's
 report was older than the top's RTL that its bench reads; the second, after
-the partitions were signed off again, is in its record.
+the partitions were signed off again, gave SIGNOFF PASS with the kit's
+extra rules.

@@ -87,11 +87,15 @@ signed off before the last change of the view FIFO. Both partitions were
 signed off again (SIGNOFF PASS, every figure of runs r19 and r4), and the
 top's whole run was repeated with the kit's extra rules.
 
-The second whole run (``signoff run signoff/zbp_top_a4.toml -j 8
---record``) passed levels and every other check that had ended when this
-record was written; its drc with the kit's extra rules was still running
-(see the end of this record). The figures below are the first run's, which
-the second repeats where it has ended.
+The second whole run, ``signoff run signoff/zbp_top_a4.toml -j 8
+--record``, with the kit's extra rules, signed the top off::
+
+  PASS  drc          3 of 3 items passed, 3142 s
+          note: black boxes, not checked inside: zbp_part_a4 (passed in build/signoff/zbp_part_a4/report.json)
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS zbp_top_a4: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures equal the first run's:
 
 ===========================================  ==================  ==================
 Figure (sign-off, slow corner unless named)  Run t4              Run t5
@@ -144,8 +148,17 @@ check-clock-shares             FAIL; root mux and gate 0.505 ns (share 0.4), ins
 =============================  ======================================================================
 
 Flat timing, the clock tree and the shares read the first whole run's
-folder (a copy, ``FLAT_TOP_OUT=...``), whose layout the second run
-repeats. Supply current density and the IR maps were not run on t5.
+folder (a copy, ``FLAT_TOP_OUT=...``), whose figures the second run
+repeats. Supply current density (``make check-current-density PRODUCT=a4``)
+read the second run's folder and passed at 1.25 times full load, the worst
+ratio to the technology LEF's limit being 0.296 on the top's VSS Metal1
+rails. The IR maps (``make ir-maps PRODUCT=a4 IR_PART_RUN=r4
+IR_TOP_RUN=t5``):
+
+.. image:: zbp_top_a4_ir_t5.png
+
+.. image:: zbp_part_a4_ir_r4.png
+   :height: 400
 
 One own check's target rebuilt stages by mistake: ``make
 check-floorplan-top-final PRODUCT=a4`` without ``TOP_THREADS=6`` found the

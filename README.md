@@ -53,16 +53,16 @@ four levels, both products' partition flows through placement with their
 early constraint checks, and the floorplan and scan checks of both placed
 partitions.
 
-**The derivative signs off at both levels.** Its RTL is frozen
+**The derivative signs off at both levels**, in runs of the project's checkout, not yet from one `make signoff` on a clean clone. Its RTL is frozen
 (`doc/plan.rst`, RTL freeze of the derivative), with both outlines stated:
 968.16 x 1,936.32 um for `zbp_part_a4` and 5,741.76 x 2,870.88 um for
 `zbp_top_a4`. Run r4 of the partition gives SIGNOFF PASS, 28 checks, and run
-t5 of the top passed every check of sign-off's first whole run but levels, which failed only because the partition had been signed off before the last change of the top's RTL that its bench reads. With both partitions signed off again, a second whole run passed levels and every check up to its drc, which was still running with the kit's extra rules when this was written. The top is now placed at a density of 0.45 with one
+t5 of the top SIGNOFF PASS, 30 checks, the kit's extra rules included (setup +1.167 ns, hold +0.076 ns). The top is now placed at a density of 0.45 with one
 site of padding, which leaves the ECO room by the ring and the rebinner, and
 the ECO times its legalized database (`runs/zbp_top_a4_t5.rst`). Run t4's
 16,384 off-grid Metal1 pin markers were the corners of the kit SRAMs' own
 pin shapes inside the partition, which that run checked because it could
-not take the partition as clean. Every own check passed on r4 and t5 (flat timing setup +0.798 ns and hold +0.024 ns, the flat tree 4.405 to 4.924 ns, power 184.2 mW, idle 1.8%, partial 55.4%) but the clock shares, which the plan's split misses at the slow corner (`signoff/pending`, clock_shares_a4). Supply current density and the IR maps were not run on t5.
+not take the partition as clean. Every own check passed on r4 and t5 (flat timing setup +0.798 ns and hold +0.024 ns, the flat tree 4.405 to 4.924 ns, power 184.2 mW, idle 1.8%, partial 55.4%) but the clock shares, which the plan's split misses at the slow corner (`signoff/pending`, clock_shares_a4). Supply current density passes (worst 0.296 of the limit).
 
 **The 12-angle product on main is not laid out.** Its partition signs off
 from main's RTL (run r19, SIGNOFF PASS, every figure of release 1.5's r18).
@@ -88,7 +88,7 @@ The 12-angle column gives release 1.5 (runs r18 and t21), the signed-off
 state. The derivative's column gives runs r4 and t5 on main's RTL. Power figures are estimates at the typical corner, with SRAM
 power from the SRAMs' typical-only Liberty.
 
-| Requirement | Target | 12-angle, release 1.5 | 16-angle derivative, runs r4 and t5 |
+| Requirement | Target | 12-angle, release 1.5 | 16-angle derivative, runs r4 and t5 (signed off) |
 |---|---|---|---|
 | 1. Core clock, slow corner, 0.35 ns uncertainty, 5% OCV | 11.76 ns | zbp_part setup +1.080 ns, hold +0.060 ns; zbp_top_eco setup +0.669 ns, hold +0.084 ns; flat +0.446 and +0.010 ns | zbp_part_a4 setup +1.440 ns, hold +0.071 ns; zbp_top_a4 setup +1.167 ns, hold +0.076 ns; flat +0.798 and +0.024 ns |
 | 2. Modes, full scan, BIST on the netlist | all three timed; every flop on a chain; BIST on the netlist | all met | all three modes timed; 12 chains shift on the routed netlists; `make bist-netlist` passes on 20 SRAMs and reads IDCODE 0x1B9C1A6B |
