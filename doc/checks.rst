@@ -1585,15 +1585,17 @@ Parted nets in the ECO's extraction
 -----------------------------------
 
 ``scripts/spef_parted.py`` reads a SPEF file and lists every net whose pins
-do not all lie on one connected network of its resistors. Sign-off's
-parasitics check fails such a net ("no or partial parasitics"), and flat
-timing and the clock tree check refuse its driver. The top's ECO
+do not all lie on one connected network of its resistors, each with the
+instances whose input pins lie off the driver's part of the network.
+Sign-off's parasitics check fails such a net ("no or partial parasitics"),
+and flat timing and the clock tree check refuse its driver. The top's ECO
 (``flow/common/eco_tie_mend.tcl``) extracts its routed database with the
 kit's OpenRCX rules, as sign-off does, runs the script on the result, mends
-a parted spare tie net by moving one load gate's inputs to the nearest
-other tie of the same cluster and routing both nets again, and then
-extracts once more and stops if a net is still parted. A parted net that is
-not a spare tie net stops the ECO.
+a parted spare tie net by moving the inputs of each listed gate to the
+other tie of the same cluster nearest to it and routing the changed nets
+again, and then extracts once more. It mends up to three rounds
+(``TOP_MEND_ROUNDS``) and stops if a net is still parted after the last. A
+parted net that is not a spare tie net stops the ECO.
 
 The script exits with 0 when every net is whole, 1 when a net is parted and
 2 when it cannot judge: an unreadable file, a file without nets, a net
@@ -1607,3 +1609,12 @@ first check found the same net parted, the mend moved three inputs of
 ``spare_065_o21ai_1_0`` to ``spare_065_tie_4`` and the second check found
 every net whole; sign-off's parasitics check then passed
 (``runs/zbp_top_t19.rst``).
+
+On the extraction of run t22's second check, the script names
+``spare_025_tie_3`` with the gates ``spare_025_o21ai_1_0`` and
+``spare_025_o21ai_1_1``: every load of that net lay off the tie's part,
+while t22's mend, which then moved the gate nearest to another tie, had
+moved ``spare_025_a21oi_1_1`` from the tie's own part. The current mend,
+run on a copy of t22's database after its first mend, moved both listed
+gates, removed the tie net that had no load left (FLW-0830) and routed; the
+next check found every net whole.

@@ -1,6 +1,8 @@
 # Partition flow, for the level that PRODUCT names
 
-FLOW_THREADS ?= 6
+# Pinned: runs repeat exactly only at one thread count, and the stamps hold it
+# (the partitions' runs since r19 used 4).
+FLOW_THREADS ?= 4
 PART_VARIANT := base
 
 # The partition's own flow files, and those it shares with zbp_part

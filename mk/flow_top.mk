@@ -1,6 +1,11 @@
 # Top flow, for the level that PRODUCT names
 
-TOP_THREADS ?= 8
+# Pinned: runs repeat exactly only at one thread count, and the stamps hold it
+# (the tops' runs since t5 used 6).
+TOP_THREADS ?= 6
+# Rounds of the ECO's tie mend before a net still parted stops it
+# (flow/common/eco_tie_mend.tcl)
+TOP_MEND_ROUNDS := 3
 TOP_FLOW := flow/$(TOP_NAME)
 TOP_CONFIG := $(abspath $(TOP_FLOW)/config.mk)
 TOP_WORK := $(abspath $(BUILD))/$(TOP_NAME)
@@ -189,12 +194,12 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum
 	  echo "$(TOP_NAME): antenna round $$round: $$(cat $$routed)"; \
 	 done
 	@mend() { status=$(TOP_RESULTS)/5_2_eco_mend_$$1_$$2.status; rm -f $$status; \
-	  ZBP_MEND_STATUS=$$status ZBP_MEND_MODE=$$1 ZBP_MEND_ROUND=$$2 $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_tie_mend.tcl) \
+	  ZBP_MEND_STATUS=$$status ZBP_MEND_MODE=$$1 ZBP_MEND_ROUND=$$2 ZBP_MEND_ROUNDS=$(TOP_MEND_ROUNDS) $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_tie_mend.tcl) \
 	    RUN_LOG_NAME_STEM=5_2_eco_mend_$$1_$$2 > /dev/null || { echo "$(TOP_NAME): tie mend $$1 $$2 stopped, log 5_2_eco_mend_$$1_$$2.log"; exit 1; }; \
 	  test -f $$status || { echo "$(TOP_NAME): tie mend $$1 $$2 wrote no status, log 5_2_eco_mend_$$1_$$2.log"; exit 1; }; \
 	  echo "$(TOP_NAME): tie mend $$1 $$2: $$(cat $$status)"; result=$$(cat $$status); }; \
-	mend check 1; \
-	if [ "$$result" = parted ]; then mend mend 1; mend check 2; fi
+	round=1; mend check $$round; \
+	while [ "$$result" = parted ]; do mend mend $$round; round=$$((round + 1)); mend check $$round; done
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 

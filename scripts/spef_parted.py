@@ -4,9 +4,11 @@
 Sign-off's parasitics check fails a net whose extracted network leaves a pin
 apart ("no or partial parasitics"), and the flat timing and clock tree
 checks refuse its driver. The top's ECO runs this on its own extraction
-(flow/common/eco_tie_mend.tcl) and writes the names, one a line, to the
-output file. Exit status 0 when every net is whole, 1 when some net is
-parted, 2 when the file cannot be read or a line cannot be parsed.
+(flow/common/eco_tie_mend.tcl) and writes one line a parted net to the
+output file: the net's name, then the names of the instances with an input
+pin off the driver's part of the network (off the largest part where the
+net has no driver). Exit status 0 when every net is whole, 1 when some net
+is parted, 2 when the file cannot be read or a line cannot be parsed.
 """
 import argparse
 import sys
@@ -36,6 +38,7 @@ def parted_nets(path):
                 if len(words) < 3:
                     raise ValueError(f"{path}:{number}: unparsed line: {line.strip()}")
                 section, net, mode, pins, edges = "net", words[1], None, [], []
+                drivers = []
                 nets += 1
                 continue
             if section != "net":
@@ -43,13 +46,17 @@ def parted_nets(path):
             if words[0] in ("*CONN", "*CAP", "*RES"):
                 mode = words[0]
             elif words[0] == "*END":
-                if not whole(pins, edges):
-                    parted.append(names.get(net, net))
+                apart = apart_pins(pins, drivers, edges)
+                if apart:
+                    instances = sorted({names.get(pin.rsplit(":", 1)[0], pin.rsplit(":", 1)[0]) for pin in apart})
+                    parted.append((names.get(net, net), instances))
                 section = None
             elif mode == "*CONN":
                 if words[0] not in ("*I", "*P") or len(words) < 3:
                     raise ValueError(f"{path}:{number}: unparsed line: {line.strip()}")
                 pins.append(words[1])
+                if words[2] == "O":
+                    drivers.append(words[1])
             elif mode == "*RES":
                 if len(words) < 4:
                     raise ValueError(f"{path}:{number}: unparsed line: {line.strip()}")
@@ -61,7 +68,8 @@ def parted_nets(path):
     return nets, parted
 
 
-def whole(pins, edges):
+def apart_pins(pins, drivers, edges):
+    """The input pins off the driver's part of the network, or [] if whole."""
     parent = {}
 
     def root(node):
@@ -73,7 +81,17 @@ def whole(pins, edges):
 
     for a, b in edges:
         parent[root(a)] = root(b)
-    return len({root(pin) for pin in pins}) <= 1
+    parts = {}
+    for pin in pins:
+        parts.setdefault(root(pin), []).append(pin)
+    if len(parts) <= 1:
+        return []
+    if drivers:
+        main_part = root(drivers[0])
+    else:
+        main_part = max(parts, key=lambda part: len(parts[part]))
+    return [pin for part, members in parts.items() if part != main_part
+            for pin in members if pin not in drivers]
 
 
 def main():
@@ -87,10 +105,10 @@ def main():
         print(f"spef_parted: FAIL, cannot judge: {error}")
         return 2
     with open(args.out, "w") as handle:
-        for name in parted:
-            handle.write(name + "\n")
+        for name, instances in parted:
+            handle.write(" ".join([name] + instances) + "\n")
     print(f"spef_parted: {len(parted)} of {nets} nets with pins apart in the RC network"
-          + (": " + ", ".join(parted[:10]) if parted else ""))
+          + (": " + ", ".join(name for name, _ in parted[:10]) if parted else ""))
     return 1 if parted else 0
 
 

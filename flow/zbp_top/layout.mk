@@ -23,11 +23,20 @@ export POST_PDN_TCL = $(ZBP_TOP)/taps.tcl
 # Global routing of the first placement used 7% of the resources with no
 # overflow, while the placer's own estimate counted the tiles over the
 # partitions as full and looped for ten minutes, so it is left out here.
-export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ZBP_TOP)/strap_blockages.tcl
 export POST_GLOBAL_PLACE_TCL = $(ZBP_TOP)/after_gp.tcl
 export POST_DETAIL_PLACE_TCL = $(ZBP_TOP)/after_place.tcl
+
+# Room for the repairs
+# At a density of 0.60 without padding, run t22's ECO legalization moved 117
+# added or resized cells over 20 um, the view FIFO's crossing delays up to
+# 214 um, as run t4 of the derivative did before its top took the room below
+# (zbp_top_a4, run t5: no move over 110.5 um, +0.94 ns after legalization).
+# One site is kept free on either side of each cell through the tree and the
+# global route, and the ECO legalizes its cells without that padding.
+export PLACE_DENSITY = 0.45
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Scan chains
 # The stitch counts a hop to a flop under another clock gate 100 um longer,
