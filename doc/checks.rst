@@ -1617,4 +1617,7 @@ while t22's mend, which then moved the gate nearest to another tie, had
 moved ``spare_025_a21oi_1_1`` from the tie's own part. The current mend,
 run on a copy of t22's database after its first mend, moved both listed
 gates, removed the tie net that had no load left (FLW-0830) and routed; the
-next check found every net whole.
+next check found every net whole. In run t23 the first check found
+``spare_040_tie_1`` parted, the mend moved its four loads to
+``spare_040_tie_5`` and removed the net, and the second check found every
+net whole; sign-off's parasitics check passed (``runs/zbp_top_t23.rst``).

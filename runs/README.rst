@@ -165,6 +165,7 @@ t19    PASS, clean (14)           +0.668           0         +0.084            0
 t20    ECO trials, FAIL (15)      +0.669           0         +0.084            0         0 (0)  ``zbp_top_t20.rst``
 t21    ECO, PASS, clean (16)      +0.669           0         +0.084            0         0 (0)  ``zbp_top_t21.rst``
 t22    ECO stopped (17)           +0.43 (ECO)      n/a       +0.10 (ECO)       0         0      ``zbp_top_t22.rst``
+t23    sign-off, PASS (18)        +1.129           0         +0.080            0         0 (0)  ``zbp_top_t23.rst``
 =====  =========================  ===============  ========  ================  ========  =====  ============================
 
 The DRC column gives the router's violations and, in parentheses, the kit
@@ -205,7 +206,10 @@ frozen, but sign-off's bench read release 1.4's cases, which failed four checks.
 commit 3bc0067: release 1.4's top rebuilt unchanged, the ECO, every sign-off check and every own
 check passing. (17) t22 is the first 12-angle top from main's RTL, on r19's views (commit
 65dc14d); it stopped in the ECO's tie mend, and its row gives the ECO's own figures on the
-legalized database.
+legalized database. (18) t23 is the 12-angle top from main's RTL on r19's views (commit
+fe26a60), placed with the derivative's room for the ECO and with the tie mend that moves every
+gate off its tie: SIGNOFF PASS with the kit's extra rules, every own check passing but the clock
+shares.
 
 zbp_top_a4
 ----------

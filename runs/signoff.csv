@@ -39,28 +39,28 @@ zbp_part_a4,setup_slack_ns,1.44005
 zbp_part_a4,synth_cells,20155
 zbp_part_a4,timed_endpoints,23536
 zbp_part_a4,wire_length_um,1.2686e+06
-zbp_top,bench_cycles,297435
-zbp_top,bench_idle_end_ns,169786
-zbp_top,bench_idle_start_ns,146266
-zbp_top,bench_partial_end_ns,268123
-zbp_top,bench_partial_start_ns,219966
+zbp_top,bench_cycles,297442
+zbp_top,bench_idle_end_ns,169880
+zbp_top,bench_idle_start_ns,146360
+zbp_top,bench_partial_end_ns,268217
+zbp_top,bench_partial_start_ns,220060
 zbp_top,bench_pass_angles,12
 zbp_top,bench_reload_cycles,6154
 zbp_top,bench_row_cycles,256
-zbp_top,cell_area_um2,964005
+zbp_top,cell_area_um2,966573
 zbp_top,core_area_um2,1.27654e+07
 zbp_top,die_area_um2,1.3712e+07
-zbp_top,excepted_endpoints,6718
-zbp_top,exceptions,25
-zbp_top,hold_slack_ns,0.084381
-zbp_top,max_delays_ns,93.52
+zbp_top,excepted_endpoints,6702
+zbp_top,exceptions,26
+zbp_top,hold_slack_ns,0.079718
+zbp_top,max_delays_ns,116.72
 zbp_top,period_ns,11.76
-zbp_top,power_mw,118.49
+zbp_top,power_mw,118.983
 zbp_top,reload_cycles_per_12_angles,6154
-zbp_top,setup_slack_ns,0.668372
-zbp_top,synth_cells,27858
-zbp_top,timed_endpoints,65190
-zbp_top,wire_length_um,3.49999e+06
+zbp_top,setup_slack_ns,1.12945
+zbp_top,synth_cells,28132
+zbp_top,timed_endpoints,65313
+zbp_top,wire_length_um,3.71429e+06
 zbp_top_a4,bench_cycles,301582
 zbp_top_a4,bench_idle_end_ns,194470
 zbp_top_a4,bench_idle_start_ns,170950
