@@ -84,8 +84,8 @@ database, and flat timing, the clock trees and current density need both
 sign-off folders. ``make bist-netlist`` needs both final netlists.
 
 The IDCODE's version field (bits 31 to 28) tells the revisions of one
-product apart and its part number (bits 27 to 12) the products. Release
-1.5 of the 12-angle product reads 0x2B9C0A6B. ``make bist-netlist`` fails
+product apart and its part number (bits 27 to 12) the products. Releases
+1.5 and 1.6 of the 12-angle product read 0x2B9C0A6B. ``make bist-netlist`` fails
 unless every run reads the product's value through the TAP, the xprop
 harness prints the value that it expects, and ``make bist-netlist-faults``
 holds the good run to the other product's IDCODE, which it must fail.
@@ -135,6 +135,10 @@ The spare check is right to fail without the list, since release 1.5's
 revision took one spare into use. The clock shares are missed as
 ``signoff/pending`` lists them (clock_shares). The root mux and gate take
 0.510 ns and the trunk 2.651 ns at the slow corner.
+
+On main's own layout of the 12-angle product, runs r19 and t23 (release
+1.6), every check above passes without a connection list but the clock
+shares (``runs/zbp_top_t23.rst``, Own checks).
 
 The derivative's checks ran with ``PRODUCT=a4`` on its levels as far as
 they were built: the partition and the top with their clock trees
@@ -1214,23 +1218,23 @@ the scan-mode and fault tests above. The other two come from the RTL of
 commit 4b3fcdf, with the bench and cases of that commit and with the root
 gate check of ``reset_core`` added. Each pair of runs drew the same mutants.
 
-=========  =======  ================  ==================  =================  =====================
-Level      RTL      Bench             Caught, all         Caught, control    Survivors
-=========  =======  ================  ==================  =================  =====================
-zbp_part   274b933  274b933           27 of 30 (90.0%)    16 of 20 (80%)     7
-zbp_part   274b933  a403eba           29 of 30 (96.7%)    19 of 20 (95%)     2
-zbp_part   4b3fcdf  4b3fcdf           29 of 30 (96.7%)    19 of 20 (95%)     6, 106
-zbp_part   4b3fcdf  root gate check   29 of 30 (96.7%)    19 of 20 (95%)     6, 106
-zbp_top    274b933  274b933           26 of 30 (86.7%)    17 of 20 (85%)     7
-zbp_top    274b933  a403eba           28 of 30 (93.3%)    17 of 20 (85%)     5
-zbp_top    4b3fcdf  4b3fcdf           27 of 30 (90.0%)    17 of 20 (85%)     0, 18, 26, 93, 99, 106
-zbp_top    4b3fcdf  root gate check   27 of 30 (90.0%)    18 of 20 (90%)     0, 18, 26, 93, 106
-zbp_top    1.5      1.5               27 of 30 (90.0%)    18 of 20 (90%)     0, 18, 32, 93, 106
-zbp_part   7c67039  7c67039           29 of 30 (96.7%)    19 of 20 (95%)     6, 106
-zbp_top    7c67039  7c67039           27 of 30 (90.0%)    18 of 20 (90%)     0, 18, 26, 93, 106
-zbp_part_a4  7c67039  7c67039         29 of 30 (96.7%)    18 of 20 (90%)     6, 100, 110
-zbp_top_a4   7c67039  7c67039         27 of 30 (90.0%)    18 of 20 (90%)     0, 17, 26, 93, 106
-=========  =======  ================  ==================  =================  =====================
+===========  =======  ================  ==================  =================  =====================
+Level        RTL      Bench             Caught, all         Caught, control    Survivors
+===========  =======  ================  ==================  =================  =====================
+zbp_part     274b933  274b933           27 of 30 (90.0%)    16 of 20 (80%)     7
+zbp_part     274b933  a403eba           29 of 30 (96.7%)    19 of 20 (95%)     2
+zbp_part     4b3fcdf  4b3fcdf           29 of 30 (96.7%)    19 of 20 (95%)     6, 106
+zbp_part     4b3fcdf  root gate check   29 of 30 (96.7%)    19 of 20 (95%)     6, 106
+zbp_top      274b933  274b933           26 of 30 (86.7%)    17 of 20 (85%)     7
+zbp_top      274b933  a403eba           28 of 30 (93.3%)    17 of 20 (85%)     5
+zbp_top      4b3fcdf  4b3fcdf           27 of 30 (90.0%)    17 of 20 (85%)     0, 18, 26, 93, 99, 106
+zbp_top      4b3fcdf  root gate check   27 of 30 (90.0%)    18 of 20 (90%)     0, 18, 26, 93, 106
+zbp_top      1.5      1.5               27 of 30 (90.0%)    18 of 20 (90%)     0, 18, 32, 93, 106
+zbp_part     7c67039  7c67039           29 of 30 (96.7%)    19 of 20 (95%)     6, 106
+zbp_top      7c67039  7c67039           27 of 30 (90.0%)    18 of 20 (90%)     0, 18, 26, 93, 106
+zbp_part_a4  7c67039  7c67039           29 of 30 (96.7%)    18 of 20 (90%)     6, 100, 110
+zbp_top_a4   7c67039  7c67039           27 of 30 (90.0%)    18 of 20 (90%)     0, 17, 26, 93, 106
+===========  =======  ================  ==================  =================  =====================
 
 The last row is sign-off's mutants check of ``zbp_top_eco`` in release
 1.5's ``make signoff`` (run t21, commit 3bc0067), on the revised RTL and

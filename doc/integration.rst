@@ -554,7 +554,7 @@ angles 12 to 15 at their resets, so each of them would add its row's sample
 IDCODE      Part number  Version  Product and revision
 ==========  ===========  =======  ==========================================
 0x1B9C0A6B  0xB9C0       1        12-angle product, release 1.4
-0x2B9C0A6B  0xB9C0       2        12-angle product, release 1.5
+0x2B9C0A6B  0xB9C0       2        12-angle product, releases 1.5 and 1.6
 0x1B9C1A6B  0xB9C1       1        16-angle derivative, release 2.0
 ==========  ===========  =======  ==========================================
 

@@ -51,8 +51,8 @@ signoff-product:
 	exit $$status
 
 # Every level of both products, from a clean checkout
-# Release 1.5, the 12-angle product's signed-off state, is rebuilt from its
-# own commit (make release).
+# Release 1.6, the 12-angle product's signed-off state, is main's PRODUCT=a3;
+# release 1.5 is rebuilt from its own commit (make release).
 signoff:
 	@status=0; \
 	for product in a4 a3; do \

@@ -37,6 +37,7 @@ r16    sign-off, PASS, clean (7)  +1.080     0         +0.060     0         0   
 r17    sign-off, PASS, clean (8)  +1.080     0         +0.060     0         0      798,417 (58.6%)     ``zbp_part_r17.rst``
 r18    sign-off, PASS, clean (9)  +1.080     0         +0.060     0         0      798,417 (58.6%)     ``zbp_part_r18.rst``
 r19    sign-off, PASS (10)        +1.080     0         +0.060     0         0      798,417 (58.6%)     ``zbp_part_r19.rst``
+r20    PASS, clean (11)           +1.080     0         +0.060     0         0      798,417 (58.6%)     ``release_1_6.rst``
 =====  =========================  =========  ========  =========  ========  =====  ==================  ============================
 
 The cell area includes the three SRAMs (450,307 um2) and is given over the
@@ -63,7 +64,9 @@ project's checkout, the first sign-off under the 0.4% IR limit, and equals
 r16. (9) r18 is the partition of release 1.5, one ``make signoff`` from a
 clean clone of commit 3bc0067, and equals r16. (10) r19 is the first
 partition from main's RTL, on a new machine (commit 411dbad), and equals
-r18.
+r18. (11) r20 is the partition of release 1.6, one ``make
+signoff-product PRODUCT=a3`` from a clean clone of commit fe26a60; its
+final DEF equals r19's byte for byte.
 
 zbp_part_a4
 -----------
@@ -166,6 +169,7 @@ t20    ECO trials, FAIL (15)      +0.669           0         +0.084            0
 t21    ECO, PASS, clean (16)      +0.669           0         +0.084            0         0 (0)  ``zbp_top_t21.rst``
 t22    ECO stopped (17)           +0.43 (ECO)      n/a       +0.10 (ECO)       0         0      ``zbp_top_t22.rst``
 t23    sign-off, PASS (18)        +1.129           0         +0.080            0         0 (0)  ``zbp_top_t23.rst``
+t24    PASS, clean (19)           +1.129           0         +0.080            0         0 (0)  ``release_1_6.rst``
 =====  =========================  ===============  ========  ================  ========  =====  ============================
 
 The DRC column gives the router's violations and, in parentheses, the kit
@@ -209,7 +213,8 @@ check passing. (17) t22 is the first 12-angle top from main's RTL, on r19's view
 legalized database. (18) t23 is the 12-angle top from main's RTL on r19's views (commit
 fe26a60), placed with the derivative's room for the ECO and with the tie mend that moves every
 gate off its tie: SIGNOFF PASS with the kit's extra rules, every own check passing but the clock
-shares.
+shares. (19) t24 is the top of release 1.6, one ``make signoff-product PRODUCT=a3`` from a
+clean clone of commit fe26a60; its final DEF equals t23's byte for byte.
 
 zbp_top_a4
 ----------

@@ -25,19 +25,24 @@ own checks in `doc/checks.rst` and chip integration in
 
 ## Status
 
-**Release 1.5 is the 12-angle product's signed-off state.** It is commit
-3bc0067, signed off from one `make signoff` on a clean clone (runs r18 and
-t21, SIGNOFF PASS and `--release` SIGNOFF PASS at both levels, every own
-check passing). Its layout rests on release 1.4's RTL byte for byte, so main
-does not rebuild it: `make release RELEASE=1.5` checks that commit out in a
-git worktree under `build/release/1.5` and runs its own `make signoff` there.
+**Release 1.6 is the 12-angle product's signed-off state.** It is commit
+fe26a60, signed off from one `make signoff-product PRODUCT=a3` on a clean
+clone (runs r20 and t24, SIGNOFF PASS at both levels, `--release` SIGNOFF PASS at both levels,
+every own check of `make signoff` passing). Its final DEFs equal
+those of the checkout's runs r19 and t23 byte for byte (`runs/release_1_6.rst`). It mends
+release 1.5's two reset faults: a BIST request that the TAP had not seen
+answered started a run after a core reset, and a view reset cleared the
+view FIFO's read side asynchronously under core registers that it does not
+reset. Its IDCODE is release 1.5's (0x2B9C0A6B), since no register, pin or
+view changed.
+
+Release 1.5 rests on release 1.4's RTL byte for byte, so main does not
+rebuild it: `make release RELEASE=1.5` checks commit 3bc0067 out in a git
+worktree under `build/release/1.5` and runs its own `make signoff` there.
 It needs a clone with history and stops with a message in a shallow clone
 (`runs/release_1_5_rebuild.rst`). The scripts and patch of its metal-only
 revision stay in `eco/release_1_5`, outside the build and CI, and run at
-that commit. Release 1.5 has two reset faults that main mends: a BIST
-request that the TAP has not seen answered starts a run after a core reset,
-and a view reset clears the view FIFO's read side asynchronously under core
-registers that it does not reset.
+that commit.
 
 **Main builds both products from one RTL**, which holds release 1.5's
 revision (held table writes, STATUS bit 1 table_write_held) and the mends of
@@ -64,19 +69,15 @@ the ECO times its legalized database (`runs/zbp_top_a4_t5.rst`). Run t4's
 pin shapes inside the partition, which that run checked because it could
 not take the partition as clean. Every own check passed on r4 and t5 (flat timing setup +0.798 ns and hold +0.024 ns, the flat tree 4.405 to 4.924 ns, power 184.2 mW, idle 1.8%, partial 55.4%) but the clock shares, which the plan's split misses at the slow corner (`signoff/pending`, clock_shares_a4). Supply current density passes (worst 0.296 of the limit).
 
-**The 12-angle product on main signs off at both levels**, in runs of the
-project's checkout, not yet from one `make signoff-product` on a clean
-clone. Run r19 of the partition gives SIGNOFF PASS, 29 checks, with every
-figure of release 1.5's r18, and run t23 of the top SIGNOFF PASS, 30 checks,
-the kit's extra rules included (setup +1.129 ns, hold +0.080 ns,
-`runs/zbp_top_t23.rst`). The top now takes the derivative's room for the
-ECO (a density of 0.45 and one site of padding), and the ECO's tie mend
-moves every gate that the extraction finds off its tie. Every own check
-passed on r19 and t23 (flat timing setup +0.750 ns and hold +0.022 ns, the
-flat tree 4.184 to 4.673 ns, power 143.98 mW, idle 2.2%, partial 56.9%,
-supply current density at worst 0.283 of the limit) but the clock shares,
-which the plan's split misses at the slow corner (`signoff/pending`,
-clock_shares). Release 1.5 stays the last release until such a run.
+**The 12-angle product on main** is release 1.6. Its runs in the
+checkout, r19 and t23, gave the same final DEFs (`runs/zbp_top_t23.rst`): the
+top now takes the derivative's room for the ECO (a density of 0.45 and one
+site of padding), and the ECO's tie mend moves every gate that the
+extraction finds off its tie. Every own check passed on r19 and t23 (flat
+timing setup +0.750 ns and hold +0.022 ns, the flat tree 4.184 to 4.673 ns,
+power 143.98 mW, idle 2.2%, partial 56.9%, supply current density at worst
+0.283 of the limit) but the clock shares, which the plan's split misses at
+the slow corner (`signoff/pending`, clock_shares).
 
 Design review finding V2 is closed: the detailed router's restart on routed
 wires met 141 spacing violations that came from the clock tree's
@@ -91,25 +92,25 @@ project's folder: run both levels' sign-off with the build folder at
 
 ## Targets
 
-The first 12-angle column gives release 1.5 (runs r18 and t21), the last
-release, and the second main's RTL with the reset mends (runs r19 and t23).
-The derivative's column gives runs r4 and t5 on main's RTL. Power figures are estimates at the typical corner, with SRAM
+The 12-angle column gives release 1.6 (runs r20 and t24, equal to r19 and
+t23), the signed-off state. The derivative's column gives runs r4 and t5 on
+main's RTL. Power figures are estimates at the typical corner, with SRAM
 power from the SRAMs' typical-only Liberty.
 
-| Requirement | Target | 12-angle, release 1.5 | 12-angle, main, runs r19 and t23 (signed off) | 16-angle derivative, runs r4 and t5 (signed off) |
-|---|---|---|---|---|
-| 1. Core clock, slow corner, 0.35 ns uncertainty, 5% OCV | 11.76 ns | zbp_part setup +1.080 ns, hold +0.060 ns; zbp_top_eco setup +0.669 ns, hold +0.084 ns; flat +0.446 and +0.010 ns | zbp_part setup +1.080 ns, hold +0.060 ns; zbp_top setup +1.129 ns, hold +0.080 ns; flat +0.750 and +0.022 ns | zbp_part_a4 setup +1.440 ns, hold +0.071 ns; zbp_top_a4 setup +1.167 ns, hold +0.076 ns; flat +0.798 and +0.024 ns |
-| 2. Modes, full scan, BIST on the netlist | all three timed; every flop on a chain; BIST on the netlist | all met | all three modes timed; 16,033 flops on 12 chains shift on the routed netlists; `make bist-netlist` passes and reads IDCODE 0x2B9C0A6B | all three modes timed; 12 chains shift on the routed netlists; `make bist-netlist` passes on 20 SRAMs and reads IDCODE 0x1B9C1A6B |
-| 4. Outlines | partition 1:2 at 52%, top 2:1, channels at most 40 um | 841.92 x 1,683.84 um; 5,236.80 x 2,618.40 um | 841.92 x 1,683.84 um; 5,236.80 x 2,618.40 um | 968.16 x 1,936.32 um; 5,741.76 x 2,870.88 um; 39.84 um channels |
-| 5. Static IR drop | 0.4% partition, 0.88% top at sign-off's power | 0.072%; 0.601% | 0.072%; 0.600% | 0.107%; 0.795% |
-| 6. Idle power | at most 15% of full load | 2.1% | 2.2% | 1.8% |
-| 7. Partial-load power | at most 60% of full load | 56.8% | 56.9% of 143.98 mW | 55.4% of 184.2 mW |
-| 8. Clock gating; SRAM enables | 90% gated; no enable without access | 99.4%; all proofs hold | 99.3%; every enable proof holds on 16 SRAMs | 99.4%; every enable proof holds on 20 SRAMs |
-| 9. Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 4.360 to 4.725 ns, 0.365 ns | 4.184 to 4.673 ns, 0.488 ns; the plan's split is missed (partition 1.555 ns at the latest against 1.4, top skew 0.469 ns against 0.30) | 4.405 to 4.924 ns, 0.519 ns; the plan's split is missed (root 0.505 ns against 0.4, partition 1.738 ns at the latest against 1.6, top skew 0.519 ns against 0.30) |
-| 10. Coordinate to partial sum | at most 11 cycles, equal | 10 cycles, RTL assertion | 10 cycles, the same assertion | 10 cycles, the same assertion |
-| Reload | 6,200 cycles per 12 angles | 6,154 | 6,154 | 8,202 for 16 angles (6,152 per 12) |
-| Image row | 256 cycles | 256.00 | 256.00 | 256.00 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at both levels | partition 100%, 29 of 30, 19 of 20; top 99.9% of lines and 99.8% of branches, 26 of 30, 18 of 20 | partition 100%, 29 of 30, 18 of 20; top 99.9%, 27 of 30, 18 of 20 |
+| Requirement | Target | 12-angle, release 1.6, runs r20 and t24 | 16-angle derivative, runs r4 and t5 (signed off) |
+|---|---|---|---|
+| 1. Core clock, slow corner, 0.35 ns uncertainty, 5% OCV | 11.76 ns | zbp_part setup +1.080 ns, hold +0.060 ns; zbp_top setup +1.129 ns, hold +0.080 ns; flat +0.750 and +0.022 ns | zbp_part_a4 setup +1.440 ns, hold +0.071 ns; zbp_top_a4 setup +1.167 ns, hold +0.076 ns; flat +0.798 and +0.024 ns |
+| 2. Modes, full scan, BIST on the netlist | all three timed; every flop on a chain; BIST on the netlist | all three modes timed; 16,033 flops on 12 chains shift on the routed netlists; `make bist-netlist` passes and reads IDCODE 0x2B9C0A6B | all three modes timed; 12 chains shift on the routed netlists; `make bist-netlist` passes on 20 SRAMs and reads IDCODE 0x1B9C1A6B |
+| 4. Outlines | partition 1:2 at 52%, top 2:1, channels at most 40 um | 841.92 x 1,683.84 um; 5,236.80 x 2,618.40 um | 968.16 x 1,936.32 um; 5,741.76 x 2,870.88 um; 39.84 um channels |
+| 5. Static IR drop | 0.4% partition, 0.88% top at sign-off's power | 0.072%; 0.600% | 0.107%; 0.795% |
+| 6. Idle power | at most 15% of full load | 2.2% | 1.8% |
+| 7. Partial-load power | at most 60% of full load | 56.9% of 143.98 mW | 55.4% of 184.2 mW |
+| 8. Clock gating; SRAM enables | 90% gated; no enable without access | 99.3%; every enable proof holds on 16 SRAMs | 99.4%; every enable proof holds on 20 SRAMs |
+| 9. Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 4.184 to 4.673 ns, 0.488 ns; the plan's split is missed (partition 1.555 ns at the latest against 1.4, top skew 0.469 ns against 0.30) | 4.405 to 4.924 ns, 0.519 ns; the plan's split is missed (root 0.505 ns against 0.4, partition 1.738 ns at the latest against 1.6, top skew 0.519 ns against 0.30) |
+| 10. Coordinate to partial sum | at most 11 cycles, equal | 10 cycles, the same assertion | 10 cycles, the same assertion |
+| Reload | 6,200 cycles per 12 angles | 6,154 | 8,202 for 16 angles (6,152 per 12) |
+| Image row | 256 cycles | 256.00 | 256.00 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | partition 100%, 29 of 30, 19 of 20; top 99.9% of lines and 99.8% of branches, 26 of 30, 18 of 20 | partition 100%, 29 of 30, 18 of 20; top 99.9%, 27 of 30, 18 of 20 |
 
 ## Use
 
@@ -152,6 +153,11 @@ result and may be a link to a cache folder.
 | 1.3 | 0e7b7ac (runs r12 and t12, one `make signoff` from a clean clone beside the checkout; every own check passes) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks | none in `signoff/pending` |
 | 1.4 | ad9d823 (runs r16 and t19, one `make signoff` from a clean clone beside the checkout; every own check passes) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks; `make bist-netlist` passes | the locked IR shares misstate the requirement; the plan's split of the flat clock budget between the levels is missed at the slow corner, within the flat limits (`signoff/pending`, ir_shares and clock_shares) |
 | 1.5 | 3bc0067 (runs r18 and t21, one `make signoff` from a clean clone beside the checkout; release 1.4's top rebuilt unchanged; every own check passes on the revised top) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | `zbp_top_eco`: SIGNOFF PASS, 31 checks, frozen (0 cells changed, 145 nets rerouted), equiv and rtl passing; `--release` SIGNOFF PASS, 32 checks; `make bist-netlist` reads IDCODE 0x2B9C0A6B | the plan's split of the flat clock budget between the levels is missed at the slow corner, within the flat limits, and the tree is frozen in a metal-only revision (`signoff/pending`, clock_shares); the ECO's router reworked about 145 nets beside the nine it touches |
+| 1.6 | fe26a60 (runs r20 and t24, one `make signoff-product PRODUCT=a3` from a clean clone beside the checkout; final DEFs equal those of runs r19 and t23; every own check of `make signoff` passes) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, the kit's extra rules included; `--release` SIGNOFF PASS, 31 checks; `make bist-netlist` reads IDCODE 0x2B9C0A6B | the plan's split of the flat clock budget between the levels is missed at the slow corner, within the flat limits (`signoff/pending`, clock_shares); the IDCODE does not tell release 1.6 from 1.5 |
+
+Release 1.6 passes sign-off at both levels from one `make signoff-product
+PRODUCT=a3` on commit fe26a60, whose final DEFs equal those of the
+checkout's runs r19 and t23 byte for byte (`runs/release_1_6.rst`).
 
 Release 1.5 passes sign-off at the partition and at the revised top from one
 `make signoff` on commit 3bc0067, which rebuilt release 1.4's layout
