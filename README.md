@@ -138,7 +138,7 @@ derivative.
 | `make drt-restart-part` | restarts detailed routing on the routed partition with nothing changed, and fails on any violation in its first pass (design review finding V2) |
 | `make signoff-product` | one product's levels to GDS, their sign-off, views and own checks |
 | `make signoff` | `make signoff-product` for the derivative, then for the 12-angle product |
-| `make release RELEASE=1.5` | rebuilds a release from its commit in `build/release` |
+| `make release RELEASE=1.5` | rebuilds a release from its commit in `build/release`; `RELEASE=1.6 RELEASE_GOAL="signoff-product PRODUCT=a3"` rebuilds release 1.6 alone |
 
 `.ci/run` installs what is missing and calls `make ci`. `build/` holds every
 result and may be a link to a cache folder.
