@@ -1007,8 +1007,9 @@ reset_tap   resets of all three domains in scan mode, then TAP resets in a BIST
             run and inside a scan
 config      shadow-set writes behind a pending pass, dropped table writes and
             CONTROL clears
-packets     bad VIEW, CONFIG, PASS and NULL packets, unknown types and addresses,
-            and an img_in framing error
+packets     bad VIEW, CONFIG, PASS and NULL packets, each read alone between two
+            clears of the flags, unknown types and addresses, and an img_in
+            framing error
 stalls      random gaps on the link and img_in, and back-pressure on img_out
 edges       detector coordinates at both ends of the row, with ``|DUX|`` near 2
             and over 2
@@ -1276,6 +1277,15 @@ zbp_top    21      pin of the core reset synchronizer inverted in scan mode     
 zbp_top    25      tck input of the view root mux stuck at 0                           reset_tap
 zbp_top    99      ``u_cfg.copy_busy`` not reset                                       reset_core
 =========  ======  ==================================================================  ==========
+
+``packets`` reads the status after each bad packet and clears the flags
+before the next, so that each bad packet must raise bad_packet by itself. A
+change made by hand in a copy of the RTL, which drops the flag of a CONFIG
+packet longer than two words (``zbp_pkt_parse``, ``bad = !fifo_last;`` in
+state CONFIG_DATA removed), fails ``packets`` on both products (status
+expected 0001 under mask 000f, read with bit 0 low); the same change passed
+the cases of commit bc0347d, which read the flags once after four bad
+packets.
 
 What the bench can see
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -1085,24 +1085,40 @@ def case_packets(angles_each):
     side = math.ceil(case.geometry.views_each_side())
     case.table()
 
-    # Bad VIEW packets around good ones
+    def alone(*packets):
+        # One bad packet between two clears of the flags, so that the flag
+        # that it raises is read by itself: a flag left by the packet before
+        # would hide a parser that takes this one as good.
+        for words in packets:
+            case.packet(words)
+        case.status(bad_packet=1)
+        case.config(zbp.ADDR_CONTROL, 1)
+        case.wait_view(20)
+        case.status(bad_packet=0)
+
+    # Bad VIEW packets around good ones, each read alone
     case.view(0)
     case.view(1, 0, 101, force_last=True)
+    case.status(bad_packet=1)
+    case.config(zbp.ADDR_CONTROL, 1)
+    case.wait_view(20)
+    case.status(bad_packet=0)
     case.view(1)
     case.view(2, 0, 257, drop_last=True)
-    case.word(0x0000BEEF, True)
+    alone([0x0000BEEF])
     case.view(2)
-    case.status()
-    case.packet([0x5000_0000, 0x1111, 0x2222])
-    case.packet([0xF000_0001])
+    alone([0x5000_0000, 0x1111, 0x2222])
+    alone([0xF000_0001])
     case.view(3)
     case.status()
 
-    # Bad CONFIG, PASS and NULL packets
-    case.word((2 << 28) | zbp.ADDR_ROWS, True)
-    case.packet([(2 << 28) | zbp.ADDR_ROWS, 1, 0x7777])
-    case.packet([(3 << 28), 0])
-    case.packet([0, 0])
+    # Bad CONFIG, PASS and NULL packets, each read alone: a CONFIG packet of
+    # one word, one of three words, a PASS packet of two words and a NULL
+    # packet of two words
+    alone([(2 << 28) | zbp.ADDR_ROWS])
+    alone([(2 << 28) | zbp.ADDR_ROWS, 1, 0x7777])
+    alone([(3 << 28), 0])
+    alone([0, 0])
     case.config(0x043, 1)
     case.config(0x0C0, 1)
     case.config(0xFFF, 1)
