@@ -29,4 +29,5 @@ ci-early:
 # the function checks run beside both products' flows
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-early
+	$(MAKE) --no-print-directory check-antenna-strict-faults
 	@echo "CI: all steps passed"

@@ -50,7 +50,7 @@ PART_CTS_IN := $(PART_STAMPS)/place.sum $(PART_BACKEND) $(PART_SDC) flow/common/
   flow/common/balance.tcl flow/zbp_part/after_cts.tcl
 PART_GRT_IN := $(PART_STAMPS)/cts.sum $(PART_BACKEND) flow/common/fastroute.tcl flow/zbp_part/fastroute.tcl \
   flow/zbp_part/before_grt.tcl flow/common/after_grt.tcl flow/common/balance.tcl flow/common/grt_balance.tcl \
-  flow/zbp_part/after_grt.tcl
+  flow/zbp_part/after_grt.tcl flow/common/macro_diodes.tcl
 PART_ROUTE_IN := $(PART_STAMPS)/grt.sum $(PART_BACKEND) flow/common/decap.tcl flow/common/decap_gap.tcl \
   flow/common/after_drt.tcl
 PART_FINAL_IN := $(PART_STAMPS)/route.sum $(PART_BACKEND)

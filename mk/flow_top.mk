@@ -50,11 +50,11 @@ TOP_CTS_IN := $(TOP_STAMPS)/place.sum $(TOP_BACKEND) $(TOP_SDC) flow/common/befo
   flow/zbp_top/after_cts.tcl flow/zbp_top/clock_sinks.tcl flow/common/balance.tcl $(PART_VIEWS)/$(PART_NAME)_slow.lib \
   flow/common/after_cts.tcl
 TOP_GRT_IN := $(TOP_STAMPS)/cts.sum $(TOP_BACKEND) flow/common/fastroute.tcl flow/zbp_top/before_grt.tcl \
-  flow/common/after_grt.tcl flow/common/grt_balance.tcl flow/zbp_top/after_grt.tcl flow/zbp_top/clock_sinks.tcl \
+  flow/common/after_grt.tcl flow/common/grt_balance.tcl flow/zbp_top/after_grt.tcl flow/zbp_top/clock_sinks.tcl flow/common/macro_diodes.tcl \
   flow/common/balance.tcl $(PART_VIEWS)/$(PART_NAME)_slow.lib
 TOP_ROUTE_IN := $(TOP_STAMPS)/grt.sum $(TOP_BACKEND) flow/common/decap.tcl flow/common/decap_gap.tcl \
   flow/common/after_drt.tcl
-TOP_ECO_IN := $(TOP_STAMPS)/route.sum $(TOP_BACKEND) $(TOP_SDC) flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_antennas.tcl flow/common/eco_antenna_route.tcl flow/common/eco_tie_mend.tcl scripts/spef_parted.py flow/common/eco_route_args.tcl flow/zbp_top/eco.tcl \
+TOP_ECO_IN := $(TOP_STAMPS)/route.sum $(TOP_BACKEND) $(TOP_SDC) flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_antennas.tcl flow/common/eco_antenna_route.tcl flow/common/eco_tie_mend.tcl scripts/spef_parted.py flow/common/eco_route_args.tcl flow/zbp_top/eco.tcl flow/common/macro_diodes.tcl \
   flow/zbp_top/clock_sinks.tcl flow/common/balance.tcl flow/common/decap_gap.tcl \
   $(PART_VIEWS)/$(PART_NAME)_slow.lib $(PART_VIEWS)/$(PART_NAME)_fast.lib
 TOP_FINAL_IN := $(TOP_STAMPS)/eco.sum $(TOP_BACKEND) $(PART_VIEWS)/$(PART_NAME)_typ.lib

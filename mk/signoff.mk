@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 6
 
 # Own checks on the routed levels
 SIGNOFF_CHECKS := flat-timing check-clock-tree checks check-scan-chains ir-maps \
-  check-floorplan-part-final check-floorplan-top-final bist-netlist
+  check-floorplan-part-final check-floorplan-top-final bist-netlist check-antenna-strict
 
 .PHONY: signoff signoff-product signoff-part signoff-top signoff-checks check-floorplan-part-final \
   check-floorplan-top-final

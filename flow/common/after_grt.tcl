@@ -36,6 +36,16 @@ if {[file exists $::global_route_congestion_report]} {
   global_route -congestion_iterations 100 -congestion_report_file $::global_route_congestion_report
 }
 
+# Diodes that the antenna check cannot ask for (flow/common/macro_diodes.tcl)
+# They follow the repairs above, which split nets with buffers, and come
+# before the repair below, which then counts them.
+source $::env(ZBP_COMMON)/macro_diodes.tcl
+global_route -start_incremental
+if {[zbp_macro_diodes grt_diode_] > 0} {
+  detailed_placement
+}
+global_route -end_incremental -allow_congestion
+
 # Add diodes where a net breaks the ratio by a margin
 # The margin of 30% covers the detours that detailed routing adds to the
 # guides, which would otherwise break the rule again after this repair.

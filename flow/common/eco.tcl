@@ -136,6 +136,14 @@ proc zbp_hold_mend {} {
 }
 zbp_hold_mend
 
+# Diodes on the nets that the repairs and the mend split
+# A buffer ahead of a partition or SRAM input leaves the diode that the
+# routing stage put beside the pin on the buffer's input net
+# (flow/common/macro_diodes.tcl). The new diodes are legalized below with
+# the other new cells.
+source $::env(ZBP_COMMON)/macro_diodes.tcl
+zbp_macro_diodes eco_diode_
+
 # Legalize the new and the resized cells
 # A resized cell may overlap its neighbours. The legalization takes no
 # padding, so that these cells can use the sites that the placement's
