@@ -1635,3 +1635,49 @@ next check found every net whole. In run t23 the first check found
 ``spare_040_tie_1`` parted, the mend moved its four loads to
 ``spare_040_tie_5`` and removed the net, and the second check found every
 net whole; sign-off's parasitics check passed (``runs/zbp_top_t23.rst``).
+
+Strict antenna check
+--------------------
+
+``make check-antenna-strict`` (``scripts/antenna_strict.py``) runs a copy of
+the kit's KLayout antenna deck on the top's GDS, in which the partitions and
+the SRAMs stand with their own metal and gates. The kit's deck takes a net
+as protected on every layer once any diode is joined to it; the copy, which
+the script writes into ``build/antenna/TOP`` at run time from the kit's
+deck, counts a diode or a driver's diffusion only from the metal layer that
+joins it: the net-wide diode flag is 0, and each layer's area counts 0 where
+a diode is joined on that layer or below. Every gate is then held to the
+deck's Ant.b limit of 200 on the cumulative ratio of each metal, and a gate
+at or over 200 stands up to 220, as the sign-off tool's guide allows for
+this copy of the deck (``signoff help closing``, section ihp-sg13g2). The
+script fails on a gate over 220, on an item of another antenna rule, when
+any of the three edits does not match the kit's deck exactly once, when
+KLayout ends with an error or writes no report, and when the report has no
+Ant.b category or an item that it cannot read. It lists each gate at or
+over 200, marked ``over`` or ``stands``, with its first layer at or over the
+limit and its worst ratio, and, from the routed database, the cell under it (the partition or
+SRAM for a gate inside one) with that cell's input nets. It runs in
+``make signoff`` for each product's top and takes about half an hour at
+four threads (``ANTENNA_THREADS``).
+
+``make check-antenna-strict-faults``, which ``make ci`` runs, builds three
+inputs with ``tests/faults/antenna_long_wire.py``: an ``sg13g2_inv_1`` from
+the kit's cell library with 1,500 um of Metal2 joined to its input by a
+Via1, and in two of them an ``sg13g2_antennanp`` beside it, joined to the
+wire in two ways.
+
+=======  ==========================================  ===========================================
+Input    Diode                                       Result
+=======  ==========================================  ===========================================
+none     none                                        FAIL, both gates 1241 on Metal2 (over)
+metal2   joined to the wire by a Metal2 bridge       PASS
+metal3   joined only by a Metal3 bridge, 100 um up   FAIL, both gates 1241 on Metal2 (over)
+=======  ==========================================  ===========================================
+
+The third input is the kind of net that the kit's deck passes: its diode is
+joined to the net, but only after the Metal2 wire that breaks the limit.
+
+No CI run can show a fault of this kind: CI builds the partitions through
+placement only, and the check needs the routed GDS of a whole product,
+which takes the flow about two hours. The check's runs on the products are
+in the run records.

@@ -771,6 +771,45 @@ decap takes part of each level's free sites, so the figures of cell area
 and utilization in the run records leave it out, as sign-off's placement
 figures do (LEF class CORE SPACER).
 
+Antenna diodes
+~~~~~~~~~~~~~~
+
+The technology LEF limits each gate's cumulative ratio of metal area to
+gate area to 200 (ANTENNACUMAREARATIO), and a diode or a driver's diffusion
+protects a gate only from the metal layer that joins it. OpenROAD's
+``check_antennas`` and ``repair_antennas`` see three kinds of net only in
+part:
+
+- a partition input: at the top the partition is its abstract, which holds
+  no antenna values, while the GDS joins the top's wire through the pin to
+  the gates inside;
+- a net that a partition output drives at the top, whose driver inside the
+  partition joins the top's wire only at the pin, on Metal4;
+- an SRAM input, whose own wire the kit's LEF gives as
+  ``ANTENNAPARTIALMETALAREA`` (12.26 um2 on Metal2 for A_ADDR[9] of both
+  SRAMs, 61 of the limit over its 0.20 um2 gate, and at most 72, on
+  A_ADDR[3]), which the check does not add.
+
+``flow/common/macro_diodes.tcl`` places a diode (``sg13g2_antennanp``) on
+each such net where the router cannot leave it unjoined: in the partition,
+beside every gate that an input port drives, so that the gate is protected
+from Metal1 up whatever the top's route; at the top, beside every
+partition input and beside every gate that a partition output drives; at
+both levels, beside every SRAM input whose net spans more than 50 um, outside
+the SRAM and its halo. A 0.2 um wire of about 130 um adds the rest of the
+limit to an SRAM input, so a net within 50 um stays far below it. The step
+runs in the global routing stage after the repairs that split nets with
+buffers and before ``repair_antennas`` (``flow/common/after_grt.tcl``), and
+again in the top's ECO after its timing repair and hold mend
+(``flow/common/eco.tcl``); a net that already has a diode within 8 um of the
+spot gets no other. The top's routing stage also places its diodes beside
+the partition pins before global routing (``flow/zbp_top/before_grt.tcl``).
+Tie-driven nets, whose tie cell's diffusion is joined beside the pin, and
+clock nets get none.
+
+``make check-antenna-strict`` measures the result on the top's GDS, with the
+partitions and SRAMs inside it (``doc/checks.rst``, Strict antenna check).
+
 Power ratios
 ~~~~~~~~~~~~
 

@@ -30,7 +30,7 @@ check-antenna-strict-faults:
 	@for case in none metal3; do \
 	  if [ "$$(cat $(ANTENNA_FAULT_OUT)/$$case.status)" = 0 ]; then \
 	    echo "antenna_strict: passed its bad input $$case, log $(ANTENNA_FAULT_OUT)/$$case.log"; exit 1; fi; \
-	  grep -q "FAIL: 2 gates over the limit of Ant.b" $(ANTENNA_FAULT_OUT)/$$case.log || { \
+	  grep -q "FAIL: 2 gates over 220 on Ant.b" $(ANTENNA_FAULT_OUT)/$$case.log || { \
 	    echo "antenna_strict: failed its bad input $$case for another reason, log $(ANTENNA_FAULT_OUT)/$$case.log"; exit 1; }; \
 	  echo "antenna_strict: failed its bad input $$case as it must: $$(grep -m 1 'on Metal2 first' $(ANTENNA_FAULT_OUT)/$$case.log)"; \
 	done

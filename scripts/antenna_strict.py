@@ -13,11 +13,13 @@ of each metal, with the metal and gates inside macros, which OpenROAD's
 check_antennas does not see.
 
 Each item over the limit is listed with its layer, the cumulative ratio and
-its place. The check fails on any item: a gate at or over Ant.b's limit
-(200 in the kit's rule values, the technology LEF's ANTENNACUMAREARATIO), or
-one that breaks another antenna rule of the deck; and on a deck edit that does not match the kit's
-deck exactly once, on a KLayout run that ends with an error or writes no
-report, and on an item that it cannot read.
+its place. A gate at or over Ant.b's limit (200 in the kit's rule values,
+the technology LEF's ANTENNACUMAREARATIO) stands up to a ratio of 220
+(--stand), as the sign-off tool's guide allows for this copy of the deck
+(``signoff help closing``, section ihp-sg13g2). The check fails on a gate
+over 220, on an item of another antenna rule of the deck, on a deck edit
+that does not match the kit's deck exactly once, on a KLayout run that ends
+with an error or writes no report, and on an item that it cannot read.
 
     python scripts/antenna_strict.py --gds G --top T --out DIR [--threads N] [--odb DB]
 
@@ -123,6 +125,9 @@ def name_items(items, odb, out):
 
 
 def run(args):
+    # KLayout takes a relative report path from the input's folder
+    args.out = os.path.abspath(args.out)
+    args.gds = os.path.abspath(args.gds)
     os.makedirs(args.out, exist_ok=True)
     deck = strict_deck(args.out)
     report = os.path.join(args.out, "antenna.lyrdb")
@@ -190,6 +195,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--stand", type=float, default=220.0,
+                        help="a gate at or over Ant.b's limit of 200 stands up to this ratio")
     parser.add_argument("--odb", help="routed database that names the cells under the items")
     parser.add_argument("--report", help="judge this report again without running KLayout")
     args = parser.parse_args()
@@ -209,23 +216,32 @@ def main():
         entry = gates.setdefault(key, {"items": [], "cells": item.get("cells", [])})
         entry["items"].append(item)
     over = 0
+    standing = 0
     for key, entry in sorted(gates.items()):
         ratios = [item for item in entry["items"] if item["ratio"] is not None]
         others = sorted(set(item["category"] for item in entry["items"] if item["ratio"] is None))
+        verdict = "over"
         if ratios:
             first = min(ratios, key=lambda item: list(STEPS).index(item["layer"]))
             worst = max(ratios, key=lambda item: item["ratio"])
             text = "%.0f on %s first, worst %.0f on %s" % (first["ratio"], first["layer"], worst["ratio"], worst["layer"])
+            if worst["ratio"] <= args.stand and not others:
+                verdict = "stands"
+        if others:
+            text = (text + "; " if ratios else "") + "rules " + ", ".join(others)
+        if verdict == "over":
+            over += 1
         else:
-            text = "rules " + ", ".join(others)
-        over += 1
+            standing += 1
         where = "gate at (%.2f, %.2f)" % ((key[0] + key[2]) / 2, (key[1] + key[3]) / 2)
         cells = "; ".join(entry["cells"]) if entry["cells"] else "no cell named"
-        print("antenna_strict: %s, %s: %s" % (where, cells, text))
+        print("antenna_strict: %s %s, %s: %s" % (verdict, where, cells, text))
+    if standing:
+        print("antenna_strict: %d gates at or over the limit of 200 stand at %.0f or less" % (standing, args.stand))
     if over:
-        print("antenna_strict: FAIL: %d gates over the limit of Ant.b (or breaking another antenna rule)" % over)
+        print("antenna_strict: FAIL: %d gates over %.0f on Ant.b (or breaking another antenna rule)" % (over, args.stand))
         sys.exit(1)
-    print("antenna_strict: PASS: no gate over the limit of Ant.b, with each diode and driver counted from the metal that joins it")
+    print("antenna_strict: PASS: no gate over %.0f on Ant.b, with each diode and driver counted from the metal that joins it" % args.stand)
 
 
 if __name__ == "__main__":
