@@ -38,6 +38,7 @@ r17    sign-off, PASS, clean (8)  +1.080     0         +0.060     0         0   
 r18    sign-off, PASS, clean (9)  +1.080     0         +0.060     0         0      798,417 (58.6%)     ``zbp_part_r18.rst``
 r19    sign-off, PASS (10)        +1.080     0         +0.060     0         0      798,417 (58.6%)     ``zbp_part_r19.rst``
 r20    PASS, clean (11)           +1.080     0         +0.060     0         0      798,417 (58.6%)     ``release_1_6.rst``
+r21    sign-off, PASS (12)        +1.095     0         +0.067     0         0      801,352 (58.8%)     ``zbp_part_r21.rst``
 =====  =========================  =========  ========  =========  ========  =====  ==================  ============================
 
 The cell area includes the three SRAMs (450,307 um2) and is given over the
@@ -66,7 +67,9 @@ clean clone of commit 3bc0067, and equals r16. (10) r19 is the first
 partition from main's RTL, on a new machine (commit 411dbad), and equals
 r18. (11) r20 is the partition of release 1.6, one ``make
 signoff-product PRODUCT=a3`` from a clean clone of commit fe26a60; its
-final DEF equals r19's byte for byte.
+final DEF equals r19's byte for byte. (12) r21 adds the diodes of
+``flow/common/macro_diodes.tcl`` beside the gates that input ports drive and
+the SRAM inputs on nets over 50 um (commit 928da9f).
 
 zbp_part_a4
 -----------
@@ -87,6 +90,7 @@ c1     clock tree trial (2)       +0.03      0         +0.10      0         n/a 
 r2     sign-off, PASS (3)         +1.440     0         +0.071     n/a       n/a    1,059,440 (58%)     ``zbp_part_a4_c1.rst``
 r3     sign-off, PASS (4)         +1.440     0         +0.071     n/a       0 (0)  1,059,440 (58%)     ``zbp_part_a4_r3.rst``
 r4     sign-off, PASS (5)         +1.440     0         +0.071     0         0 (0)  1,059,440 (58%)     ``zbp_part_a4_r4.rst``
+r5     sign-off, PASS (6)         +1.439     0         +0.068     0         0 (0)  1,063,207 (58.6%)   ``zbp_part_a4_r5.rst``
 =====  =========================  =========  ========  =========  ========  =====  ==================  ============================
 
 (2) c1 rebuilt only the clock tree from r1's placement, in three trials
@@ -102,7 +106,9 @@ finding V2 (``zbp_part_a4_v2.rst``) is a check on the routed databases of
 r2 and r3, not a layout run, so it has no row. Its first pass found 141
 Metal Spacing violations on r2, and none on r3 once the clock nets'
 non-default rules were taken off. (5) r4 rebuilt r3 on a new machine
-(commit 411dbad), signed off from ``build/``, and equals r3.
+(commit 411dbad), signed off from ``build/``, and equals r3. (6) r5 adds
+the diodes of ``flow/common/macro_diodes.tcl``, as r21 of the 12-angle
+partition does (commit 928da9f).
 
 zbp_top
 -------

@@ -7,18 +7,18 @@ zbp_part,bench_partial_start_ns,220060
 zbp_part,bench_pass_angles,12
 zbp_part,bench_reload_cycles,6154
 zbp_part,bench_row_cycles,256
-zbp_part,cell_area_um2,348111
+zbp_part,cell_area_um2,351045
 zbp_part,core_area_um2,1.36364e+06
 zbp_part,die_area_um2,1.41766e+06
 zbp_part,excepted_endpoints,0
 zbp_part,exceptions,7
-zbp_part,hold_slack_ns,0.060146
+zbp_part,hold_slack_ns,0.066571
 zbp_part,period_ns,11.76
-zbp_part,power_mw,25.1204
-zbp_part,setup_slack_ns,1.07964
+zbp_part,power_mw,25.118
+zbp_part,setup_slack_ns,1.09525
 zbp_part,synth_cells,15129
 zbp_part,timed_endpoints,17980
-zbp_part,wire_length_um,1.02992e+06
+zbp_part,wire_length_um,1.03449e+06
 zbp_part_a4,bench_cycles,301582
 zbp_part_a4,bench_idle_end_ns,194470
 zbp_part_a4,bench_idle_start_ns,170950
@@ -27,18 +27,18 @@ zbp_part_a4,bench_partial_start_ns,273144
 zbp_part_a4,bench_pass_angles,16
 zbp_part_a4,bench_reload_cycles,8202
 zbp_part_a4,bench_row_cycles,256
-zbp_part_a4,cell_area_um2,459030
+zbp_part_a4,cell_area_um2,462797
 zbp_part_a4,core_area_um2,1.81322e+06
 zbp_part_a4,die_area_um2,1.87467e+06
 zbp_part_a4,excepted_endpoints,0
 zbp_part_a4,exceptions,7
-zbp_part_a4,hold_slack_ns,0.070815
+zbp_part_a4,hold_slack_ns,0.067631
 zbp_part_a4,period_ns,11.76
-zbp_part_a4,power_mw,32.0871
-zbp_part_a4,setup_slack_ns,1.44005
+zbp_part_a4,power_mw,32.0862
+zbp_part_a4,setup_slack_ns,1.43911
 zbp_part_a4,synth_cells,20155
 zbp_part_a4,timed_endpoints,23536
-zbp_part_a4,wire_length_um,1.2686e+06
+zbp_part_a4,wire_length_um,1.27467e+06
 zbp_top,bench_cycles,297442
 zbp_top,bench_idle_end_ns,169880
 zbp_top,bench_idle_start_ns,146360
