@@ -36,6 +36,8 @@ import sys
 import time
 import xml.etree.ElementTree as ElementTree
 
+import klayout.db as db
+
 DECK_DIR = "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"
 
 # (name, pattern, replacement): each must match the kit's deck exactly once
@@ -91,6 +93,10 @@ foreach inst [$block getInsts] {
     lassign $point index x y
     if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
     set nets {}
+    if {[[$inst getMaster] isBlock]} {
+      puts "name $index [$inst getName] [[$inst getMaster] getName] (the gate lies inside this macro)"
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
       lappend nets "[[$iterm getMTerm] getName]:[[$iterm getNet] getName]"
@@ -160,9 +166,25 @@ def read_report(report):
     categories = [(element.findtext("name") or "").strip("'") for element in root.iter("category")]
     if not any(name.startswith("Ant.b_") for name in categories):
         fail("the report %s has no category Ant.b_: the deck did not run its cumulative rules" % report)
+    # KLayout reports a gate inside a cell in that cell's coordinates, with
+    # one of the cell's placements in its parent
+    placements = {}
+    for cell in root.iter("cell"):
+        name = cell.findtext("name")
+        ref = cell.find("references/ref")
+        if name and ref is not None:
+            placements[name] = (ref.findtext("parent"), ref.findtext("trans"))
     items = []
     for item in root.iter("item"):
         category = (item.findtext("category") or "").strip("'")
+        cell = item.findtext("cell") or ""
+        path = [cell]
+        trans = db.DCplxTrans()
+        while cell in placements:
+            parent, text = placements[cell]
+            trans = db.DCplxTrans.from_s(text) * trans
+            cell = parent
+            path.append(cell)
         values = [value.text or "" for value in item.iter("value")]
         box = None
         properties = {}
@@ -185,7 +207,9 @@ def read_report(report):
             ratio = properties[STEPS[layer]]
         if box is None:
             fail("item %s in %s has no shape" % (category, report))
-        items.append({"category": category, "layer": layer, "box": box, "ratio": ratio})
+        moved = trans * db.DBox(*box)
+        items.append({"category": category, "layer": layer, "ratio": ratio, "cell": path[0],
+                      "box": (moved.left, moved.bottom, moved.right, moved.top), "path": " in ".join(path)})
     return items
 
 
@@ -207,6 +231,7 @@ def main():
             fail("no GDS %s" % args.gds)
         items, minutes = run(args)
     if items and args.odb:
+        os.makedirs(args.out, exist_ok=True)
         name_items(items, args.odb, args.out)
     print("antenna_strict: %s (%s): %d items of the strict deck, KLayout %.1f min" % (args.top, args.gds, len(items), minutes))
     # One line for each gate: its first layer over the limit and its worst ratio
@@ -233,7 +258,8 @@ def main():
             over += 1
         else:
             standing += 1
-        where = "gate at (%.2f, %.2f)" % ((key[0] + key[2]) / 2, (key[1] + key[3]) / 2)
+        where = "gate at (%.2f, %.2f) of %s" % ((key[0] + key[2]) / 2, (key[1] + key[3]) / 2,
+                                                entry["items"][0]["path"])
         cells = "; ".join(entry["cells"]) if entry["cells"] else "no cell named"
         print("antenna_strict: %s %s, %s: %s" % (verdict, where, cells, text))
     if standing:
