@@ -124,6 +124,17 @@ one, the hook swaps it with the nearest flop before it that is not. The mark is
 wider than the synchronizers (76 flops at the top, of which 42 are first
 stages), which costs a little ordering freedom and nothing else.
 
+A flop whose output reaches a flop of another root through plain logic, the
+source of a crossing, must not end a chain either: its output would also
+drive the scan_out port, which sign-off's crossing check fails as a
+synchronizer's source reaching a port. The derivative's top mends this after
+the stitch (``flow/zbp_top_a4/after_gp.tcl``): where a chain that ends on a
+top flop ends on such a source, the source trades places with the nearest
+flop before it in the same clock root that is no source, no first stage and
+reset, and the hook stops if none lies within 32 steps. The 12-angle top's
+hook does not run this mend, and its chain ends pass the crossing check
+(run t25).
+
 No flop of the design is left out of a chain. The clock gates' own latches
 are not scan elements. The spare flops (``spare_*``, plan section Spare cells)
 are added after the stitch with every input tied low, and stay off the

@@ -43,7 +43,8 @@ TOP_FLOORPLAN_IN := $(TOP_SYNTH_V) $(TOP_SETTINGS) $(TOP_LAYOUT) $(TOP_SDC) $(TO
   $(addprefix flow/common/,tracks.tcl fastroute.tcl scan.tcl) \
   $(addprefix flow/zbp_top/,die.tcl floorplan.tcl pins.tcl macros.tcl rows.tcl pdn.tcl taps.tcl)
 TOP_PLACE_IN := $(TOP_STAMPS)/floorplan.sum $(TOP_SETTINGS) $(TOP_LAYOUT) flow/common/scan_stitch.tcl flow/common/spares.tcl \
-  $(addprefix flow/zbp_top/,strap_blockages.tcl capture_place.tcl after_gp.tcl after_place.tcl)
+  $(addprefix flow/zbp_top/,strap_blockages.tcl capture_place.tcl after_gp.tcl after_place.tcl) \
+  $(filter-out flow/zbp_top/after_gp.tcl,$(wildcard $(TOP_FLOW)/after_gp.tcl))
 TOP_PLACED_GRT_IN := $(TOP_STAMPS)/place.sum $(TOP_SETTINGS) $(TOP_LAYOUT) flow/common/fastroute.tcl
 TOP_BACKEND := $(TOP_SETTINGS) $(TOP_LAYOUT) $(sort flow/zbp_top/backend.mk $(TOP_FLOW)/backend.mk)
 TOP_CTS_IN := $(TOP_STAMPS)/place.sum $(TOP_BACKEND) $(TOP_SDC) flow/common/before_cts.tcl flow/zbp_top/before_cts.tcl \

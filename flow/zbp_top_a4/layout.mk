@@ -26,7 +26,9 @@ export POST_PDN_TCL = $(ZBP_TOP)/taps.tcl
 # congestion instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ZBP_TOP)/strap_blockages.tcl
-export POST_GLOBAL_PLACE_TCL = $(ZBP_TOP)/after_gp.tcl
+# The shared hook, then the mend of chain ends that cross to another clock
+# (flow/zbp_top_a4/after_gp.tcl)
+export POST_GLOBAL_PLACE_TCL = $(ZBP_TOP_A4)/after_gp.tcl
 export POST_DETAIL_PLACE_TCL = $(ZBP_TOP)/after_place.tcl
 
 # Room for the repairs
