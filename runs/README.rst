@@ -176,6 +176,7 @@ t21    ECO, PASS, clean (16)      +0.669           0         +0.084            0
 t22    ECO stopped (17)           +0.43 (ECO)      n/a       +0.10 (ECO)       0         0      ``zbp_top_t22.rst``
 t23    sign-off, PASS (18)        +1.129           0         +0.080            0         0 (0)  ``zbp_top_t23.rst``
 t24    PASS, clean (19)           +1.129           0         +0.080            0         0 (0)  ``release_1_6.rst``
+t25    sign-off, PASS (20)        +1.260           0         +0.071            0         0 (0)  ``zbp_top_t25.rst``
 =====  =========================  ===============  ========  ================  ========  =====  ============================
 
 The DRC column gives the router's violations and, in parentheses, the kit
@@ -220,7 +221,10 @@ legalized database. (18) t23 is the 12-angle top from main's RTL on r19's views 
 fe26a60), placed with the derivative's room for the ECO and with the tie mend that moves every
 gate off its tie: SIGNOFF PASS with the kit's extra rules, every own check passing but the clock
 shares. (19) t24 is the top of release 1.6, one ``make signoff-product PRODUCT=a3`` from a
-clean clone of commit fe26a60; its final DEF equals t23's byte for byte.
+clean clone of commit fe26a60; its final DEF equals t23's byte for byte. (20) t25 is the
+12-angle top with the diodes of ``flow/common/macro_diodes.tcl`` on r21's views (commit
+928da9f): SIGNOFF PASS with the kit's extra rules, the strict antenna check passing, every own
+check passing but the clock shares.
 
 zbp_top_a4
 ----------

@@ -47,20 +47,20 @@ zbp_top,bench_partial_start_ns,220060
 zbp_top,bench_pass_angles,12
 zbp_top,bench_reload_cycles,6154
 zbp_top,bench_row_cycles,256
-zbp_top,cell_area_um2,966573
+zbp_top,cell_area_um2,975884
 zbp_top,core_area_um2,1.27654e+07
 zbp_top,die_area_um2,1.3712e+07
-zbp_top,excepted_endpoints,6702
+zbp_top,excepted_endpoints,6784
 zbp_top,exceptions,26
-zbp_top,hold_slack_ns,0.079718
+zbp_top,hold_slack_ns,0.071025
 zbp_top,max_delays_ns,116.72
 zbp_top,period_ns,11.76
-zbp_top,power_mw,118.983
+zbp_top,power_mw,118.586
 zbp_top,reload_cycles_per_12_angles,6154
-zbp_top,setup_slack_ns,1.12945
+zbp_top,setup_slack_ns,1.25986
 zbp_top,synth_cells,28132
-zbp_top,timed_endpoints,65313
-zbp_top,wire_length_um,3.71429e+06
+zbp_top,timed_endpoints,65354
+zbp_top,wire_length_um,3.71602e+06
 zbp_top_a4,bench_cycles,301582
 zbp_top_a4,bench_idle_end_ns,194470
 zbp_top_a4,bench_idle_start_ns,170950
@@ -69,20 +69,20 @@ zbp_top_a4,bench_partial_start_ns,273144
 zbp_top_a4,bench_pass_angles,16
 zbp_top_a4,bench_reload_cycles,8202
 zbp_top_a4,bench_row_cycles,256
-zbp_top_a4,cell_area_um2,985945
+zbp_top_a4,cell_area_um2,998408
 zbp_top_a4,core_area_um2,1.54489e+07
 zbp_top_a4,die_area_um2,1.64839e+07
-zbp_top_a4,excepted_endpoints,6802
+zbp_top_a4,excepted_endpoints,6882
 zbp_top_a4,exceptions,26
-zbp_top_a4,hold_slack_ns,0.075979
+zbp_top_a4,hold_slack_ns,0.062622
 zbp_top_a4,max_delays_ns,116.72
 zbp_top_a4,period_ns,11.76
-zbp_top_a4,power_mw,147.378
+zbp_top_a4,power_mw,147.401
 zbp_top_a4,reload_cycles_per_12_angles,6151.5
-zbp_top_a4,setup_slack_ns,1.16656
+zbp_top_a4,setup_slack_ns,0.44828
 zbp_top_a4,synth_cells,28021
-zbp_top_a4,timed_endpoints,65811
-zbp_top_a4,wire_length_um,3.82855e+06
+zbp_top_a4,timed_endpoints,65851
+zbp_top_a4,wire_length_um,3.84652e+06
 zbp_top_eco,bench_cycles,297435
 zbp_top_eco,bench_idle_end_ns,169786
 zbp_top_eco,bench_idle_start_ns,146266
