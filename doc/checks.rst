@@ -1,12 +1,14 @@
 Zelkova-BP design checks
 ========================
 
-Six targets of the requirements and of the layout are not measured by the
+Seven targets of the requirements and of the layout are not measured by the
 ``signoff`` command: no control output is unknown after reset, at least 90%
 of the flip-flops sit behind clock gates, no SRAM is enabled in a cycle
 without an access, the idle and partial-load power stay within their shares
 of full load, no supply wire or via carries more than its DC current density
-limit, and both levels hold spare cells for a metal-only change. The project
+limit, both levels hold spare cells for a metal-only change, and no gate of
+the whole product, inside the partitions and SRAMs too, breaks the antenna
+rule (Strict antenna check, below). The project
 measures them with its own checks on the netlists and databases of both
 levels.
 Each check prints what it read, its figure and PASS or FAIL, and exits

@@ -55,8 +55,9 @@ registers through logic would fail it. `PRODUCT=a3`, the default, selects
 the 12-angle product and `PRODUCT=a4` the derivative in every make target.
 `make ci` runs sign-off's lock, design, bench, coverage and mutants at all
 four levels, both products' partition flows through placement with their
-early constraint checks, and the floorplan and scan checks of both placed
-partitions.
+early constraint checks, the floorplan and scan checks of both placed
+partitions, and the strict antenna check on its built inputs; no CI run
+builds a GDS, so the check's runs on the products are in the run records.
 
 **The derivative signs off at both levels**, in runs of the project's checkout, not yet from one `make signoff` on a clean clone. Its RTL is frozen
 (`doc/plan.rst`, RTL freeze of the derivative), with both outlines stated:
@@ -69,15 +70,35 @@ the ECO times its legalized database (`runs/zbp_top_a4_t5.rst`). Run t4's
 pin shapes inside the partition, which that run checked because it could
 not take the partition as clean. Every own check passed on r4 and t5 (flat timing setup +0.798 ns and hold +0.024 ns, the flat tree 4.405 to 4.924 ns, power 184.2 mW, idle 1.8%, partial 55.4%) but the clock shares, which the plan's split misses at the slow corner (`signoff/pending`, clock_shares_a4). Supply current density passes (worst 0.296 of the limit).
 
-**The 12-angle product on main** is release 1.6. Its runs in the
-checkout, r19 and t23, gave the same final DEFs (`runs/zbp_top_t23.rst`): the
-top now takes the derivative's room for the ECO (a density of 0.45 and one
-site of padding), and the ECO's tie mend moves every gate that the
-extraction finds off its tie. Every own check passed on r19 and t23 (flat
-timing setup +0.750 ns and hold +0.022 ns, the flat tree 4.184 to 4.673 ns,
-power 143.98 mW, idle 2.2%, partial 56.9%, supply current density at worst
-0.283 of the limit) but the clock shares, which the plan's split misses at
-the slow corner (`signoff/pending`, clock_shares).
+**Antenna diodes.** OpenROAD's antenna check and sign-off's read a
+partition through its abstract and an SRAM through its LEF, without the
+metal and gates inside them (sign-off notes the partition's inputs as not
+checked). Release 1.6's top and the derivative's run t5 were judged by
+those checks alone, and their GDS each hold one net over the antenna limit
+of 200 when a diode or driver counts only from the metal that joins it:
+`u_part2/coord_x[1]` at 263 on Metal4 in the 12-angle top and
+`u_ring3/u_macro/A_ADDR[9]` at 224 on Metal3 in the derivative's. Those
+figures were not measured by the project's own check, which came after
+those builds, whose folders are gone. Main's flow now places a diode beside
+every gate that a partition input port drives, beside the partition pins
+and the gates that they drive at the top, and beside every SRAM input on a
+net over 50 um, after the repairs that split nets (`doc/plan.rst`, Antenna
+diodes), and `make check-antenna-strict`, part of `make signoff`, runs a
+copy of the kit's antenna deck with that stricter counting on each top's
+GDS (`doc/checks.rst`, Strict antenna check). The bench run `packets` now
+reads each bad packet's flag alone, so a parser that takes a CONFIG packet
+of three words as good fails it.
+
+**The 12-angle product on main** is release 1.6's RTL with the antenna
+diodes, runs r21 and t25 in the checkout, not a release: SIGNOFF PASS at
+both levels (29 and 30 checks, the kit's extra rules included; setup
++1.260 ns, hold +0.071 ns at the top), and the strict antenna check passes,
+with two nets inside the partition standing at 201 and 202 within the 220
+that the check allows (`runs/zbp_top_t25.rst`). Every own check passed on
+r21 and t25 (flat timing setup +0.883 ns and hold +0.001 ns, the flat tree
+4.035 to 4.379 ns, power 143.57 mW, idle 2.1%, partial 56.8%, supply
+current density at worst 0.278 of the limit) but the clock shares, which the
+plan's split misses at the slow corner (`signoff/pending`, clock_shares).
 
 Design review finding V2 is closed: the detailed router's restart on routed
 wires met 141 spacing violations that came from the clock tree's
@@ -120,21 +141,24 @@ Verilator, Icarus Verilog, Yosys, OpenROAD with OpenROAD-flow-scripts in
 `$PDK_ROOT`. Only SIGNOFF PASS from `signoff` counts as signed off. The
 project's own scripts check what `signoff` does not measure: scan shift,
 unknown outputs after reset, clock gating, SRAM enables, the power ratios,
-supply current density, the spare cells, and timing and clock insertion
-flat across the hierarchy. Add `PRODUCT=a4` to any target for the
+supply current density, the spare cells, timing and clock insertion
+flat across the hierarchy, and the antenna rule on each top's GDS with the
+partitions' and SRAMs' own metal, counting a diode only from the metal that
+joins it. Add `PRODUCT=a4` to any target for the
 derivative.
 
 | Command | What it does |
 |---|---|
 | `make test` | runs the twelve bench runs on the RTL |
 | `make model` | regenerates both products' cases in `tests/cases` and `tests/cases/a4` from the reference model |
-| `make ci` | the test command: lock, design, bench, coverage and mutants at all four levels, both partitions' flows through placement, early constraint checks, and the placed partitions' floorplan and scan checks |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at all four levels, both partitions' flows through placement, early constraint checks, the placed partitions' floorplan and scan checks, and the strict antenna check on its three built inputs |
 | `make place` | both levels of a product through placement |
 | `make abstract-part`, `make final-top` | the partition to GDS with its views, then the top to GDS through its ECO |
 | `make views` | the hand-off views of both levels in `build/views` |
 | `make bist-netlist` | memory BIST through the TAP on the final routed netlists |
 | `make checks` | the own design checks on the latest netlists, supply current density and the spare cells |
 | `make flat-timing`, `make check-clock-tree`, `make check-clock-shares` | flat timing, insertion and the budget's split across the hierarchy, from both sign-off folders |
+| `make check-antenna-strict` | the strict antenna check on the top's GDS, about half an hour (`make check-antenna-strict-faults`: on its three built inputs) |
 | `make drt-restart-part` | restarts detailed routing on the routed partition with nothing changed, and fails on any violation in its first pass (design review finding V2) |
 | `make signoff-product` | one product's levels to GDS, their sign-off, views and own checks |
 | `make signoff` | `make signoff-product` for the derivative, then for the 12-angle product |
@@ -153,7 +177,7 @@ result and may be a link to a cache folder.
 | 1.3 | 0e7b7ac (runs r12 and t12, one `make signoff` from a clean clone beside the checkout; every own check passes) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks | none in `signoff/pending` |
 | 1.4 | ad9d823 (runs r16 and t19, one `make signoff` from a clean clone beside the checkout; every own check passes) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks; `make bist-netlist` passes | the locked IR shares misstate the requirement; the plan's split of the flat clock budget between the levels is missed at the slow corner, within the flat limits (`signoff/pending`, ir_shares and clock_shares) |
 | 1.5 | 3bc0067 (runs r18 and t21, one `make signoff` from a clean clone beside the checkout; release 1.4's top rebuilt unchanged; every own check passes on the revised top) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | `zbp_top_eco`: SIGNOFF PASS, 31 checks, frozen (0 cells changed, 145 nets rerouted), equiv and rtl passing; `--release` SIGNOFF PASS, 32 checks; `make bist-netlist` reads IDCODE 0x2B9C0A6B | the plan's split of the flat clock budget between the levels is missed at the slow corner, within the flat limits, and the tree is frozen in a metal-only revision (`signoff/pending`, clock_shares); the ECO's router reworked about 145 nets beside the nine it touches |
-| 1.6 | fe26a60 (runs r20 and t24, one `make signoff-product PRODUCT=a3` from a clean clone beside the checkout; final DEFs equal those of runs r19 and t23; every own check of `make signoff` passes) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, the kit's extra rules included; `--release` SIGNOFF PASS, 31 checks; `make bist-netlist` reads IDCODE 0x2B9C0A6B | the plan's split of the flat clock budget between the levels is missed at the slow corner, within the flat limits (`signoff/pending`, clock_shares); the IDCODE does not tell release 1.6 from 1.5 |
+| 1.6 | fe26a60 (runs r20 and t24, one `make signoff-product PRODUCT=a3` from a clean clone beside the checkout; final DEFs equal those of runs r19 and t23; every own check of `make signoff` passes) | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, the kit's extra rules included; `--release` SIGNOFF PASS, 31 checks; `make bist-netlist` reads IDCODE 0x2B9C0A6B | the plan's split of the flat clock budget between the levels is missed at the slow corner, within the flat limits (`signoff/pending`, clock_shares); the IDCODE does not tell release 1.6 from 1.5; its GDS holds one net over the antenna limit when a diode counts only from the metal that joins it (`u_part2/coord_x[1]`, 263 on Metal4), which sign-off does not see and which main's flow (run t25) has not |
 
 Release 1.6 passes sign-off at both levels from one `make signoff-product
 PRODUCT=a3` on commit fe26a60, whose final DEFs equal those of the
