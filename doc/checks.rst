@@ -1237,7 +1237,21 @@ zbp_part     7c67039  7c67039           29 of 30 (96.7%)    19 of 20 (95%)     6
 zbp_top      7c67039  7c67039           27 of 30 (90.0%)    18 of 20 (90%)     0, 18, 26, 93, 106
 zbp_part_a4  7c67039  7c67039           29 of 30 (96.7%)    18 of 20 (90%)     6, 100, 110
 zbp_top_a4   7c67039  7c67039           27 of 30 (90.0%)    18 of 20 (90%)     0, 17, 26, 93, 106
+zbp_part     928da9f  6154990           29 of 30 (96.7%)    19 of 20 (95%)     6, 106
+zbp_top      928da9f  6154990           26 of 30 (86.7%)    18 of 20 (90%)     0, 18, 21, 26, 95, 108
+zbp_part_a4  928da9f  6154990           29 of 30 (96.7%)    18 of 20 (90%)     6, 100, 110
+zbp_top_a4   2ca4335  6154990           26 of 30 (86.7%)    18 of 20 (90%)     0, 17, 21, 26, 95, 108
 ===========  =======  ================  ==================  =================  =====================
+
+The last four rows are the mutants checks of the sign-offs of runs r21,
+t25, r5 and t6, on the RTL of those commits (unchanged since commit 65dc14d)
+and the bench with the cases of commit 6154990. Their draw differs from the
+rows of 7c67039, whose RTL came before the reset mends. Top survivors 21
+(``zbp_view_rx.sv`` line 41, ``!hold`` stuck at 1 in the logic of
+``room_open``), 26 (``u_mbist.ring_start`` stuck at 1 in the ring March
+gate's enable), 95 (``next_state == RUN`` stuck at 1 in a partition March
+engine's ``bist_wen``) and 108 (``u_ring_march1.element`` never reset) are
+not yet analysed: no proof and no new bench test stands for them.
 
 The last row is sign-off's mutants check of ``zbp_top_eco`` in release
 1.5's ``make signoff`` (run t21, commit 3bc0067), on the revised RTL and

@@ -249,6 +249,7 @@ t2     sign-off FAIL, no ECO (1)  -1.436           n/a       -0.394 (shift)    n
 t3     ECO, sign-off FAIL (2)     -1.770           n/a       -0.333            n/a       n/a    n/a                 ``zbp_top_a4_t3.rst``
 t4     ECO, sign-off FAIL (3)     -4.946           n/a       -0.666            0         0      n/a                 ``zbp_top_a4_t4.rst``
 t5     ECO, PASS (4)              +1.167           0         +0.076            0         0 (0)  985,945 (6.4%)      ``zbp_top_a4_t5.rst``
+t6     ECO, PASS (5)              +0.664           0         +0.073            0         0 (0)  1,000,235 (6.5%)    ``zbp_top_a4_t6.rst``
 =====  =========================  ===============  ========  ================  ========  =====  ==================  ============================
 
 (1) t2 is built on r1's views. Its ECO did not finish, so sign-off judged
@@ -269,3 +270,7 @@ padding. Its first whole sign-off failed only levels, since the partition's
 report was older than the top's RTL that its bench reads; the second, after
 the partitions were signed off again, gave SIGNOFF PASS with the kit's
 extra rules.
+(5) t6 is built on r5's views with the diodes of
+``flow/common/macro_diodes.tcl`` and the chain-end mend of
+``flow/zbp_top_a4/after_gp.tcl`` (commit 2ca4335); an earlier build without
+the mend (commit 928da9f) failed only sign-off's crossings, on chain 9's end.

@@ -69,20 +69,20 @@ zbp_top_a4,bench_partial_start_ns,273144
 zbp_top_a4,bench_pass_angles,16
 zbp_top_a4,bench_reload_cycles,8202
 zbp_top_a4,bench_row_cycles,256
-zbp_top_a4,cell_area_um2,998408
+zbp_top_a4,cell_area_um2,1.00024e+06
 zbp_top_a4,core_area_um2,1.54489e+07
 zbp_top_a4,die_area_um2,1.64839e+07
-zbp_top_a4,excepted_endpoints,6882
+zbp_top_a4,excepted_endpoints,6888
 zbp_top_a4,exceptions,26
-zbp_top_a4,hold_slack_ns,0.062622
+zbp_top_a4,hold_slack_ns,0.073451
 zbp_top_a4,max_delays_ns,116.72
 zbp_top_a4,period_ns,11.76
-zbp_top_a4,power_mw,147.401
+zbp_top_a4,power_mw,147.369
 zbp_top_a4,reload_cycles_per_12_angles,6151.5
-zbp_top_a4,setup_slack_ns,0.44828
+zbp_top_a4,setup_slack_ns,0.664437
 zbp_top_a4,synth_cells,28021
-zbp_top_a4,timed_endpoints,65851
-zbp_top_a4,wire_length_um,3.84652e+06
+zbp_top_a4,timed_endpoints,65854
+zbp_top_a4,wire_length_um,3.87388e+06
 zbp_top_eco,bench_cycles,297435
 zbp_top_eco,bench_idle_end_ns,169786
 zbp_top_eco,bench_idle_start_ns,146266

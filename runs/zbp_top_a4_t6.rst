@@ -105,5 +105,67 @@ strict copy counts a driver only from the metal that joins it.
 Sign-off
 --------
 
-Sign-off of run t6 was still running in DRC when this part of the record
-was written; every check before it had passed, crossings 13 of 13.
+``SIGNOFF PASS zbp_top_a4: 30 passed; not applicable: frozen, rebuilt,
+faults, record``, with the kit's extra rules, from 09:23 to 10:17::
+
+  PASS  antenna      1 of 1 items passed, 178 s
+          note: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of zbp_part_a4
+  PASS  crossings    13 of 13 items passed, 187 s
+  PASS  drc          3 of 3 items passed, 3038 s
+
+===========================================  ==================  ==================
+Figure (sign-off, slow corner unless named)  Run t5              Run t6
+===========================================  ==================  ==================
+setup slack                                  +1.167 ns           +0.664 ns
+hold slack (fast corner)                     +0.076 ns           +0.073 ns
+clock pin slew, typical                      70.4 ps             64.4 ps (limit 150)
+mean clock arrival, core_clk                 4.646 ns            4.423 ns (typical 2.825, fast 1.915)
+clock skew (sign-off's figure)               0.519 ns            0.460 ns
+power, sign-off's workload                   147.38 mW           147.37 mW
+IR drop, VDD (limit 0.88%)                   0.795%              0.795% (9.54 mV)
+cell area of the top's own cells             985,945 um2         1,000,235 um2
+signal wire                                  n/a                 3,873,881 um
+mutants caught, all and control              27 of 30, 18 of 20  26 of 30, 18 of 20
+===========================================  ==================  ==================
+
+The setup slack is 0.50 ns less than run t5's and stays above the release
+target of +0.5 ns. The mutants check runs on the RTL and bench, not on the
+layout; its draw this time left one more survivor than the draw of run t5.
+
+.. image:: zbp_top_a4_ir_t6.png
+   :width: 100%
+
+The static drop on VDD at sign-off's power (``make ir-maps PRODUCT=a4
+IR_PART_RUN=r5 IR_TOP_RUN=t6``, red at 1.1%) peaks at (5,196.5, 1,839.9) um.
+
+Own checks
+----------
+
+On r5 and t6, each target of ``make signoff-checks`` run by itself with
+``PRODUCT=a4`` (``check-antenna-strict`` above), the floorplan, scan, BIST,
+xprop, clock gating, SRAM enable, power and spare checks beside the
+sign-off, the others after it:
+
+=============================  ======================================================================
+Check                          Result
+=============================  ======================================================================
+check-floorplan-top-final      PASS
+check-floorplan-part-final     PASS
+check-scan-chains              PASS; 18,697 of 18,697 flops on 12 chains, shifted; 842 spare flops left out
+bist-netlist                   PASS; good, ring fault and partition fault runs, IDCODE 1b9c1a6b in each
+flat-timing                    PASS; setup +0.403 ns (func and bist, slow), hold +0.018 ns (fast), in every mode
+check-clock-tree               PASS; core_clk at the slow corner from 4.254 to 4.672 ns (0.418 ns of skew, against 5.1 and 0.7 ns)
+check-xprop                    PASS; 0 unknown of 3,381 control output samples
+check-clock-gating             PASS; 99.4% gated (zbp_part_a4 98.7%, zbp_top_a4 98.6%)
+check-sram-enable              PASS; every enable proof, 20 SRAMs
+check-power                    PASS; full load 184.16 mW, idle 1.9%, partial 55.4% (estimates)
+check-current-density          PASS; worst ratio 0.263 (the top's VSS Metal1 rails), at 1.25 times full load
+check-spares                   PASS; 4,293 spares in 177 clusters, 10.09% of 42,556 functional cells, farthest cell 129.5 um
+check-clock-shares             FAIL; root mux and gate 0.531 ns (share 0.4), inside a partition 1.740 ns (share 1.6), the top's sinks and the partitions' means 0.418 ns of skew at the slow corner and 0.334 ns at the typical (share 0.30); the trunk (2.367 ns, share 2.9) and a partition's skew (0.226 ns) are within their shares
+=============================  ======================================================================
+
+The worst flat setup path runs from ``u_rebin/bank00[0]`` to
+``u_rebin/delta0_5[15]`` (+0.403 ns, against run t5's +0.798 ns), and the
+worst flat hold path from ``u_rebin/vb1[0]`` to
+``u_cfg/g_table[4].view_word[18]``. The clock shares stay open
+(``signoff/pending``, clock_shares_a4).
