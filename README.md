@@ -13,7 +13,7 @@ derivative, `zbp_top_a4` with four `zbp_part_a4` (four angles and four SRAMs
 each, 108,624 cells and 20 SRAMs), which has 1.31 times the throughput for a
 scan geometry whose passes fit the ring.
 
-![zbp_top_a4 routed, run t5: the ring SRAMs and their channel in the west, the power grid over the four zbp_part_a4 along the north edge, the top's cells in the south band and the spare clusters in green](runs/zbp_top_a4_routed_t5.png)
+![zbp_top_a4 routed, run t6: the ring SRAMs and their channel in the west, the power grid over the four zbp_part_a4 along the north edge, the top's cells in the south band and the spare clusters in green](runs/zbp_top_a4_routed_t6.png)
 
 The specification is `doc/interface.rst` (ports, packets, registers and
 arithmetic, with a table of what differs between the products) and
@@ -62,13 +62,19 @@ builds a GDS, so the check's runs on the products are in the run records.
 **The derivative signs off at both levels**, in runs of the project's checkout, not yet from one `make signoff` on a clean clone. Its RTL is frozen
 (`doc/plan.rst`, RTL freeze of the derivative), with both outlines stated:
 968.16 x 1,936.32 um for `zbp_part_a4` and 5,741.76 x 2,870.88 um for
-`zbp_top_a4`. Run r4 of the partition gives SIGNOFF PASS, 28 checks, and run
-t5 of the top SIGNOFF PASS, 30 checks, the kit's extra rules included (setup +1.167 ns, hold +0.076 ns). The top is now placed at a density of 0.45 with one
-site of padding, which leaves the ECO room by the ring and the rebinner, and
-the ECO times its legalized database (`runs/zbp_top_a4_t5.rst`). Run t4's
-16,384 off-grid Metal1 pin markers were the corners of the kit SRAMs' own
-pin shapes inside the partition, which that run checked because it could
-not take the partition as clean. Every own check passed on r4 and t5 (flat timing setup +0.798 ns and hold +0.024 ns, the flat tree 4.405 to 4.924 ns, power 184.2 mW, idle 1.8%, partial 55.4%) but the clock shares, which the plan's split misses at the slow corner (`signoff/pending`, clock_shares_a4). Supply current density passes (worst 0.296 of the limit).
+`zbp_top_a4`. Runs r5 and t6 carry the antenna diodes below: r5 gives
+SIGNOFF PASS, 28 checks, and t6 SIGNOFF PASS, 30 checks, the kit's extra
+rules included (setup +0.664 ns, hold +0.073 ns), and the strict antenna
+check passes t6's GDS, with four top nets standing at 201 to 204
+(`runs/zbp_top_a4_t6.rst`). The derivative's top mends a scan chain that
+would end on the source of a crossing, which sign-off's crossings check
+failed on chain 9 in t6's first build (`doc/scan.rst`, Synchronizers).
+Every own check passed on r5 and t6 (flat timing setup +0.403 ns and hold
++0.018 ns, the flat tree 4.254 to 4.672 ns, power 184.16 mW, idle 1.9%,
+partial 55.4%, supply current density at worst 0.263 of the limit) but the
+clock shares, which the plan's split misses at the slow corner
+(`signoff/pending`, clock_shares_a4). Run t5 before it signed off without
+the diodes (`runs/zbp_top_a4_t5.rst`).
 
 **Antenna diodes.** OpenROAD's antenna check and sign-off's read a
 partition through its abstract and an SRAM through its LEF, without the
@@ -114,24 +120,24 @@ project's folder: run both levels' sign-off with the build folder at
 ## Targets
 
 The 12-angle column gives release 1.6 (runs r20 and t24, equal to r19 and
-t23), the signed-off state. The derivative's column gives runs r4 and t5 on
-main's RTL. Power figures are estimates at the typical corner, with SRAM
+t23), the last release; main's runs r21 and t25 add the antenna diodes
+(Status). The derivative's column gives runs r5 and t6 on main. Power figures are estimates at the typical corner, with SRAM
 power from the SRAMs' typical-only Liberty.
 
-| Requirement | Target | 12-angle, release 1.6, runs r20 and t24 | 16-angle derivative, runs r4 and t5 (signed off) |
+| Requirement | Target | 12-angle, release 1.6, runs r20 and t24 | 16-angle derivative, runs r5 and t6 (signed off) |
 |---|---|---|---|
-| 1. Core clock, slow corner, 0.35 ns uncertainty, 5% OCV | 11.76 ns | zbp_part setup +1.080 ns, hold +0.060 ns; zbp_top setup +1.129 ns, hold +0.080 ns; flat +0.750 and +0.022 ns | zbp_part_a4 setup +1.440 ns, hold +0.071 ns; zbp_top_a4 setup +1.167 ns, hold +0.076 ns; flat +0.798 and +0.024 ns |
+| 1. Core clock, slow corner, 0.35 ns uncertainty, 5% OCV | 11.76 ns | zbp_part setup +1.080 ns, hold +0.060 ns; zbp_top setup +1.129 ns, hold +0.080 ns; flat +0.750 and +0.022 ns | zbp_part_a4 setup +1.439 ns, hold +0.068 ns; zbp_top_a4 setup +0.664 ns, hold +0.073 ns; flat +0.403 and +0.018 ns |
 | 2. Modes, full scan, BIST on the netlist | all three timed; every flop on a chain; BIST on the netlist | all three modes timed; 16,033 flops on 12 chains shift on the routed netlists; `make bist-netlist` passes and reads IDCODE 0x2B9C0A6B | all three modes timed; 12 chains shift on the routed netlists; `make bist-netlist` passes on 20 SRAMs and reads IDCODE 0x1B9C1A6B |
 | 4. Outlines | partition 1:2 at 52%, top 2:1, channels at most 40 um | 841.92 x 1,683.84 um; 5,236.80 x 2,618.40 um | 968.16 x 1,936.32 um; 5,741.76 x 2,870.88 um; 39.84 um channels |
 | 5. Static IR drop | 0.4% partition, 0.88% top at sign-off's power | 0.072%; 0.600% | 0.107%; 0.795% |
-| 6. Idle power | at most 15% of full load | 2.2% | 1.8% |
-| 7. Partial-load power | at most 60% of full load | 56.9% of 143.98 mW | 55.4% of 184.2 mW |
+| 6. Idle power | at most 15% of full load | 2.2% | 1.9% |
+| 7. Partial-load power | at most 60% of full load | 56.9% of 143.98 mW | 55.4% of 184.16 mW |
 | 8. Clock gating; SRAM enables | 90% gated; no enable without access | 99.3%; every enable proof holds on 16 SRAMs | 99.4%; every enable proof holds on 20 SRAMs |
-| 9. Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 4.184 to 4.673 ns, 0.488 ns; the plan's split is missed (partition 1.555 ns at the latest against 1.4, top skew 0.469 ns against 0.30) | 4.405 to 4.924 ns, 0.519 ns; the plan's split is missed (root 0.505 ns against 0.4, partition 1.738 ns at the latest against 1.6, top skew 0.519 ns against 0.30) |
+| 9. Clock insertion and skew, flat | 5.1 ns, 0.7 ns | 4.184 to 4.673 ns, 0.488 ns; the plan's split is missed (partition 1.555 ns at the latest against 1.4, top skew 0.469 ns against 0.30) | 4.254 to 4.672 ns, 0.418 ns; the plan's split is missed (root 0.531 ns against 0.4, partition 1.740 ns at the latest against 1.6, top skew 0.418 ns against 0.30) |
 | 10. Coordinate to partial sum | at most 11 cycles, equal | 10 cycles, the same assertion | 10 cycles, the same assertion |
 | Reload | 6,200 cycles per 12 angles | 6,154 | 8,202 for 16 angles (6,152 per 12) |
 | Image row | 256 cycles | 256.00 | 256.00 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | partition 100%, 29 of 30, 19 of 20; top 99.9% of lines and 99.8% of branches, 26 of 30, 18 of 20 | partition 100%, 29 of 30, 18 of 20; top 99.9%, 27 of 30, 18 of 20 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | partition 100%, 29 of 30, 19 of 20; top 99.9% of lines and 99.8% of branches, 26 of 30, 18 of 20 | partition 100%, 29 of 30, 18 of 20; top 99.9%, 26 of 30, 18 of 20 |
 
 ## Use
 
