@@ -802,7 +802,10 @@ runs in the global routing stage after the repairs that split nets with
 buffers and before ``repair_antennas`` (``flow/common/after_grt.tcl``), and
 again in the top's ECO after its timing repair and hold mend
 (``flow/common/eco.tcl``); a net that already has a diode within 8 um of the
-spot gets no other. The top's routing stage also places its diodes beside
+spot gets no other. That reach is too short: detailed placement moved most
+of the routing stage's diodes farther from their spots, and the ECO placed a
+second diode on most spots, 978 in run t25 and 1,002 in run t6, which took
+cell area and made the ECO's legalization move over 1,200 cells. The top's routing stage also places its diodes beside
 the partition pins before global routing (``flow/zbp_top/before_grt.tcl``).
 Tie-driven nets, whose tie cell's diffusion is joined beside the pin, and
 clock nets get none.

@@ -8,8 +8,8 @@
 # - a net that a partition output drives at the top, whose driver inside the
 #   partition joins the top's wire only through the pin, on Metal4;
 # - an SRAM input: the SRAM's LEF gives its own wire
-#   (ANTENNAPARTIALMETALAREA, up to 41% of the limit on a 2048x64's address)
-#   and the check does not add it.
+#   (ANTENNAPARTIALMETALAREA, up to 72 of the limit of 200 over the gate,
+#   on A_ADDR[3]) and the check does not add it.
 # A diode (sg13g2_antennanp) beside the gate, or beside the pin outside the
 # macro and its halo, protects such a net whatever route the router takes.
 #
@@ -31,13 +31,14 @@
 set ::zbp_diode_master_name sg13g2_antennanp
 
 # A diode counts as beside a spot within this reach, in um
-# Detailed placement moves a new diode by a few sites at most where the rows
-# have room; 8 um is two rows and a half.
+# A diode that the routing stage placed and detailed placement then moved
+# farther than this counts as absent, and the ECO places another: in runs
+# t25 and t6 most were moved farther, and the ECO placed 978 and 1,002.
 set ::zbp_diode_reach 8.0
 
 # An SRAM input gets a diode when its net spans more than this, in um
-# The SRAM's own wire gives up to 82 of the limit of 200, and an SRAM input
-# has a gate area of 0.20 um2, so about 120 um of a 0.2 um wide wire on top
+# The SRAM's own wire gives up to 72 of the limit of 200, and an SRAM input
+# has a gate area of 0.20 um2, so about 130 um of a 0.2 um wide wire on top
 # of it breaks the rule. A net within 50 um stays far below that.
 set ::zbp_diode_span 50.0
 
