@@ -1693,6 +1693,20 @@ metal3   joined only by a Metal3 bridge, 100 um up   FAIL, both gates 1241 on Me
 The third input is the kind of net that the kit's deck passes: its diode is
 joined to the net, but only after the Metal2 wire that breaks the limit.
 
+=============  ==========  ==========================================================  ======
+Run            KLayout     Gates at or over 200                                        Result
+=============  ==========  ==========================================================  ======
+r21 (alone)    6.6 min     2 nets inside the partition, 201 on Metal2, 202 on Metal4   PASS
+r5 (alone)     7.8 min     none                                                        PASS
+t25            29.8 min    the same 2 nets inside the partition                        PASS
+t6             28.4 min    4 top nets, 201 to 204 on Metal3 and Metal4                 PASS
+=============  ==========  ==========================================================  ======
+
+The partitions were read alone with the script by hand, with their input
+wires only; the tops are the targets' runs (``runs/zbp_top_t25.rst`` and
+``runs/zbp_top_a4_t6.rst``). No partition input, gate driven by a
+partition or SRAM input is at or over the limit in either top.
+
 No CI run can show a fault of this kind: CI builds the partitions through
 placement only, and the check needs the routed GDS of a whole product,
 which takes the flow about two hours. The check's runs on the products are
