@@ -56,3 +56,9 @@ wires only::
   antenna_strict: PASS
 
 The product's check on the top's GDS is in ``runs/zbp_top_a4_t6.rst``.
+
+.. image:: zbp_part_a4_ir_r5.png
+   :height: 400
+
+The static drop on VDD at sign-off's power (``make ir-maps PRODUCT=a4
+IR_PART_RUN=r5 IR_TOP_RUN=t6``, the partition's map).
