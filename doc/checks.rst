@@ -138,36 +138,13 @@ revision took one spare into use. The clock shares are missed as
 ``signoff/pending`` lists them (clock_shares). The root mux and gate take
 0.510 ns and the trunk 2.651 ns at the slow corner.
 
-On main's own layout of the 12-angle product, runs r19 and t23 (release
-1.6), every check above passes without a connection list but the clock
-shares (``runs/zbp_top_t23.rst``, Own checks).
+On main's own layout of the 12-angle product, runs r21 and t25, every
+check above passes without a connection list but the clock shares
+(``runs/zbp_top_t25.rst``, Own checks).
 
-The derivative's checks ran with ``PRODUCT=a4`` on its levels as far as
-they were built: the partition and the top with their clock trees
-(``4_cts.odb``), and netlists that the scan check wrote from the placed
-databases. There is no routed level and no sign-off folder yet, so the
-figures rest on placement parasitics and are estimates.
-
-==================  ==============================================================  ==========
-Check               Figure, derivative before routing                               Result
-==================  ==============================================================  ==========
-xprop               0 of 3,381 samples unknown, IDCODE 0x1B9C1A6B                   PASS
-clock_gating        99.4% (zbp_part_a4 98.7%, zbp_top_a4 98.6%)                     PASS
-sram_enable         48 proof cases on 20 SRAMs, no excess enable in ``workload``    PASS
-                    and ``partial``
-power               full load 187.55 mW, each partition 41.4 to 41.9 mW, the top    PASS
-                    20.9 mW, idle 1.9%, partial 55.4% (estimate)
-scan chains         2 chains of 1,386 flops in the partition, 12 chains with        PASS
-                    18,684 flops in the top (placed)
-floorplan           the partition's two stacks with a 565 um column, and the        PASS
-                    top, on the placed databases
-bist-netlist        good, ring and partition runs on the placed netlists, 20        PASS
-                    SRAMs
-==================  ==============================================================  ==========
-
-Current density, flat timing, the clock tree and its shares and the IR
-maps wait for the derivative's sign-off folders, and the spare check and
-``make bist-netlist`` on its own defaults for the routed levels.
+The derivative's checks ran with ``PRODUCT=a4`` on its routed and
+signed-off levels, runs r5 and t6: every check passes but the clock shares
+(``runs/zbp_top_a4_t6.rst``, Own checks, gives each figure).
 
 Unknown outputs after reset
 ---------------------------

@@ -3,9 +3,9 @@
 # Each release is rebuilt by the make of its own commit, in a git worktree
 # under build/release, since its layout depends on that commit's RTL and
 # scripts byte for byte (release 1.5's connection list names the gates of
-# release 1.4's synthesis). A shallow clone lacks the commits. Release 1.6 is
-# main's PRODUCT=a3: RELEASE=1.6 RELEASE_GOAL="signoff-product PRODUCT=a3"
-# rebuilds it alone.
+# release 1.4's synthesis). A shallow clone lacks the commits.
+# RELEASE=1.6 RELEASE_GOAL="signoff-product PRODUCT=a3" rebuilds release 1.6
+# alone.
 RELEASE ?= 1.5
 RELEASE_GOAL ?= signoff
 RELEASE_COMMITS := 1.4=ad9d823 1.5=3bc0067 1.6=fe26a60

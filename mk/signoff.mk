@@ -50,9 +50,8 @@ signoff-product:
 	$(MAKE) --no-print-directory -k -j2 views signoff-checks || status=1; \
 	exit $$status
 
-# Every level of both products, from a clean checkout
-# Release 1.6, the 12-angle product's signed-off state, is main's PRODUCT=a3;
-# release 1.5 is rebuilt from its own commit (make release).
+# Every level of both products on main, from a clean checkout. Each release
+# is rebuilt from its own commit with make release (mk/release.mk).
 signoff:
 	@status=0; \
 	for product in a4 a3; do \
